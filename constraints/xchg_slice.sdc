@@ -42,8 +42,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_macros
 set_timing_derate -late 1.10 -cell_delay $typical_macros
 
 # Test controls
-# test_mode and scan_en are static within each test mode; the mode table
-# fixes them. The flow leaves them free (see above).
+# test_mode and scan_en are static within a mode, so each mode fixes them
+# here. The flow leaves them free.
 if {!$flow_run} {
   set test_values [dict get {func {0 0} shift {1 1} capture {1 0} bist {0 0}} $mode]
   # Mode selection by the static test controls

@@ -24,10 +24,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SLICE = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 ORFS_TOP   = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
-
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice \
-	timing-slice views-slice picture-slice check-floorplan-slice check-floorplan-bad \
-	synth-top clean-slice
+	place-gp-slice timing-slice views-slice picture-slice check-floorplan-slice \
+	check-floorplan-bad synth-top clean-slice
 
 # Slice
 synth-slice:

@@ -52,6 +52,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow; scan_out is tied low in the RTL"
 
+# lockup latches at the end of every chain and where a chain changes clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) that the layout flow adds; transparent while the clock is low, so the next flip-flop takes the bit half a cycle late"
+
 # Port budgets of the slice, from the top's timing. The top drives row_*, cfg_* and bist_*
 # from a register at the top region's edge and captures drain_* and the status outputs in a
 # register there, so each side of a slice port gets 0.5 ns of the 0.943 ns period outside

@@ -23,3 +23,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro clocks: $detached pins taken off the clock net"
+
+# Clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# the upper layers. M5 (19 ohm/um) gives the tree builder and the repair after
+# it a far closer insertion delay.
+set_wire_rc -clock -layer M5

@@ -1,21 +1,19 @@
 # Scan chain stitching in placement order
 
-# The scan flip-flops are sorted into 2 x SCAN_CHAINS rows of equal count by
-# height, each row is walked west to east and back, and the walk is cut into
-# SCAN_CHAINS chains whose lengths differ by one at most. Every chain starts
-# at a buffer on scan_in[k] and ends in a lockup latch and a buffer on
-# scan_out[k]. The latch is open while the clock is low, so the next block's
-# first flip-flop sees the last bit half a cycle later and holds it safely.
+# The scan flip-flops are grouped by clock root (the net above clock gates
+# and buffers). Each group is sorted into rows of equal count by height and
+# walked west to east and back, the groups one after the other, and the walk
+# is cut into SCAN_CHAINS chains whose lengths differ by one at most. Every
+# chain starts at a buffer on scan_in[k] and ends in a lockup latch and a
+# buffer on scan_out[k], and a lockup latch also sits where a chain passes
+# from one clock root to the next. The latch is clocked by the root that the
+# chain leaves and is open while it is low, so the next flip-flop sees the
+# bit half a cycle later and holds it safely.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set clock_port clk
-if {[info exists ::env(SCAN_LOCKUP_CLOCK)]} {
-  set clock_port $::env(SCAN_LOCKUP_CLOCK)
-}
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -71,6 +69,31 @@ proc remove_dead_cell {inst} {
   }
 }
 
+# Clock root of a clock pin: up through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
 proc new_cell {block master name location} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation {*}$location
@@ -78,8 +101,8 @@ proc new_cell {block master name location} {
   return $inst
 }
 
-# Scan flip-flops and their places
-set flops {}
+# Scan flip-flops by clock root
+set groups {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
     continue
@@ -87,35 +110,53 @@ foreach inst [$block getInsts] {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
     utl::error FLW 931 "[$inst getName] is already stitched"
   }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq "NULL"} {
+    utl::error FLW 933 "[$inst getName] has no clock"
+  }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  dict lappend groups [$root getName] [list $inst $x $y]
 }
-set flop_count [llength $flops]
+set flop_count 0
+dict for {root members} $groups {
+  incr flop_count [llength $members]
+}
 if {$flop_count < $chain_count} {
   utl::error FLW 932 "only $flop_count scan flip-flops for $chain_count chains"
 }
 
-# Walk
-set row_count [expr {2 * $chain_count}]
-set by_height [lsort -integer -index 2 $flops]
+# Walk, largest group first
 set walk {}
-for {set row 0} {$row < $row_count} {incr row} {
-  set first [expr {$row * $flop_count / $row_count}]
-  set last [expr {($row + 1) * $flop_count / $row_count - 1}]
-  set direction [expr {$row % 2 == 0 ? "-increasing" : "-decreasing"}]
-  foreach entry [lsort -integer $direction -index 1 [lrange $by_height $first $last]] {
-    lappend walk [lindex $entry 0]
+set walk_roots {}
+foreach root [lsort -command {apply {{a b} {
+    upvar groups groups
+    expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+  }}} [dict keys $groups]] {
+  set members [dict get $groups $root]
+  set count [llength $members]
+  set row_count [expr {max(1, round(2.0 * $chain_count * $count / $flop_count))}]
+  set by_height [lsort -integer -index 2 $members]
+  for {set row 0} {$row < $row_count} {incr row} {
+    set first [expr {$row * $count / $row_count}]
+    set last [expr {($row + 1) * $count / $row_count - 1}]
+    set direction [expr {$row % 2 == 0 ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -integer $direction -index 1 [lrange $by_height $first $last]] {
+      lappend walk [lindex $entry 0]
+      lappend walk_roots $root
+    }
   }
+  puts "Scan group on $root: $count flip-flops"
 }
 
 # Chains
-set clock_net [port_net $block $clock_port]
+set lockup_count 0
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set members [lrange $walk $first $last]
+  set roots [lrange $walk_roots $first $last]
 
   # Input buffer
   set in_name "scan_in\[$chain\]"
@@ -127,7 +168,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Flip-flops
   set position 0
-  foreach inst $members {
+  set current_root [lindex $roots 0]
+  foreach inst $members root $roots {
+    if {$root ne $current_root} {
+      set lockup [new_cell $block $lockup_master "scan_lockup_${chain}_$lockup_count" [$inst getLocation]]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [$block findNet $current_root]
+      set previous [odb::dbNet_create $block "scan_lockup_net_${chain}_$lockup_count"]
+      [$lockup findITerm Q] connect $previous
+      incr lockup_count
+      set current_root $root
+    }
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {$output eq "NULL"} {
@@ -156,7 +207,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lockup [new_cell $block $lockup_master "scan_lockup_$chain" $out_location]
   set out_buffer [new_cell $block $buffer_master "scan_out_buffer_$chain" $out_location]
   [$lockup findITerm D] connect $previous
-  [$lockup findITerm CLK] connect $clock_net
+  [$lockup findITerm CLK] connect [$block findNet $current_root]
   set latched [odb::dbNet_create $block "scan_lockup_chain_$chain"]
   [$lockup findITerm Q] connect $latched
   [$out_buffer findITerm A] connect $latched
@@ -164,5 +215,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength $members] flip-flops"
 }
 close $chain_file
+puts "Scan lockup latches between clock roots: $lockup_count"
 
 global_connect

@@ -8,9 +8,8 @@ export PLATFORM = asap7
 export XCHG_ROOT = $(PROJECT_ROOT)
 
 # Synthesis
-# LVT comes first so that flip-flops and clock buffers are LVT. The stock
-# adder map and ABC's area script left 8x8 multipliers far short of the
-# clock on this kit, so both are replaced by plain gates and the speed script.
+# Mapping is for delay: no adder map, ABC's speed script at 943 ps, and LVT
+# first in the list so that flip-flops and clock buffers are LVT.
 export ASAP7_USE_VT          = LVT RVT SLVT
 export CORNER                = WC
 export SYNTH_HDL_FRONTEND    = slang
@@ -37,6 +36,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Clock tree and repair
 # Port budgets count from the built tree, so the SDC is read again after
 # clock tree synthesis and the stock repair there is replaced by our own.
+# Hold keeps 15 ps in hand, because a block's hold reads a few picoseconds
+# worse in the top's flat timing than alone.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0

@@ -17,11 +17,12 @@ export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(KIT_DIR)/lib/NLDM/$(m).li
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Synthesis gives 5,390 um2 of cells. The scan swap adds 430 um2, and taps,
-# port buffers and repair about 300 more, so about 6,100 um2 are placed
-# beside 7,840 um2 of macros. At 53% that asks for 26,300 um2 of core, taken
-# as 229.5 x 114.75 um (425 rows) to keep the plan's 2:1 outline. The die
-# adds four rows' height on every side.
+# Synthesis gives 5,510 um2 of cells, of which the timing-driven placer
+# drops about 450 um2 of ABC buffers. The scan swap adds 430 um2, and taps,
+# port buffers and repair about 400, so about 5,900 um2 are placed beside
+# 7,840 um2 of macros. At 53% that asks for 26,000 um2 of core, taken as
+# 229.5 x 114.75 um (425 rows) to keep the plan's 2:1 outline. The die adds
+# four rows' height on every side.
 export DIE_AREA            = 0 0 231.66 116.91
 export CORE_AREA           = 1.08 1.08 230.58 115.83
 export FOOTPRINT_TCL       = $(SLICE_DIR)/pins.tcl
@@ -44,3 +45,6 @@ export SCAN_CHAINS           = 10
 # Clock tree
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/macro_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_global_route.tcl
