@@ -8,7 +8,8 @@ THREADS ?= 4
 RTL    := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv))
 BENCH  := tb/xchg_tb.sv
-TESTS  := workload varlen backpressure config bist bist_fault resets bist_handshake latency
+# the runs and their plusargs are those of the design description
+RUNS   := python3 -c 'import json; [print(a) for a in json.load(open("designs/xchg_top.json"))["bench"]["plusargs"]]'
 
 .PHONY: all cases sim sim-build occ-test bench ci signoff clean
 
@@ -32,12 +33,11 @@ sim-build: $(SIM_DIR)/obj/Vxchg_tb
 
 sim: sim-build
 	@pass=0; fail=0; \
-	for t in $(TESTS); do \
-	  args="+test=$$t"; \
-	  if [ $$t = bist_fault ]; then args="$$args +bist_fault_inst=u_slice2.u_lane_mem_3_1 +bist_fault_addr=90 +bist_fault_bit=37"; fi; \
-	  if $(SIM_DIR)/obj/Vxchg_tb $$args +period_ns=0.943 > $(SIM_DIR)/$$t.log 2>&1 && grep -q "^BENCH PASS" $(SIM_DIR)/$$t.log && ! grep -qE "BENCH FAIL|%Error" $(SIM_DIR)/$$t.log; then \
-	    echo "PASS $$t"; pass=$$((pass+1)); else echo "FAIL $$t (see $(SIM_DIR)/$$t.log)"; fail=$$((fail+1)); fi; \
-	done; echo "sim: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+	  if $(SIM_DIR)/obj/Vxchg_tb $$args +period_ns=0.943 > $(SIM_DIR)/$$name.log 2>&1 && grep -q "^BENCH PASS" $(SIM_DIR)/$$name.log && ! grep -qE "BENCH FAIL|%Error" $(SIM_DIR)/$$name.log; then \
+	    echo "PASS $$name"; pass=$$((pass+1)); else echo "FAIL $$name (see $(SIM_DIR)/$$name.log)"; fail=$$((fail+1)); fi; \
+	done < <($(RUNS)); echo "sim: $$pass passed, $$fail failed"; [ $$pass -gt 0 ] && [ $$fail -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/sim
@@ -61,6 +61,8 @@ occ-test:
 	done; exit $$fail
 
 include flow/flow.mk
+include flow/checks.mk
+include tests/tests.mk
 
 # the checks of every landing
 ci:

@@ -65,7 +65,9 @@
       "+test=bist_fault +seed=6 +bist_fault_inst=u_slice2.u_lane_mem_3_1 +bist_fault_addr=90 +bist_fault_bit=37",
       "+test=resets +seed=7",
       "+test=bist_handshake +seed=9",
-      "+test=latency +seed=8"
+      "+test=latency +seed=8",
+      "+test=directed +seed=10",
+      "+test=bist_faults +seed=11 +bist_fault_inst=mem +bist_fault_addr=37 +bist_fault_bit=5"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

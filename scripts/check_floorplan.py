@@ -102,14 +102,13 @@ def trace_chain(block, index, lockup_cell):
             terminals = scan_successors(output_net(item))
         elif kind == "lockup":
             if item.getMaster().getName() != lockup_cell:
-                return None, f"chain {index} ends in {item.getMaster().getName()}"
+                return None, f"chain {index} passes {item.getMaster().getName()} as a lockup latch"
             terminals = scan_successors(item.findITerm("Q").getNet())
-            if len(terminals) != 1 or terminals[0][0] != "port":
-                return None, f"chain {index}: the lockup latch does not reach a port"
-            name = terminals[0][1].getName()
-            if name != f"scan_out[{index}]":
-                return None, f"chain {index} ends on {name}"
-            return length, ""
+            if len(terminals) == 1 and terminals[0][0] == "port":
+                name = terminals[0][1].getName()
+                if name != f"scan_out[{index}]":
+                    return None, f"chain {index} ends on {name}"
+                return length, ""
         else:
             return None, f"chain {index} reaches {item.getName()} without a lockup latch"
 

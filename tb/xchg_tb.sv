@@ -25,6 +25,7 @@ module xchg_tb;
   localparam real TCK_HALF_NS = 20.0;
   localparam real SCAN_HALF_NS = 5.0;
   localparam int LATENCY_LIMIT = 26;
+  localparam int MIN_ROWS_PER_KCYCLE = 990;
   localparam int PROGRESS_LIMIT = 30000;
 
   localparam int READY_ALWAYS = 0;
@@ -213,15 +214,22 @@ module xchg_tb;
   longint probes_accepted;
   longint probe_acks;
 
+  // configuration packets accepted whose acknowledgment has not left yet
+  int acks_owed;
+
   function automatic void accept_beat();
     logic [287:0] entry;
     last_accept_cycle = cycle;
     ingress_progress = 1'b1;
     if (probe_mode) begin
       probes_accepted++;
+      acks_owed++;
       return;
     end
     entry = stimulus[stimulus_index];
+    if (entry[256] && !entry[258]) begin
+      acks_owed++;
+    end
     if (entry[258]) begin
       rows_accepted++;
       segment_rows++;
@@ -286,9 +294,14 @@ module xchg_tb;
     end
   endfunction
 
+  // The barrier keeps ingress closed from a configuration packet until its acknowledgment
+  // has been taken on egress.
   always @(negedge clk) begin : ingress
     if (ingress_offered && ingress_ready) begin
       accept_beat();
+    end
+    if (acks_owed > 0 && s_axis_tready === 1'b1 && !reset_window) begin
+      fail($sformatf("s_axis_tready is 1 with %0d acknowledgments still to leave", acks_owed));
     end
     if (ingress_offered && !ingress_ready) begin
       stall_run++;
@@ -511,6 +524,9 @@ module xchg_tb;
                        egress_data, egress_user, egress_last));
       end
       probe_acks++;
+      if (acks_owed > 0) begin
+        acks_owed--;
+      end
       return;
     end
     if (!packet_open) begin
@@ -551,6 +567,9 @@ module xchg_tb;
       expected_index++;
     end
     packet_beat++;
+    if (egress_last && egress_user && acks_owed > 0) begin
+      acks_owed--;
+    end
     if (egress_last) begin
       if (!packet_skip) begin
         list_head[packet_list] = next_packet[packet_first];
@@ -799,6 +818,7 @@ module xchg_tb;
     end
     wait_cycles(RESET_CYCLES - 8);
     rst_n = 1'b1;
+    acks_owed = 0;
     reset_check = 1'b0;
     outputs_checked = 1'b1;
     fork
@@ -986,6 +1006,9 @@ module xchg_tb;
     rows = window_last_row - window_first_row;
     if (window_end_cycle > window_start_cycle) begin
       $display("FIGURE rows_per_kcycle %0d", rows * 1000 / (window_end_cycle - window_start_cycle));
+      if (rows * 1000 / (window_end_cycle - window_start_cycle) < MIN_ROWS_PER_KCYCLE) begin
+        fail($sformatf("throughput below %0d rows per 1000 cycles", MIN_ROWS_PER_KCYCLE));
+      end
     end else begin
       fail("throughput window not reached");
     end
@@ -1356,6 +1379,232 @@ module xchg_tb;
     wait_cycles(200);
   endtask
 
+  // Bench-built cases
+
+  localparam logic [7:0] OPCODE_FLUSH = 8'h04;
+
+  int stimulus_count;
+  int expected_count;
+
+  // CRC-32 of a default-schema row beat, whose only key is the 4-byte column 0
+  function automatic logic [4:0] default_dest(logic [31:0] key);
+    logic [31:0] crc;
+    logic [7:0] data;
+    crc = 32'hFFFF_FFFF;
+    for (int b = 0; b < 28; b++) begin
+      data = b < 4 ? key[8 * b +: 8] : 8'h00;
+      crc ^= {24'h0, data};
+      for (int i = 0; i < 8; i++) begin
+        crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+      end
+    end
+    crc = ~crc;
+    return crc[4:0];
+  endfunction
+
+  function automatic void add_stimulus(logic [287:0] entry);
+    stimulus[stimulus_count] = entry;
+    stimulus_count++;
+  endfunction
+
+  function automatic void add_expected(logic [255:0] data, logic user, logic last, logic [4:0] dest,
+                                       int chunks_before);
+    expected[expected_count] = {16'(chunks_before), 8'(KIND_BEAT), 1'b0, dest, user, last,
+                                32'hFFFF_FFFF, data};
+    expected_count++;
+  endfunction
+
+  // rows of the default schema to one destination, sealed as one chunk by a FLUSH
+  function automatic void add_flushed_chunk(logic [4:0] dest, int rows, logic [7:0] tag,
+                                            int chunks_before);
+    logic [31:0] values [7][32];
+    logic [31:0] key;
+    logic [255:0] beat;
+    for (int r = 0; r < rows; r++) begin
+      key = next_random();
+      while (default_dest(key) != dest) begin
+        key++;
+      end
+      values[0][r] = key;
+      for (int c = 1; c < 7; c++) begin
+        values[c][r] = next_random();
+      end
+      beat = '0;
+      for (int c = 0; c < 7; c++) begin
+        beat[32 * c +: 32] = values[c][r];
+      end
+      add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b1, 1'b1, 1'b0, beat});
+    end
+    add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b0, 1'b1, 1'b1, 240'b0, tag, OPCODE_FLUSH});
+
+    // header, null bitmaps and seven 4-byte columns in 30 beats, sequence number 0
+    beat = '0;
+    beat[7:0] = 8'(dest);
+    beat[39:32] = 8'(rows);
+    beat[47:40] = 8'd2;
+    for (int c = 0; c < 7; c++) begin
+      beat[64 + 8 * c +: 8] = 8'd4;
+    end
+    add_expected(beat, 1'b0, 1'b0, dest, 0);
+    add_expected('0, 1'b0, 1'b0, dest, 0);
+    for (int c = 0; c < 7; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        beat = '0;
+        for (int r = 8 * b; r < 8 * b + 8 && r < rows; r++) begin
+          beat[32 * (r - 8 * b) +: 32] = values[c][r];
+        end
+        add_expected(beat, 1'b0, c == 6 && b == 3, dest, 0);
+      end
+    end
+    add_expected({240'b0, tag, OPCODE_FLUSH}, 1'b1, 1'b1, 5'd0, chunks_before + 1);
+  endfunction
+
+  function automatic void build_directed_case();
+    for (int index = 0; index < STIMULUS_DEPTH; index++) begin
+      stimulus[index] = {8'(KIND_END), 280'b0};
+    end
+    for (int index = 0; index < EXPECTED_DEPTH; index++) begin
+      expected[index] = {16'b0, 8'(KIND_END), 296'b0};
+    end
+    if (default_dest(32'h2A) != 5'd27) begin
+      fail("the bench's CRC-32 does not give destination 27 for key 2A");
+    end
+    stimulus_count = 0;
+    expected_count = 0;
+    add_stimulus({8'(KIND_SEGMENT), 280'b0});
+    expected[0] = {16'b0, 8'(KIND_SEGMENT), 296'b0};
+    expected_count = 1;
+
+    // A few rows to local destination 7 of one slice, then a FLUSH. The slice seals
+    // destination 7 last in its flush scan, so the acknowledgment shows whether the barrier
+    // waited for that slice.
+    for (int slice = 0; slice < 4; slice++) begin
+      add_flushed_chunk(5'(8 * slice + 7), 3 + slice, 8'(slice), slice);
+    end
+    stimulus_segment[0] = 0;
+    index_expected();
+  endfunction
+
+  // BIST status expected for a stuck-at-0 cell at one address in every macro whose instance
+  // name holds the pattern. The cell fails first on the ascending r1 read at its own address.
+  function automatic string macro_instance(int engine, int macro);
+    if (engine == 4) begin
+      return $sformatf("dut.u_pp_mem_%0d.u_macro", macro);
+    end
+    if (macro < 16) begin
+      return $sformatf("dut.u_slice%0d.u_lane_mem_%0d_%0d.u_macro", engine, macro / 2, macro % 2);
+    end
+    if (macro == 16) begin
+      return $sformatf("dut.u_slice%0d.u_null_mem.u_macro", engine);
+    end
+    return $sformatf("dut.u_slice%0d.u_heap_mem_%0d.u_macro", engine, macro - 17);
+  endfunction
+
+  function automatic bit text_contains(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
+      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void build_fault_status(string pattern, int address, int bit_index);
+    logic [79:0] value;
+    logic [79:0] mask;
+    int depth;
+    value = 80'b011;
+    mask = 80'b111;
+    for (int engine = 0; engine < 5; engine++) begin
+      mask[3 + 14 * engine] = 1'b1;
+      for (int macro = 0; macro < (engine == 4 ? 4 : 19); macro++) begin
+        depth = engine == 4 ? 256 : (macro < 16 ? 128 : 64);
+        if (address < depth && text_contains(macro_instance(engine, macro), pattern)) begin
+          value[1] = 1'b0;
+          value[3 + 14 * engine +: 14] = {8'(address), 5'(macro), 1'b1};
+          mask[3 + 14 * engine +: 14] = '1;
+          break;
+        end
+      end
+    end
+    status_case[0] = {mask, value};
+    status_case[1] = {120'b0, 16'(bit_index), 16'(address), 7'b0, 1'b1};
+  endfunction
+
+  // scan bypass of the merge buffer
+
+  // In test mode with scan_en high the core runs on scan_clk and every clock gate is open.
+  // The bypass read data is the write data XORed with the enables and address repeated
+  // across the word. With the core held in reset the merge drives 0 on all of them, so bank
+  // 0 reads 0 and egress loads that on every edge.
+  task automatic check_scan_bypass();
+    ingress_enable = 1'b0;
+    reset_window = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (12) @(posedge scan_clk);
+    @(negedge scan_clk);
+    if (m_axis_tdata !== '0) begin
+      fail($sformatf("m_axis_tdata in test mode with the core in reset: %h", m_axis_tdata));
+    end
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail("s_axis_tready or m_axis_tvalid is not 0 in test mode with the core in reset");
+    end
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    acks_owed = 0;
+    wait_cycles(10);
+    reset_window = 1'b0;
+  endtask
+
+  task automatic run_directed();
+    start_segment(0);
+    ingress_enable = 1'b1;
+    wait_stimulus(20000);
+    wait_egress(20000, test_name);
+    $display("directed: %0d chunks and %0d acknowledgments received", chunks_received, acks_received);
+    if (chunks_received != 4 || acks_received != 4) begin
+      fail("directed: expected 4 chunks and 4 acknowledgments");
+    end
+    wait_cycles(100);
+    check_scan_bypass();
+    wait_cycles(20);
+  endtask
+
+  task automatic run_bist_alone();
+    string pattern;
+    int address;
+    int bit_index;
+    pattern = "";
+    address = -1;
+    bit_index = 0;
+    void'($value$plusargs("bist_fault_inst=%s", pattern));
+    void'($value$plusargs("bist_fault_addr=%d", address));
+    void'($value$plusargs("bist_fault_bit=%d", bit_index));
+    if (pattern.len() == 0 || address < 0) begin
+      fail("bist_faults needs +bist_fault_inst and +bist_fault_addr");
+      return;
+    end
+    build_fault_status(pattern, address, bit_index);
+    for (int l = 0; l < LISTS; l++) begin
+      list_head[l] = -1;
+    end
+    tap_reset_tms();
+    tap_ir(IR_BIST_START);
+    begin
+      logic [127:0] unused;
+      tap_dr(1, 128'h1, unused);
+    end
+    poll_bist(cycle, $sformatf("with stuck cells in every macro matching %s", pattern));
+    wait_cycles(100);
+  endtask
+
   // main sequence
 
   initial begin : main
@@ -1423,6 +1672,7 @@ module xchg_tb;
     probe_mode = 1'b0;
     probes_accepted = 0;
     probe_acks = 0;
+    acks_owed = 0;
     reset_check = 1'b0;
     reset_check_from = 0;
     quiet_cycles = 0;
@@ -1436,9 +1686,13 @@ module xchg_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    load_case();
     status_case[0] = '0;
     status_case[1] = '0;
+    if (test_name == "directed") begin
+      build_directed_case();
+    end else if (test_name != "bist_faults") begin
+      load_case();
+    end
     if (test_name == "bist" || test_name == "bist_fault" ||
         test_name == "bist_handshake") begin
       $readmemh({case_folder, test_name, "_status.hex"}, status_case);
@@ -1492,6 +1746,17 @@ module xchg_tb;
         max_cycles = 30000;
         power_up();
         run_latency();
+      end
+      "directed": begin
+        max_cycles = 30000;
+        ready_mode = READY_LIGHT;
+        power_up();
+        run_directed();
+      end
+      "bist_faults": begin
+        max_cycles = 40000;
+        power_up();
+        run_bist_alone();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -1,0 +1,123 @@
+# Target checks and flat timing, included by the top Makefile after flow.mk
+
+CHECKS_DIR      := $(BUILD_DIR)/checks
+CHECKS_THREADS  ?= 3
+CHECKS_OPENROAD  = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
+
+.PHONY: check-targets-slice check-targets-top check-targets-bad \
+	flat-timing flat-timing-inputs flat-timing-bad
+
+# Targets
+# TARGETS_DB picks the database (the routed one by default) and TARGETS_LIST
+# a subset of the level's targets, for example "slvt utilization scan" before
+# the clock tree is built.
+TARGETS_LIST      ?=
+TARGETS_LIMITS    ?=
+TARGETS_SPEF      ?=
+TARGETS_SLICE_LIB ?= $(SLICE_VIEWS)/xchg_slice_slow.lib
+TARGETS_SLICE_DB  ?= $(SLICE_RESULTS)/6_final.odb
+TARGETS_RUN = FLOW_HOME=$(FLOW_HOME) XCHG_ROOT=$(XCHG_ROOT) TARGETS_LIST='$(TARGETS_LIST)' \
+	TARGETS_LIMITS=$(TARGETS_LIMITS) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_SLICE_LIB=$(TARGETS_SLICE_LIB) \
+	$(CHECKS_OPENROAD) $(XCHG_ROOT)/scripts/checks/targets.tcl
+TARGETS_SHOW = grep -E '^(PASS|FAIL|INFO|NOTE|Targets|targets) |ERROR|^Error'
+
+check-targets-slice:
+	@mkdir -p $(CHECKS_DIR)
+	@TARGETS_LEVEL=slice TARGETS_DB=$(or $(TARGETS_DB),$(SLICE_RESULTS)/6_final.odb) $(TARGETS_RUN) \
+	  > $(CHECKS_DIR)/targets_slice.log 2>&1; status=$$?; \
+	  $(TARGETS_SHOW) $(CHECKS_DIR)/targets_slice.log; exit $$status
+
+check-targets-top:
+	@mkdir -p $(CHECKS_DIR)
+	@TARGETS_LEVEL=top TARGETS_DB=$(or $(TARGETS_DB),$(TOP_RESULTS)/6_final.odb) \
+	  TARGETS_SLICE_DB=$(TARGETS_SLICE_DB) $(TARGETS_RUN) \
+	  > $(CHECKS_DIR)/targets_top.log 2>&1; status=$$?; \
+	  $(TARGETS_SHOW) $(CHECKS_DIR)/targets_top.log; exit $$status
+
+# The check must reject a utilization target that the slice was not sized
+# for, and refuse a limits file that loosens the specification.
+BAD_TARGETS_DB ?= $(SLICE_RESULTS)/3_place.odb
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@fail=0; \
+	for case in bad_limits:utilization loose_limits:limits; do \
+	  file=$${case%%:*}; expected=$${case##*:}; log=$(CHECKS_DIR)/targets_$$file.log; \
+	  if TARGETS_LEVEL=slice TARGETS_DB=$(BAD_TARGETS_DB) TARGETS_LIST='slvt utilization' \
+	      TARGETS_LIMITS=$(XCHG_ROOT)/tests/cases/checks_targets_$$file.txt \
+	      FLOW_HOME=$(FLOW_HOME) XCHG_ROOT=$(XCHG_ROOT) $(CHECKS_OPENROAD) \
+	      $(XCHG_ROOT)/scripts/checks/targets.tcl > $$log 2>&1; then \
+	    echo "FAIL  checks_targets_$$file was accepted"; fail=1; \
+	  elif grep -q "^FAIL  $$expected " $$log; then \
+	    grep "^FAIL  $$expected " $$log | head -1; \
+	    echo "PASS  checks_targets_$$file is rejected"; \
+	  else \
+	    echo "FAIL  checks_targets_$$file failed for another reason (see $$log)"; fail=1; \
+	  fi; \
+	done; exit $$fail
+
+# Flat timing
+# Each level's final netlist and parasitics come from its sign-off run. Every
+# mode is timed at both corners, one sta session each, three at a time.
+FLAT_TOP_RUN          ?= $(BUILD_DIR)/signoff/xchg_top
+FLAT_SLICE_RUN        ?= $(BUILD_DIR)/signoff/xchg_slice
+FLAT_TOP_NETLIST      ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_SLICE_NETLIST    ?= $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_TOP_PARASITICS   ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_SLICE_PARASITICS ?= $(FLAT_SLICE_RUN)/parasitics
+FLAT_DEVELOPMENT      ?= 0
+FLAT_OUT              ?= $(CHECKS_DIR)/flat_timing
+FLAT_JOBS             ?= 3
+FLAT_MODES   := func shift capture bist
+FLAT_CORNERS := slow fast
+
+FLAT_ENV = FLAT_ROOT=$(XCHG_ROOT) FLAT_OUT=$(FLAT_OUT) FLAT_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
+	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT)
+FLAT_STA = sta -no_init -no_splash -threads 1 -exit $(XCHG_ROOT)/scripts/checks/flat_timing.tcl
+
+flat-timing:
+	@rm -rf $(FLAT_OUT); mkdir -p $(FLAT_OUT)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo "$$mode $$corner"; done; done | \
+	  xargs -P $(FLAT_JOBS) -L 1 sh -c 'FLAT_MODE=$$0 FLAT_CORNER=$$1 $(FLAT_ENV) $(FLAT_STA) > $(FLAT_OUT)/$${0}_$$1.log 2>&1' || true
+	@fail=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	  grep -E "^(FAIL|PASS|NOTE)  " $$log || echo "FAIL  $$mode $$corner: no result in $$log"; \
+	  grep -q "^flat_timing $$mode $$corner .*: PASS$$" $$log || fail=1; \
+	done; done; \
+	echo "flat-timing: $$([ $$fail = 0 ] && echo PASS || echo FAIL), reports in $(FLAT_OUT)"; exit $$fail
+
+# Development inputs from placed databases, written in the layout of a
+# sign-off run: make flat-timing-inputs, then make flat-timing with
+# FLAT_TOP_RUN and FLAT_SLICE_RUN set to build/checks/flat_inputs/LEVEL and
+# FLAT_DEVELOPMENT=1.
+FLAT_INPUT_STAGE ?= 3_place
+FLAT_INPUTS      := $(CHECKS_DIR)/flat_inputs
+
+flat-timing-inputs:
+	FLAT_INPUT_DB=$(SLICE_RESULTS)/$(FLAT_INPUT_STAGE).odb FLAT_INPUT_DIR=$(FLAT_INPUTS)/xchg_slice \
+	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) $(XCHG_ROOT)/scripts/checks/flat_timing_inputs.tcl \
+	  > $(CHECKS_DIR)/flat_inputs_slice.log 2>&1
+	FLAT_INPUT_DB=$(TOP_RESULTS)/$(FLAT_INPUT_STAGE).odb FLAT_INPUT_DIR=$(FLAT_INPUTS)/xchg_top \
+	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) $(XCHG_ROOT)/scripts/checks/flat_timing_inputs.tcl \
+	  > $(CHECKS_DIR)/flat_inputs_top.log 2>&1
+
+# Flat timing must refuse parasitics of the wrong level (slow) and a missing
+# SPEF (fast). The netlists are the ones that flat-timing would read.
+flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_timing_bad
+	@fail=0; \
+	for case in "slow:holds the parasitics of xchg_top" "fast:parasitics .* are missing"; do \
+	  corner=$${case%%:*}; expected=$${case#*:}; log=$(CHECKS_DIR)/flat_timing_bad/$$corner.log; \
+	  if FLAT_MODE=func FLAT_CORNER=$$corner $(FLAT_ENV) FLAT_OUT=$(CHECKS_DIR)/flat_timing_bad \
+	      FLAT_SLICE_PARASITICS=$(XCHG_ROOT)/tests/cases/checks_flat_parasitics $(FLAT_STA) > $$log 2>&1; then \
+	    echo "FAIL  flat timing accepted tests/cases/checks_flat_parasitics at $$corner"; fail=1; \
+	  elif grep -q "^FAIL  .*$$expected" $$log; then \
+	    grep "^FAIL  " $$log | head -1; \
+	    echo "PASS  flat timing rejects tests/cases/checks_flat_parasitics at $$corner"; \
+	  else \
+	    echo "FAIL  flat timing failed for another reason at $$corner (see $$log)"; fail=1; \
+	  fi; \
+	done; exit $$fail
