@@ -26,11 +26,6 @@ if {$mode in {shift capture}} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 }
 create_clock -name tck -period 40000 [get_ports tck]
-if {$mode eq "shift"} {
-  # Shift: clk and scan_clk meet only in the controller's clock multiplexer
-  # (u_occ/u_clock_mux), which passes one of them at a time.
-  set_clock_groups -physically_exclusive -group clk -group scan_clk
-}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -61,6 +56,14 @@ if {!$flow_run} {
   set_case_analysis [lindex $test_values 0] [get_ports test_mode]
   # Mode selection by the static test controls
   set_case_analysis [lindex $test_values 1] [get_ports scan_en]
+}
+
+# In shift, scan_en holds the clock controller's pulse counter at zero two clk
+# cycles after it rises, so the fast clock gate stays shut and the clock
+# multiplexer passes scan_clk alone. clk then reaches only the controller.
+if {$mode eq "shift"} {
+  # Shift: the controller's fast clock is held low
+  set_case_analysis 0 [get_pins u_occ/u_clock_mux/B]
 }
 
 # The ping-pong macros take every input from the top's BIST engine in bist
@@ -135,18 +138,12 @@ set_input_delay {*}$scan_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$scan_edge -min 0 $scan_outputs
-# test_mode and scan_en are constant in every sign-off mode. The flow times
-# them from the clock edge only, so that they never pose as critical paths.
+# test_mode and scan_en are constant in every sign-off mode. The flow leaves
+# them free, so that shift paths get hold repair, and times scan_en from the
+# clock edge to every scan enable in one core cycle.
 if {$flow_run} {
-  set_input_delay {*}$scan_edge -max 0 $test_inputs
-  set_input_delay {*}$scan_edge -min 0 $test_inputs
-}
-
-# In test mode the TAP's data registers belong to the scan chains and run on
-# scan_clk, while the TAP pins stay timed against tck.
-if {$mode in {shift capture}} {
-  # Test modes: TAP pins do not feed the scan-clocked data registers
-  set_false_path -from $tap_inputs -to [get_clocks scan_clk]
+  set_input_delay {*}$scan_edge -max 0 [get_ports scan_en]
+  set_input_delay {*}$scan_edge -min 0 [get_ports scan_en]
 }
 
 # Crossings
@@ -160,20 +157,24 @@ set_max_delay 2000 -ignore_clock_latency -from $request_launch -to $request_capt
 # TAP to core: the BIST request, synchronized in the core domain
 set_false_path -hold -from $request_launch -to $request_capture
 
-set status_capture [get_pins u_tap/u_status_sync/first_stage*/D]
-# Core to TAP: acknowledge, done and busy, synchronized in the TAP domain
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks $core_clock] -to $status_capture
-# Core to TAP: acknowledge, done and busy, synchronized in the TAP domain
-set_false_path -hold -from [get_clocks $core_clock] -to $status_capture
-
 # The status word is held by the core from before done rises until the next
 # BIST start, and the TAP samples it only after done has passed two
-# synchronizer stages (two TAP cycles), so 5 ns of skew is harmless.
-set status_word [get_pins u_tap/status_register*/D]
-# Core to TAP: held status word, qualified by the synchronized done bit
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks $core_clock] -to $status_word
-# Core to TAP: held status word, qualified by the synchronized done bit
-set_false_path -hold -from [get_clocks $core_clock] -to $status_word
+# synchronizer stages (two TAP cycles), so 5 ns of skew is harmless. In shift
+# the core and the TAP's data registers both run on scan_clk, and these paths
+# are timed as they are.
+if {$mode ne "shift"} {
+  set status_capture [get_pins u_tap/u_status_sync/first_stage*/D]
+  # Core to TAP: acknowledge, done and busy, synchronized in the TAP domain
+  set_max_delay 2000 -ignore_clock_latency -from [get_clocks $core_clock] -to $status_capture
+  # Core to TAP: acknowledge, done and busy, synchronized in the TAP domain
+  set_false_path -hold -from [get_clocks $core_clock] -to $status_capture
+
+  set status_word [get_pins u_tap/status_register*/D]
+  # Core to TAP: held status word, qualified by the synchronized done bit
+  set_max_delay 5000 -ignore_clock_latency -from [get_clocks $core_clock] -to $status_word
+  # Core to TAP: held status word, qualified by the synchronized done bit
+  set_false_path -hold -from [get_clocks $core_clock] -to $status_word
+}
 
 # Asynchronous resets and the clock controller's scan_en synchronizer
 set reset_pins [get_pins -of_objects [get_cells {u_occ/* u_tap/*}] -filter "direction == input && (name == RESETN || name == SETN)"]
@@ -186,3 +187,68 @@ set_false_path -hold -from [get_ports {rst_n trst_n}] -to $reset_pins
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n scan_en test_mode}] -to $async_capture
 # Asynchronous inputs into the first synchronizer stages of the core domain
 set_false_path -hold -from [get_ports {rst_n scan_en test_mode}] -to $async_capture
+
+# Test-mode crossings
+# In shift the interface registers and clock gates run on scan_clk while the
+# stream ports stay timed against clk. Those paths carry nothing in shift,
+# because scan_en selects every scan input and opens every clock gate, so each
+# only has to settle within one shift cycle.
+if {$mode eq "shift"} {
+  set stream_inputs [concat $ingress_inputs $egress_inputs]
+  set stream_outputs [concat $ingress_outputs $egress_outputs]
+  # Shift: stream inputs into scan-clocked registers and clock gates
+  set_max_delay 10000 -ignore_clock_latency -from $stream_inputs -to [get_clocks scan_clk]
+  # Shift: stream inputs into scan-clocked registers and clock gates
+  set_false_path -hold -from $stream_inputs -to [get_clocks scan_clk]
+  # Shift: scan-clocked registers to the stream outputs
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to $stream_outputs
+  # Shift: scan-clocked registers to the stream outputs
+  set_false_path -hold -from [get_clocks scan_clk] -to $stream_outputs
+}
+
+# In test mode the TAP's data registers run on scan_clk while tms and tdi stay
+# timed against tck. The TAP is used only with test_mode low, so in test mode
+# tms and tdi only have to settle within one tck period.
+if {$mode in {shift capture}} {
+  # Test modes: TAP pins into the scan-clocked data registers
+  set_max_delay 40000 -ignore_clock_latency -from $tap_inputs -to [get_clocks scan_clk]
+  # Test modes: TAP pins into the scan-clocked data registers
+  set_false_path -hold -from $tap_inputs -to [get_clocks scan_clk]
+}
+
+# Scan hops between the core and TAP clock branches
+# Where a chain passes between the core flip-flops and the TAP's data
+# registers, a lockup latch launches into the other branch. Outside shift the
+# two branches run on unrelated clocks and scan_en is low, so the hop carries
+# nothing, but it is still held to one core cycle. In shift both branches run on
+# scan_clk and the hop is timed as it is.
+set hop_latches [get_cells -quiet scan_hop_lockup_*]
+if {$mode ne "shift" && [llength $hop_latches] > 0} {
+  # Scan hops out of the lockup latches, outside shift
+  set_max_delay 943 -ignore_clock_latency -from $hop_latches
+  # Scan hops out of the lockup latches, outside shift
+  set_false_path -hold -from $hop_latches
+}
+
+# Flow-only bounds
+# The layout flow times one functional mode with the test controls free and
+# reads these constraints before the chains exist. Every path between clk and
+# tck that the crossings above do not name is then a scan hop or scan_en
+# reaching the TAP's data registers, which run on scan_clk whenever scan_en
+# can change, so each is held to one core cycle. test_mode is static and is
+# set before any clock runs, so its paths get the same 2 ns bound as the
+# asynchronous inputs rather than a core clock edge.
+if {$flow_run} {
+  # Flow: scan paths from the core branch into the TAP's data registers
+  set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+  # Flow: scan paths from the core branch into the TAP's data registers
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  # Flow: scan paths from the TAP's data registers into the core branch
+  set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+  # Flow: scan paths from the TAP's data registers into the core branch
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # Flow: static test_mode
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports test_mode]
+  # Flow: static test_mode
+  set_false_path -hold -from [get_ports test_mode]
+}

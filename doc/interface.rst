@@ -347,8 +347,8 @@ and BIST. In functional use ``scan_en`` is 0 and ``scan_clk`` may be held low. I
 test mode ``scan_en`` = 1 shifts every chain on ``scan_clk``. When ``scan_en``
 falls the clock controller gives exactly two ``clk`` pulses, launch and capture,
 and then none until ``scan_en`` rises again. ``scan_en`` changes only while
-``scan_clk`` is low. Chains 10k to 10k+9 run through slice k and chains 40 to 47
-through the top. ``scan_out`` is tied low in RTL and driven by the chains after
+``scan_clk`` is low. Chain 10k+j runs through chain j of slice k and then through
+top flip-flops, and chains 40 to 47 run through the top alone. ``scan_out`` is tied low in RTL and driven by the chains after
 stitching.
 
 

@@ -381,7 +381,9 @@ Every configuration packet, whatever its opcode and status, is a barrier:
 #. It waits until every slice reports ``cfg_idle`` and the merge buffer and
    egress are empty.
 #. It applies the packet if its status is 0.
-#. It sends the acknowledgment and opens ingress again.
+#. It sends the acknowledgment and opens ingress again once egress has taken
+   the acknowledgment's beat, so ``s_axis_tready`` stays 0 from the packet's
+   accept until that beat has left.
 
 Rows received before the packet therefore finish under the old configuration,
 and the acknowledgment follows all of their chunks.
@@ -498,15 +500,15 @@ with its test enable on ``scan_en``, so every gated register shifts. Every
 flip-flop is on a chain except the OCC's, the TAP controller's state, the
 instruction register and the BIST request flip-flop.
 
-There are 48 chains. Chains 10k to 10k+9 run inside slice k and chains 40 to 47
-inside the top. Chains are stitched in placement order and every chain must lie
+There are 48 chains, stitched in placement order, and every chain must lie
 within 5% of one length, which we take as the longest at most 5% above the
-shortest. About 20,000 flip-flops give about 420 per chain and a shift of about
-4.2 us per pattern at 100 MHz. The split of 10 chains per slice and 8 in the top
-balances only when the top has about 0.8 times the flip-flops of one slice, so
-the counts from the first synthesis decide whether the split stands.
-
-Measured at synthesis: flip-flops per slice and in the top, to be entered.
+shortest. The slice has 5,922 scan flip-flops in 10 chains of 592 or 593, and
+the top has 8,458 of its own, far more than the planned 8 top chains of about
+590 can hold. So the top extends every slice chain as well. Chain 10k+j runs
+through chain j of slice k and then through 77 to 79 top flip-flops near that
+slice's ``scan_out[j]`` pin, and chains 40 to 47 hold the rest of the top. The
+placed top (run top-place-1) has 48 chains of 667 to 672 flip-flops, 0.75%
+apart, and a shift of about 6.7 us per pattern at 100 MHz.
 
 A lockup latch (DLLx1) sits wherever a chain leaves or enters a slice, and
 wherever it passes between the core and TCK clock branches.
@@ -545,9 +547,12 @@ section BIST status.
 
 Every macro sits behind a wrapper with the BIST multiplexers on all of its
 inputs, selected by ``bist_sel``, and a scan bypass on its read data. While
-``test_mode`` is 1 the read data is a function of the wrapper's data, address
-and enable inputs, so the logic around the macro can be observed and controlled
-in capture. The bypass follows section 4 (the test circuit) of *Configurable
+``test_mode`` is 1 the read data is the macro's write data XORed bit by bit
+with a fold of its other inputs, so the logic around the macro can be observed
+and controlled in capture. For the single-port macros the fold is the enable,
+the write enable and the address, repeated across the word. For the register
+files the low bits of the fold are the read and write enables and the read and
+write addresses, and the remaining bits are the write mask. The bypass follows section 4 (the test circuit) of *Configurable
 DRAM Macro Design for 2,112 Derivative Organizations to be Synthesized Using
 Memory Generator*. Read data is valid the cycle after a read and holds
 otherwise.
@@ -637,8 +642,12 @@ top region takes the link repeaters, hold buffers and routing, and no added
 logic.
 
 The outline is fixed at RTL freeze from a placed and hold-repaired trial, not
-from synthesized area. Measured in the top's floorplan run: Q and die size as
-built, to be entered.
+from synthesized area. The placed slice measures 231.66 by 116.91 um, about 15%
+wider than the plan's 200 um, so two slices side by side with a 12 um channel
+between them and at either die edge set 2Q = 2 x 231.66 + 36 = 499.32 um and
+Q = 249.66 um (run top-place-1). The bounding box is 499.32 by 499.32 um and the
+L, without the notch, covers 186,990 um2. These are the trial's figures. The
+outline is fixed at RTL freeze.
 
 Slices route on M1 to M6 and have their supply pins on M6 straps over the whole
 block. The top routes signals on M1 to M7 and has a power mesh on M8 and M9 over

@@ -98,3 +98,4 @@ clean-slice:
 # Top
 synth-top:
 	$(ORFS_TOP) synth
+include $(XCHG_ROOT)/flow/top/top.mk

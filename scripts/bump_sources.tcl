@@ -1,12 +1,9 @@
 # Bump feed points of the top as sign-off power sources
-#
-#   openroad -exit scripts/bump_sources.tcl
-#
-# Environment: TOP_DB, the top's database with its grid (default: the final database), and
-# BUMP_SOURCES, the TOML file written (default build/top/bump_sources.toml). The file holds
-# the [power] sources of the top's sign-off configuration.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+# Inputs
+# TOP_DB names the database with the grid (the final one by default), and BUMP_SOURCES the
+# TOML file written, which holds the [power] sources of the top's sign-off configuration.
 set results [file join $root build top results asap7 xchg_top base]
 set database [file join $results 6_final.odb]
 if {[info exists ::env(TOP_DB)]} {

@@ -1,9 +1,4 @@
 # Early static IR drop of the top grid, before placement
-#
-#   openroad -exit -threads 4 scripts/ir_early.tcl
-#
-# Environment: SLICE_LEF (default build/slice/views/xchg_slice.lef), IR_EARLY_DIR for the
-# reports (default build/top/ir_early), SLICE_LOGIC_MW and TOP_LOGIC_MW for the logic power.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
@@ -13,6 +8,9 @@ proc setting {name default} {
   }
   return $default
 }
+# Inputs
+# SLICE_LEF and IR_EARLY_DIR can point at another abstract and report folder, and
+# SLICE_LOGIC_MW and TOP_LOGIC_MW replace the logic power estimates below.
 set slice_lef [setting SLICE_LEF [file join $root build slice views xchg_slice.lef]]
 set out [setting IR_EARLY_DIR [file join $root build top ir_early]]
 file mkdir $out
@@ -33,7 +31,7 @@ set file [open $netlist w]
 puts $file "module xchg_top ();"
 foreach index {0 1 2 3} {
   puts $file "  xchg_slice u_slice$index ();"
-  puts $file "  fakeram_256x128 \\u_pp_mem_$index.u_macro  ();"
+  puts $file "  fakeram_256x128 \\u_pp_mem_$index/u_macro  ();"
 }
 puts $file "endmodule"
 close $file
@@ -52,7 +50,7 @@ initialize_floorplan -die_area [list 0 0 $side $side] \
 source [file join $platform openRoad make_tracks.tcl]
 source [file join $root flow top floorplan.tcl]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 # Grid
 source [file join $root flow top pdn.tcl]
@@ -119,13 +117,14 @@ foreach slice [lsort [lmap inst [$block getInsts] {
 }
 
 # Loads
-# A slice's macros draw 16 x 3.0 + 1.5 + 2 x 4.5 = 58.5 mW, and its logic comes on top. The
-# top's logic is spread evenly over the tap cells of the top region, the band between the
-# south row and y = Q, and each ping-pong macro draws 4.0 mW.
+# A slice's macros draw 16 x 3.0 + 1.5 + 2 x 4.5 = 58.5 mW, and its logic about 50 mW, from a
+# vectorless run of the placed slice at 10% toggle rate, until the workload's power replaces it.
+# We give the top's logic 40 mW on the same footing and spread it evenly over the tap cells of
+# the top region, the band between the south row and y = Q. Each ping-pong macro draws 4.0 mW.
 set slice_macro_mw [expr {16 * 3.0 + 1.5 + 2 * 4.5}]
-set slice_logic_mw [setting SLICE_LOGIC_MW 25.0]
+set slice_logic_mw [setting SLICE_LOGIC_MW 50.0]
 set slice_mw [expr {$slice_macro_mw + $slice_logic_mw}]
-set top_logic_mw [setting TOP_LOGIC_MW 20.0]
+set top_logic_mw [setting TOP_LOGIC_MW 40.0]
 set ram_mw 4.0
 set q [expr {$side / 2.0}]
 set band_low [expr {[[[$block findInst u_slice2] getBBox] yMax] / double($dbu)}]
@@ -182,6 +181,7 @@ proc load_slices {model net} {
 # figure. The spread run takes the slice off the net, so it comes second.
 set supply 0.7
 set limit_pct 1.9
+set grid_over 0
 set report [open [file join $out ir_early.txt] w]
 puts $report [format "loads: slices 4 x %.1f mW (macros %.1f), ping-pong 4 x %.1f mW, top logic %.1f mW,\
   total %.1f mW at %.2f V" $slice_mw $slice_macro_mw $ram_mw $top_logic_mw $total_mw $supply]
@@ -221,7 +221,13 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
       [expr {1e3 * $worst}] $pct $where [expr {$pct <= $limit_pct ? "within" : "over"}] $limit_pct]
     puts "IR early $line"
     puts $report $line
+    if {$model eq "spread" && $pct > $limit_pct} {
+      set grid_over 1
+    }
   }
 }
 close $report
 write_db [file join $out ir_early.odb]
+if {$grid_over} {
+  utl::error FLW 821 "the top grid alone drops more than the top share of $limit_pct%"
+}

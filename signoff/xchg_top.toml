@@ -57,6 +57,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow; scan_out is tied low in the RTL"
 
+# lockup latches at every chain end and where a chain passes between clock branches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_hop_lockup_*"]
+reason = "DLLx1 lockup latches that the layout flow adds at every chain end and where a chain passes between the core and TAP clock branches"
+
 # clk in shift mode: the core clock is scan_clk then, but clk is still defined at its port
 [[timing.clock]]
 name = "clk"
@@ -111,6 +117,7 @@ load_ff = 6
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(SLICE_LEF) $(KIT_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_fast.lib $(PING_PONG_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_typical.lib $(PING_PONG_LIB)
 export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -42,7 +43,7 @@ export IO_CONSTRAINTS      = $(TOP_DIR)/pins.tcl
 export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/scan_swap.tcl
 
 # Pins
 # 107 test, clock and reset pins share the 12 um channel between S2 and S3, which needs M7 as
@@ -51,11 +52,27 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-# Placement and routing
-export PLACE_DENSITY     = 0.55
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL     = $(TOP_DIR)/fastroute.tcl
+# Placement and scan
+# Chain 10k+j runs through chain j of slice k and then through top flip-flops,
+# so the slice's own chain table sets the length of every chain.
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS           = 48
+export SLICE_SCAN_CHAINS     = 10
+export SLICE_CHAIN_TABLE    ?= $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/base/scan_chains.tsv
+
+# Clock tree
+# The slices stay on the tree and are balanced by the insertion delay of their
+# views. The ping-pong macros come off before the tree and go onto the register
+# tree after it.
+export PRE_CTS_TCL  = $(TOP_DIR)/macro_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
                              -drc_report_iter_step 5 -verbose 1
 

@@ -1,8 +1,6 @@
 # Global route of the placed top, for the congestion where the links cross the corner
 
-# Run through the flow's "run" target, which provides the flow's variables. The router stops
-# after three rounds of rip-up instead of fifty: on this die a full run takes hours, and the
-# overflow that is left after three rounds is the figure we track.
+# Run through the flow's "run" target, which provides the flow's variables.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -10,6 +8,5 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-global_route -congestion_iterations 3 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/xchg_global_route_congestion.rpt
+global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/xchg_global_route_congestion.rpt
 write_guides $::env(RESULTS_DIR)/xchg_global_route.guide

@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] bump_sites.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set side [expr {[[$block getDieArea] dx] / double($dbu)}]
-set q [expr {$side / 2.0}]
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -23,7 +21,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Upper mesh
-# M7 joins the slices' M6 pins and the M6 straps to the mesh. M8 and M9 carry the current from
+# M7 joins the slices' M6 pins and the M6 straps to the mesh, a VDD and a VSS strap in every
+# 10.8 um, which leaves S0's link wires most of M7 across S1. M8 and M9 carry the current from
 # the bumps. Their straps are 1.6 um wide at a pitch of 50/9 um for each net, so that every VDD
 # bump row and column of the bump grid lies on a VDD strap centre and every VSS one, half a bump
 # pitch away, on a VSS strap centre. The 1.18 um between straps meets the 1.0 um spacing that
@@ -47,7 +46,8 @@ foreach layer {M8 M9} origin [list $core_y $core_x] centre [lreverse $vdd_centre
 }
 
 # Vias
-# Cut pitches keep pdngen's via arrays within the deck's V6 and V8 spacing.
+# pdngen's default arrays break the V6 spacing rule and the GDS check of V8, so both get a
+# cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -26,7 +26,7 @@ picture-top:
 
 # Early grid analysis, from the slice's abstract alone
 ir-early-top:
-	SLICE_LEF=$(SLICE_VIEWS)/xchg_slice.lef IR_EARLY_DIR=$(TOP_WORK)/ir_early \
+	FLOW_HOME=$(FLOW_HOME) SLICE_LEF=$(SLICE_VIEWS)/xchg_slice.lef IR_EARLY_DIR=$(TOP_WORK)/ir_early \
 	$(TOP_OPENROAD) $(XCHG_ROOT)/scripts/ir_early.tcl
 
 # Feed points for the sign-off configuration's [power] sources
