@@ -68,3 +68,7 @@ include flow/gate.mk
 # the checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# both levels to GDS, sign-off and the project's own checks (hours)
+signoff:
+	bash scripts/signoff.sh

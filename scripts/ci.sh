@@ -39,8 +39,10 @@ step lock signoff lock
 step model make check-model
 step cases_current bash -c 'make cases && git diff --exit-code -- tests/cases'
 step occ make occ-test
-step top_function verdict signoff run signoff/xchg_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top"
-step slice_function verdict signoff run signoff/xchg_slice.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_slice"
+step fourstate make fourstate
+step fourstate_bad_input make fourstate-bad
+step top_function verdict signoff run signoff/xchg_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_top"
+step slice_function verdict signoff run signoff/xchg_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_slice"
 
 if wait $place_pid; then
   echo "PASS slice_place"
@@ -52,9 +54,14 @@ else
 fi
 
 step slice_early verdict signoff run signoff/xchg_slice.toml --early build/slice/results/asap7/xchg_slice/base/3_place.odb -j 6
-step top_early bash -c 'make views-slice FLOW_CORES=6 && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6'
-step floorplan make check-floorplan-slice CHECK_DB=build/slice/results/asap7/xchg_slice/base/3_place.odb
-step floorplan_bad_input make check-floorplan-bad CHECK_DB=build/slice/results/asap7/xchg_slice/base/3_place.odb
+step top_early bash -c 'make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6'
+placed=build/slice/results/asap7/xchg_slice/base/3_place.odb
+step floorplan make check-floorplan-slice CHECK_DB=$placed
+step floorplan_bad_input make check-floorplan-bad CHECK_DB=$placed
+step targets make check-targets-slice TARGETS_DB=$placed TARGETS_LIST="slvt utilization scan"
+step targets_bad_input make check-targets-bad BAD_TARGETS_DB=$placed
+step scan_shift make scan-shift-slice NETLIST=3_place
+step scan_shift_bad_input make scan-shift-slice-bad NETLIST=3_place
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

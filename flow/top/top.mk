@@ -3,13 +3,22 @@
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/xchg_top/base
 TOP_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: floorplan-top place-top global-route-top timing-top picture-top ir-early-top bump-sources-top
+.PHONY: floorplan-top place-top cts-top route-top final-top global-route-top timing-top picture-top ir-early-top bump-sources-top
 
 floorplan-top: synth-top
 	$(ORFS_TOP) floorplan
 
 place-top: floorplan-top
 	$(ORFS_TOP) place
+
+cts-top: place-top
+	$(ORFS_TOP) cts
+
+route-top: cts-top
+	$(ORFS_TOP) route
+
+final-top: route-top
+	$(ORFS_TOP) finish
 
 global-route-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(XCHG_ROOT)/flow/top/global_route.tcl \
