@@ -8,13 +8,20 @@ the plan. A second review of the revised plan found three more (R2-1 to R2-3).
 None is waived.
 
 The last column names the testbench runs (workload, varlen, backpressure,
-config, bist, bist_fault, resets, bist_handshake, latency), the stand-alone OCC
-check, or the flow run that covers each finding. Every named bench run and the
-OCC check (with its four faulty controllers, each caught) pass on the RTL at the
-commit that the README's table names. They ran on the RTL only, not yet on a
-netlist. The flow items of DR-9, DR-10 and DR-11 are still open: the top's
-global route has not converged, no clock tree is built yet, and the early grid
-analysis of the top is not recorded.
+config, bist, bist_fault, resets, bist_handshake, latency, directed,
+bist_faults), the stand-alone OCC check, or the flow run that covers each
+finding. Every named bench run and the OCC check (with its four faulty
+controllers, each caught) pass on the RTL at the commit that the README's table
+names. The BIST runs also pass with the placed netlists of the top and the
+slices; the other runs ran on the RTL only.
+
+The flow items stand as follows. DR-10 is covered by run slice-cts-2: with the
+macro clocks 20 to 80 ps early, no hold buffer ends at a macro input, and the
+6,220 hold buffers are on the scan shift paths. DR-11 is covered by run
+top-ir-early-2, whose early grid run gives 1.15% against the top's share of
+1.9%, while static IR at both levels on the workload is still to come. DR-9 is
+open, because the top's global route of run top-grt-1 had not converged when it
+was stopped. The channel widths are held by the target check.
 
 =====  ========  ======================  ======================  ==================
 ID     Severity  Failing case            Fix                     Test or

@@ -418,8 +418,8 @@ banks and writes into the bank that is not being read.
 A row with variable data takes 1 + ceil(L/32) ingress beats and at most one
 extra cycle for the heap read-merge-write.
 
-Measured in run workload: rows per 1,000 cycles (``FIGURE rows_per_kcycle``), at
-least 990 required, to be entered.
+Measured in run workload: 1,000 rows per 1,000 cycles (``FIGURE
+rows_per_kcycle``), against at least 990 required. The run fails below 990.
 
 From the seal to the header on ``m_axis`` takes at most 16 cycles without
 contention. The header is sent first and the merge cuts through, so the plan
@@ -436,7 +436,9 @@ order bookkeeping and egress register  2
 total, against 16 allowed              9
 =====================================  ======
 
-Measured in run latency: cycles from seal to header, to be entered.
+Measured in run latency: 17 cycles from the accept of the sealing row to the
+header, of which 5 are the row path from ingress to the seal. The bench's limit
+is 26 cycles from that accept.
 
 
 Clocks, modes and resets
@@ -574,8 +576,10 @@ lane memory, 176 or 152 words for eight destinations against the macro's 128.
 Fewer lanes therefore need a new layout and a new drain plan before the
 throughput budget can be checked again.
 
-Measured at synthesis: cells per slice and in the top, which decide the lane
-count, to be entered.
+Measured at the first synthesis: 41,478 cells per slice with its 19 macros and
+41,566 in the top with the slices and ping-pong macros as single cells, both
+about twice the estimates. The lane count stays 8, because the 128x64 lane
+macro's depth fits only the 8-lane diagonal layout.
 
 
 Partitions and floorplan
@@ -673,8 +677,10 @@ The customer estimates 21,000 cells per slice, about 2,800 um2, and 17,000 in
 the top, so the block has about 101,000 placed cells. At 53% utilization a slice
 needs (2,800 + 7,840) / 0.53, about 20,100 um2, which is about 200 by 100 um.
 
-Measured at synthesis and after placement: cells and utilization of the slice
-and the top, to be entered.
+Measured after placement: the slice holds 13,893 um2 of cells and macros at 53%
+utilization on a 231.66 by 116.91 um die (run slice-place-3), and 51,471
+instances after its clock tree. The top holds 52,073 standard cells besides the
+slices and macros, at 49% of its core (run top-place-1).
 
 Ingress has an input delay of 380 ps, which leaves 943 − 30 − 380 = 533 ps from
 the port to the first register. Egress has an output delay of 330 ps, which
@@ -724,5 +730,7 @@ VDD and VSS bumps each lie on a 50 um grid, offset from each other by half a
 pitch, about 60 of each over the L. Sign-off feeds the grid at the bump
 footprints.
 
-Measured in the early grid run and at sign-off: static drop of the top and the
-slice, and the workload's logic power, to be entered.
+Measured in the early grid run (top-ir-early-2): 1.15% on VDD in the top grid
+with 108.5 mW per slice, of which 50 mW is an estimate of the slice's logic. The
+static drop of each level on the workload's power comes from sign-off, not run
+yet.

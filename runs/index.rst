@@ -14,6 +14,14 @@ slice-place-1   xchg_slice  c558bc2  placement   -69.0    -10,433.5             
 slice-place-2   xchg_slice  2cc91ed  placement   -2.1     -2.1                       53% utilization, chains 592 to 593
 top-trial-1     xchg_top    2cc91ed  placement                        not converged  L outline, notch kept empty
 top-synth-1     xchg_top    32afe59  synthesis                                       41,566 cells, slices as blocks
+slice-place-3   xchg_slice  3b748fb  placement   +7.9     0                          rebuilt in a new session, 53%, 10 chains
+slice-cts-1     xchg_slice  3b748fb  clock tree  -555                                stopped: macro clocks 443 to 846 ps
+slice-cts-2     xchg_slice  3b748fb  clock tree  +1.6     0                          hold +14.9 (15 margin), 6,220 hold buffers
+slice-grt-1     xchg_slice  3b748fb  global rt   +0.01    0           0              577 more hold buffers, no antenna fault
+slice-drt-1     xchg_slice  3b748fb  detail rt                                       running; 20,801 violations after pass 0
+top-place-1     xchg_top    709db42  placement   0.0      0                          Q 249.66 um, 48 chains of 667 to 672
+top-grt-1       xchg_top    709db42  global rt                        not converged  stopped after 29 and 12 extra iterations
+top-ir-early-2  xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
 ==============  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -83,8 +91,124 @@ buffers (4 beats of 263 bits per slice) hold about 4,200 flip-flops; they exist 
 merge writes one beat per cycle for all four slices. The crossbar, CRC and link registers
 make up most of the rest. No logic was added or cut to move the count.
 
+slice-place-3
+=============
+
+The slice was rebuilt from the committed files, with the scan
+stitching that groups flip-flops by clock root. Placement repair ended at +7.9 ps
+(func, capture and bist at SS) with 53% utilization (13,893 um2 on the 231.66 x
+116.91 um die), and the stitching gave 10 chains of 592 or 593 flip-flops with no
+clock-root change inside a chain::
+
+    Scan group on clk: 5922 flip-flops
+    Scan lockup latches between clock roots: 0
+    worst slack max 7.9
+
+slice-cts-1 and slice-cts-2
+===========================
+
+In the first tree the macro clock pins were hung straight on the nearest tree
+buffers' nets. Up to five macros landed on one net, with over 1 ns of slew, and
+the macro clocks arrived at 443 to 846 ps against flip-flops at 310 ps. Repair
+after the tree started at -555 ps and crept, so the run was stopped::
+
+    u_lane_mem_7_1/u_macro/rclk  arrival 846.4 ps  slew 1355 ps
+    0* | ... | -555.488 | -21141.2 | -667971.6 | 2674 | u_heap_write/open_word[30]/D
+
+The fix gives every macro a BUFx4 of its own beside its clock pins, fed from the
+register-tree net whose arrival comes nearest 50 ps before the flip-flops' mean,
+with a second pick that corrects the first one's error. Clock nets are estimated
+on M5 and routed on M4 to M6. In slice-cts-2 the macros are clocked at 230 to 291
+ps against a flip-flop mean of 310.7 ps, so 20 to 80 ps early.
+
+===================  ============  ============
+Figure               slice-cts-1   slice-cts-2
+===================  ============  ============
+macro clock arrival  443-846 ps    230-291 ps
+setup before repair  -555 ps       -18.6 ps
+setup after repair   stopped       +1.6 ps
+hold after repair    stopped       +14.9 ps
+===================  ============  ============
+
+Hold repair at FF with a 15 ps margin inserted 6,220 buffers. Of the 6,013 that
+keep their hold name after detailed placement, counted by what they drive, 3,564 end at a scan input (SI), 1,927 feed further hold buffers on those
+paths, 95 end at a D pin and none at a macro input. So the early macro clock
+removes the macro-input hold buffers that review finding DR-10 feared, and the
+count comes from the shift paths between neighbouring flip-flops on different
+tree leaves. Ordering each chain by clock leaf should cut it, and is not done yet.
+The slice holds 51,471 instances after the tree.
+
+slice-grt-1 and slice-drt-1
+===========================
+
+Global routing on M2 to M6 converged with no overflow (M3 the fullest at 41%) and
+no antenna violation. The repair with routing parasitics started at -46.1 ps and
+ended at +0.01 ps, and added 577 hold buffers. Detailed routing started at 22:39
+on 8 threads and is slow: the first pass ended with 20,801 violations, mostly
+end-of-line keep-outs and spacing on M2, and each later pass takes about 40
+minutes. It had not ended when these records were written, so the slice has no
+GDS, views from the routed slice or sign-off run yet. The top works from views
+written from the globally routed slice (stage 5_1_grt), which carry the tree's
+insertion delay.
+
+top-place-1
+===========
+
+The top placed with the slice abstract at its final outline: Q = 249.66 um, die
+499.32 um square, the notch empty and every channel at most 12 um. Two faults
+were found on the way. First, the scan swap re-creates every flip-flop, and the
+placement steps read an SDC whose pin-named exceptions had collapsed into
+clock-wide bounds of 2 and 5 ns, which produced the earlier -1,025.7 ps and
+-396.6 ps figures. The top's swap now reads the constraints again. Second, the top
+holds 8,458 scan flip-flops, far more than 8 top chains of the slice's length can
+take, so every slice chain is extended by 77 to 79 top flip-flops near its
+slice's scan output, and chains 40 to 47 take the rest: 48 chains of 667 to 672.
+
+=======  ========  ========
+Mode     WNS ps    TNS ps
+=======  ========  ========
+flow     0.0       0
+capture  0.0       0
+shift    +774.7    0
+=======  ========  ========
+
+In func and bist the clock controller's gate has its SE pin held at 1, and
+OpenSTA then passes no clock through it, so those reports leave the core
+registers untimed. Capture times the same paths. Hold at FF with ideal clocks was
++1.4 ps before repair. The early sign-off of the placed top failed only on two
+configuration entries (scan output budgets and the lockup latches), which are now
+in the configuration.
+
+top-grt-1
+=========
+
+Global routing of the placed top with M7 across the slices did not converge in
+the time given. One run was stopped after 29 extra iterations (about 70 s each),
+and a second, slowed by the slice's detailed routing, after 12. An earlier
+placement with the previous chain split had converged with no overflow after 50.
+Review finding DR-9 stays open until a run converges.
+
+top-ir-early-2
+==============
+
+The early grid run of the top (scripts/ir_early.tcl) with the abstract of the
+globally routed slice. The slice's M6 supply pins are now cut into pieces of at
+most 10.8 um (flow/slice/supply_pins.tcl), so the run that feeds each slice's
+current through its pin shapes, as sign-off does, no longer gathers it into one
+node. With 4 x 108.5 mW in the slices, 4 x 4.0 mW in the ping-pong macros and
+40 mW of top logic at 0.7 V::
+
+    IR early VDD pins   ... worst drop 8.02 mV = 1.146% ... within the top share of 1.9%
+    IR early VDD spread ... worst drop 8.01 mV = 1.145% ... within the top share of 1.9%
+    IR early VSS pins   ... worst drop 5.44 mV = 0.777% ... within the top share of 1.9%
+
+With full-width pins the same run gave 5.15%. These figures rest on estimated
+slice logic power, not on the workload's.
+
 Not run yet
 ===========
 
-Clock tree synthesis, routing, GDS and every whole sign-off run at both levels, hold at the
-fast corner, IR drop, the SLVT share and the final-netlist scan and BIST simulations.
+The slice's GDS and routed views, the top's clock tree, routing and GDS, every
+whole sign-off run, and the flat timing, scan shift and BIST simulations on
+final netlists. The scan shift and BIST simulations have run on the placed and
+globally routed netlists (README).

@@ -4,3 +4,11 @@ slice-place-1,xchg_slice,c558bc2,3_place,-69.0,-10433.5,,,,13764,func/capture/bi
 slice-place-2,xchg_slice,2cc91ed,3_place,-2.1,-2.1,,,,13969,after the fill rework; repair_timing log; 53% utilization; floorplan check passes
 top-trial-1,xchg_top,2cc91ed,3_place,,,,not converged,,120215,slice views from a placed slice; global route still removing overflow at iteration 26
 top-synth-1,xchg_top,32afe59,synthesis,,,,,,,41566 cells with the four slices and four ping-pong macros as single cells
+slice-place-3,xchg_slice,3b748fb,3_place,7.9,0,,,,13893,53% utilization; 10 chains of 592-593
+slice-cts-1,xchg_slice,3b748fb,4_cts,-555,,,,,,stopped; macro clock pins on shared tree nets arrived 443-846 ps
+slice-cts-2,xchg_slice,3b748fb,4_cts,1.6,0,14.9,,,,one buffer per macro; macros 20-80 ps early; 6220 hold buffers
+slice-grt-1,xchg_slice,3b748fb,5_1_grt,0.01,0,,0,,,577 more hold buffers; no antenna violation
+slice-drt-1,xchg_slice,3b748fb,5_2_route,,,,,20801,,running; violations after the first pass
+top-place-1,xchg_top,709db42,3_place,0.0,0,1.4,,,120354,Q 249.66 um; 48 chains of 667-672; capture mode 0.0
+top-grt-1,xchg_top,709db42,global route,,,,not converged,,,stopped after 29 extra iterations
+top-ir-early-2,xchg_top,709db42,grid,,,,,,,1.15% VDD and 0.78% VSS with slice supply pins cut to 10.8 um

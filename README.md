@@ -7,47 +7,53 @@ chunk of up to 32 rows to the transmit DMA as one packet of column sections. It 
 ASAP7 for 1.06 GHz as a top level (`xchg_top`) and one hardened slice (`xchg_slice`) placed
 four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Trial placement of the top level](runs/pictures/xchg_top_trial_placed.png)
+![Placement of the top level](runs/pictures/xchg_top_placed.png)
 
-The picture is the trial placement of the top (run `top-trial-1` in runs/): the L outline
-with the DMA notch kept empty, the four slice outlines and the top region with the four
-ping-pong macros. It uses an abstract of an earlier placed slice, not the final one.
+The picture is the placed top (run `top-place-1` in runs/, commit 709db42): the L outline
+with the DMA notch empty in the northeast, the four slices and the top region between the
+south row and the west arm, shaded by cell density.
 
-**Status: not signed off.** The RTL, the bench and the trial layouts are in. No level has
-been routed, so no sign-off run exists yet. What is open is listed below and in
-`signoff/pending`.
+**Status: not signed off.** Both levels are placed at 943 ps. The slice has its clock tree
+and global route and is in detailed routing; the top has no clock tree or routing yet. No
+whole sign-off run exists. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 28-byte rows spread over 32 destinations | at least 990 rows per 1,000 cycles | 1000 | bench `test=workload`, sign-off bench check, commit 32afe59 |
-| Seal to first egress beat | at most 16 cycles | 17 cycles from the accept of the sealing row to the header, of which 5 are the row path before the seal | bench `test=latency`, commit 32afe59 |
-| Bench runs on the RTL | all pass | 9 of 9 | `make sim` and the sign-off bench check, commit 32afe59 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30, control passes | sign-off mutants check, commit 32afe59 |
-| Mutants, slice | 26 of 30, 14 of 20 in control | passes | sign-off mutants check, commit 32afe59 |
-| Top cells at first synthesis | estimate 17,000 | 41,566 (4 slices and 4 macros as single cells) | `top-synth-1` |
-| Slice cells at first synthesis | estimate 21,000 | 41,478 (19 macros included) | `slice-synth-1` |
-| Slice setup at SS after placement, 943 ps | WNS no worse than -47 ps | -2.1 ps (was -69 ps in `slice-place-1`) | `slice-place-2`, commit 2cc91ed |
-| Slice utilization | 53% | 53% (231.66 x 116.91 um die) | `slice-place-2` |
-| Top trial placement | notch empty, channels at most 12 um | notch kept by blockages; global route not yet converged | `top-trial-1` |
-| Core clock, scan shift, TCK | 943 ps, 10 ns, 40 ns | constrained in every mode; not yet timed after routing | |
-| Static IR drop | 3% at 1.25 x sustained power (0.5% slice, 1.9% top) | not measured yet | |
-| Scan chains | at most 48, within 5% | planned 10 per slice and 8 at the top; not yet stitched and flushed | |
-| SLVT share | at most 25% | not measured yet | |
-| BIST on all 80 macros | pass in final-netlist simulation | passes on the RTL (bench `test=bist`); no final netlist yet | |
+| Throughput, 28-byte rows spread over 32 destinations | at least 990 rows per 1,000 cycles | 1000 (the run fails below 990) | bench `test=workload`, d32df7a |
+| Seal to first egress beat | at most 16 cycles | 17 cycles from the accept of the sealing row to the header, of which 5 are the row path before the seal | bench `test=latency`, 32afe59 |
+| Bench runs on the RTL | all pass | 11 of 11 | `make sim`, sign-off bench check, d32df7a |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; slice 26 of 30 and 19 of 20 | sign-off mutants check, d32df7a |
+| Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6%, no exclusions | sign-off coverage check, d32df7a |
+| Control outputs known after reset | no X or Z | none in 2,772 cycles | `make fourstate`, d32df7a |
+| Slice setup at SS, 943 ps | WNS no worse than -47 ps placed | +7.9 ps placed, +1.6 ps after the tree, +0.01 ps at global route | `slice-place-3`, `slice-cts-2`, `slice-grt-1`, 3b748fb |
+| Slice hold at FF | met in every mode | +14.9 ps against a 15 ps margin after the tree; 6,220 hold buffers, none at a macro input | `slice-cts-2`, 3b748fb |
+| Top setup at SS, 943 ps | WNS no worse than -47 ps placed | 0.0 ps (flow and capture modes) | `top-place-1`, 709db42 |
+| Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die | `slice-place-3` |
+| Outline | L, notch a quarter, channels at most 12 um | Q = 249.66 um, 499.32 um square bounding box, notch empty, channels at most 12 um | `top-place-1` |
+| Top global route | no overflow | not converged in the time given | `top-grt-1` |
+| Static IR drop, top grid | 1.9% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
+| Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%); every chain shifted through on the netlist of an earlier top placement (667 to 671) | `top-place-1`; `make scan-shift-top` at 3_place |
+| BIST on all 80 macros | pass in final-netlist simulation | 80 of 80 pass and each reports its own stuck cell, on the placed netlists of the top and slices | `make bist-sweep-top` at 3_place, 5814fef |
+| SLVT share | at most 25% | 5.0% of the slice's cells after the tree | `make check-targets-slice` at 4_cts |
+| Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
+| Core clock, scan shift, TCK, every mode and corner | setup and hold met | not yet timed after routing | |
 
 ## Closed and open
 
 Closed: specification and interface (`doc/`), design review table, RTL of both levels,
-reference model and generated cases, the self-checking bench (nine runs), the OCC check with
-its fault cases, slice synthesis and placement at 943 ps, the top's trial floorplan and
-placement.
+reference model and generated cases, the self-checking bench (11 runs), mutants and
+coverage at both levels, the four-state simulation, the OCC check, slice and top placement
+at 943 ps, the slice's clock tree and global route, the early grid analysis of the top, the
+project's own checks (targets, flat timing, scan shift, netlist BIST), each with the bad
+input that it must reject.
 
-Open: the cell counts of both levels (about twice the estimates), the top's placement at the
-final slice views, one mutant short of the bar at the top, the shift-mode bound on two
-crossings at the top, scan stitching, clock trees, routing, GDS, every
-sign-off run, the final-netlist scan and BIST simulations, the IR analyses, the hand-off views.
+Open: the slice's detailed routing, GDS and routed views; the top's clock tree, global
+route without overflow, detailed routing and GDS; every whole sign-off run; flat timing,
+scan shift and BIST on final netlists; IR drop at both levels on the workload and in BIST;
+the cell counts of both levels, about twice the estimates; the hold buffers on the slice's
+shift paths (5,500 of 6,220).
 
 ## Use
 
@@ -57,10 +63,14 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`).
 
 | Command | What it does |
 |---|---|
-| `make sim` | builds the bench in Verilator and runs its nine runs |
+| `make sim` | builds the bench in Verilator and runs every run of the design description |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make occ-test` | the clock controller check, with its deliberately faulty copies |
-| `make place-slice`, `make synth-top` | the slice flow to placement, the top's synthesis |
+| `make occ-test`, `make fourstate` | the clock controller check and the four-state simulation, each with its bad inputs (`fourstate-bad`) |
+| `make place-slice`, `make final-slice`, `make views-slice` | the slice flow to placement or GDS, and its abstract and timing views, one corner per session |
+| `make place-top`, `make final-top` | the top flow |
+| `make scan-shift-slice`, `make scan-shift-top`, `make bist-netlist-top` | scan shift and BIST through the TAP on layout netlists (`NETLIST=3_place` picks the stage) |
+| `make check-targets-slice`, `make check-targets-top`, `make flat-timing` | the targets that sign-off does not measure, and timing across both levels |
 | `make ci` | the checks of every landing (test command; `.ci/run` calls it) |
+| `make signoff` | both levels to GDS, sign-off of each and every own check (hours) |
 
 `build/` holds every result and is rebuilt by make from the committed files.
