@@ -14,7 +14,7 @@ slice-place-1   xchg_slice  c558bc2  placement   -69.0    -10,433.5             
 slice-place-2   xchg_slice  2cc91ed  placement   -2.1     -2.1                       53% utilization, chains 592 to 593
 top-trial-1     xchg_top    2cc91ed  placement                        not converged  L outline, notch kept empty
 top-synth-1     xchg_top    32afe59  synthesis                                       41,566 cells, slices as blocks
-slice-place-3   xchg_slice  3b748fb  placement   +7.9     0                          rebuilt in a new session, 53%, 10 chains
+slice-place-3   xchg_slice  3b748fb  placement   +7.9     0                          rebuilt from scratch, 53%, 10 chains    
 slice-cts-1     xchg_slice  3b748fb  clock tree  -555                                stopped: macro clocks 443 to 846 ps
 slice-cts-2     xchg_slice  3b748fb  clock tree  +1.6     0                          hold +14.9 (15 margin), 6,220 hold buffers
 slice-grt-1     xchg_slice  3b748fb  global rt   +0.01    0           0              577 more hold buffers, no antenna fault
