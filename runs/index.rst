@@ -104,6 +104,11 @@ clock-root change inside a chain::
     Scan lockup latches between clock roots: 0
     worst slack max 7.9
 
+The placed slice is in ``pictures/xchg_slice_placed.png`` (make picture-slice):
+the two heap macros at the west end, the 17 register files in pairs along the
+north edge with their pins facing west, and the logic spread toward the port
+pins in the middle of the south edge.
+
 slice-cts-1 and slice-cts-2
 ===========================
 
