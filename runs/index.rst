@@ -105,8 +105,8 @@ clock-root change inside a chain::
     worst slack max 7.9
 
 The placed slice is in ``pictures/xchg_slice_placed.png`` (make picture-slice):
-the two heap macros at the west end, the 17 register files in pairs along the
-north edge with their pins facing west, and the logic spread toward the port
+the two heap macros at the west end, the 17 register files in columns along the
+north edge, stacked two high, with their pins facing west, and the logic toward the port
 pins in the middle of the south edge.
 
 slice-cts-1 and slice-cts-2
