@@ -22,6 +22,7 @@ slice-drt-1     xchg_slice  3b748fb  detail rt                                  
 top-place-1     xchg_top    709db42  placement   0.0      0                          Q 249.66 um, 48 chains of 667 to 672
 top-grt-1       xchg_top    709db42  global rt                        not converged  stopped after 29 and 12 extra iterations
 top-ir-early-2  xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
+top-cts-1       xchg_top    6c99d32  clock tree  -725                                stopped: OCC multiplexer and TAP scan enables
 ==============  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -209,6 +210,27 @@ node. With 4 x 108.5 mW in the slices, 4 x 4.0 mW in the ping-pong macros and
 
 With full-width pins the same run gave 5.15%. These figures rest on estimated
 slice logic power, not on the workload's.
+
+top-cts-1
+=========
+
+The top's clock tree was built on the placed top (without placing it again) with
+slice views written from the globally routed slice, whose clock pin carries 234
+to 436 ps of insertion delay. The tree put the top's flip-flops at a mean of
+1,333 ps, and repair after it stuck at -725 ps, so the run was stopped::
+
+    Macro clocks: 178 tree buffers, flip-flops at 1333.2 ps, target 1283.2 ps
+      0* | ... | -1056.827 | -5952.1 | -255390.3 | 2778 | u_tap/status_register[2]/SE
+     50* | ... |  -725.114 | -5620.4 |  -88293.5 | 2778 | u_occ/u_clock_mux/A2
+    510* | ... |  -725.170 | -5620.5 |  -86716.0 | 2778 | u_occ/u_clock_mux/A2
+
+The worst endpoints are the clock controller's multiplexer, where the
+controller's own enable flip-flops sit at the far end of a 1.3 ns tree while the
+multiplexer they gate is at its root, and scan_en into the TAP's data registers.
+The controller's flip-flops must be clocked from the root, ahead of the tree, and
+the tree's depth itself (1.3 ns over a 500 um L with the platform's clock wire
+estimate) needs the slice's treatment: clock nets estimated and routed on the
+upper layers. Both are for the next run.
 
 Not run yet
 ===========

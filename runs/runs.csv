@@ -12,3 +12,4 @@ slice-drt-1,xchg_slice,3b748fb,5_2_route,,,,,20801,,running; violations after th
 top-place-1,xchg_top,709db42,3_place,0.0,0,1.4,,,120354,Q 249.66 um; 48 chains of 667-672; capture mode 0.0
 top-grt-1,xchg_top,709db42,global route,,,,not converged,,,stopped after 29 extra iterations
 top-ir-early-2,xchg_top,709db42,grid,,,,,,,1.15% VDD and 0.78% VSS with slice supply pins cut to 10.8 um
+top-cts-1,xchg_top,6c99d32,4_cts,-725,-5620.5,,,,,stopped; flip-flops at 1333 ps mean; worst at the OCC multiplexer enable and TAP scan enables
