@@ -142,7 +142,11 @@ paths, 95 end at a D pin and none at a macro input. So the early macro clock
 removes the macro-input hold buffers that review finding DR-10 feared, and the
 count comes from the shift paths between neighbouring flip-flops on different
 tree leaves. Ordering each chain by clock leaf should cut it, and is not done yet.
-The slice holds 51,471 instances after the tree.
+The slice holds 51,471 instances after the tree. The target check (make check-targets-slice on
+4_cts, placement parasitics, slow corner) reads an insertion delay of 315.7 to
+441.3 ps at the flip-flops (mean 350.2 ps, so 125.6 ps of skew), the 36 macro
+clock pins 59.4 ps ahead of the flip-flops' mean, 5.0% SLVT cells and 54.9%
+utilization.
 
 slice-grt-1 and slice-drt-1
 ===========================
