@@ -139,8 +139,7 @@ set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$scan_edge -min 0 $scan_outputs
 # test_mode and scan_en are constant in every sign-off mode. The flow leaves
-# them free, so that shift paths get hold repair, and times scan_en from the
-# clock edge to every scan enable in one core cycle.
+# them free, so that shift paths get hold repair, and bounds scan_en below.
 if {$flow_run} {
   set_input_delay {*}$scan_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$scan_edge -min 0 [get_ports scan_en]
@@ -247,6 +246,14 @@ if {$flow_run} {
   set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
   # Flow: scan paths from the TAP's data registers into the core branch
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # Flow: scan_en reaches every scan enable within two core cycles. After it
+  # falls, the clock controller gives the launch pulse no sooner than three
+  # clk periods later (asserted by the controller's own check, make occ-test),
+  # and the tester changes it only while scan_clk is low, at least half a
+  # shift period before the next shift edge.
+  set_max_delay 1886 -ignore_clock_latency -from [get_ports scan_en]
+  # Flow: scan_en is quiet around every capture and shift edge (see above)
+  set_false_path -hold -from [get_ports scan_en]
   # Flow: static test_mode
   set_max_delay 2000 -ignore_clock_latency -from [get_ports test_mode]
   # Flow: static test_mode

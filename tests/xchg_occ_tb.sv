@@ -116,6 +116,7 @@ module xchg_occ_tb;
     realtime first;
     realtime second;
     realtime high_time;
+    realtime fall_time;
     scan_en = 1'b1;
     #(2.0 * SCAN_HALF_NS);
     start = core_edges;
@@ -131,6 +132,7 @@ module xchg_occ_tb;
     core_rise_times.delete();
     start = core_edges;
     scan_en = 1'b0;
+    fall_time = $realtime;
     watch_alignment = 1'b1;
     repeat (CAPTURE_CYCLES) @(posedge clk);
     watch_alignment = 1'b0;
@@ -140,6 +142,13 @@ module xchg_occ_tb;
     end else begin
       first = core_rise_times[0];
       second = core_rise_times[1];
+      // The layout constraints give scan_en two clk periods to reach every
+      // scan enable. The launch pulse comes at least three periods after the
+      // fall, which leaves a period for the clock tree's insertion delay.
+      if (first - fall_time < 3.0 * CLK_PERIOD_NS) begin
+        fail($sformatf("phase %0d: launch pulse %0.3f ns after scan_en fell, less than three clk periods",
+                       phase, first - fall_time));
+      end
       if (second - first > CLK_PERIOD_NS + TOLERANCE_NS ||
           second - first < CLK_PERIOD_NS - TOLERANCE_NS) begin
         fail($sformatf("phase %0d: launch and capture pulses %0.3f ns apart, expected one clk period",

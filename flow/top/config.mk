@@ -67,7 +67,7 @@ export SLICE_CHAIN_TABLE    ?= $(PROJECT_ROOT)/build/slice/results/asap7/xchg_sl
 # views. The ping-pong macros come off before the tree and go onto the register
 # tree after it.
 export PRE_CTS_TCL  = $(TOP_DIR)/macro_clock_detach.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Routing
 export MIN_ROUTING_LAYER   = M2
