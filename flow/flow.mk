@@ -68,12 +68,14 @@ views-slice:
 
 VIEW_STAGE ?= 3_place
 
+PICTURE_STAGE ?= 3_place
+
 picture-slice:
 	mkdir -p $(SLICE_REPORTS)
-	XCHG_DB=$(SLICE_RESULTS)/3_place.odb XCHG_PICTURE=$(SLICE_REPORTS)/xchg_slice_placed.png \
+	XCHG_DB=$(SLICE_RESULTS)/$(PICTURE_STAGE).odb XCHG_PICTURE=$(SLICE_REPORTS)/xchg_slice_$(PICTURE_STAGE).png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  $(XCHG_ROOT)/flow/scripts/save_picture.tcl
-	test -s $(SLICE_REPORTS)/xchg_slice_placed.png
+	test -s $(SLICE_REPORTS)/xchg_slice_$(PICTURE_STAGE).png
 
 CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 
