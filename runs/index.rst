@@ -18,11 +18,13 @@ slice-place-3   xchg_slice  3b748fb  placement   +7.9     0                     
 slice-cts-1     xchg_slice  3b748fb  clock tree  -555                                stopped: macro clocks 443 to 846 ps
 slice-cts-2     xchg_slice  3b748fb  clock tree  +1.6     0                          hold +14.9 (15 margin), 6,220 hold buffers
 slice-grt-1     xchg_slice  3b748fb  global rt   +0.01    0           0              577 more hold buffers, no antenna fault
-slice-drt-1     xchg_slice  3b748fb  detail rt                                       running; 20,801 violations after pass 0
+slice-drt-1     xchg_slice  3b748fb  detail rt                                       0 violations after 8 passes, 2 h 9 min
+slice-final-1   xchg_slice  3b748fb  GDS                                             55% utilization, 0 antenna faults
 top-place-1     xchg_top    709db42  placement   0.0      0                          Q 249.66 um, 48 chains of 667 to 672
 top-grt-1       xchg_top    709db42  global rt                        not converged  stopped after 29 and 12 extra iterations
 top-ir-early-2  xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
 top-cts-1       xchg_top    6c99d32  clock tree  -725                                stopped: OCC multiplexer and TAP scan enables
+top-cts-2       xchg_top    a71f1e0  clock tree  -27.6                               repair crashed (ODB-0445, then signal 11)
 ==============  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -156,10 +158,26 @@ no antenna violation. The repair with routing parasitics started at -46.1 ps and
 ended at +0.01 ps, and added 577 hold buffers. Detailed routing started at 22:39
 on 8 threads and is slow: the first pass ended with 20,801 violations, mostly
 end-of-line keep-outs and spacing on M2, and each later pass takes about 40
-minutes. It had not ended when these records were written, so the slice has no
-GDS, views from the routed slice or sign-off run yet. The top works from views
-written from the globally routed slice (stage 5_1_grt), which carry the tree's
-insertion delay.
+minutes at first. The passes then shrank quickly::
+
+    Number of violations = 20801, 3593, 2570, 117, 5, 1, 1, 0
+    5_2_route   7766 s   20119 MB
+
+The route took 2 h 9 min on 8 threads and peaked at 20 GB. The router's antenna
+check found no violation, and the final stage wrote the GDS (run slice-final-1):
+14,504 um2 of cells and macros, 55% of the core, against 53% at placement. The
+two points come from the 6,800 hold buffers. The routed slice is in
+``pictures/xchg_slice_routed.png`` (make picture-slice PICTURE_STAGE=6_final),
+where the filled rows hide the cells and the clock nets are drawn.
+
+On the routed netlist, the project's own checks pass: make scan-shift-slice
+NETLIST=6_final shifts all 10 chains (592 and 593 flip-flops) with no
+mismatch, and make bist-netlist NETLIST=6_final runs BIST through the TAP with
+the routed slice netlist in all four slices: every macro passes, the injected
+fault is reported as engine 2, macro 7, address 90, and with a stuck cell in
+every macro all 80 are armed and every engine reports its failure. The target
+check on 6_final gives 5.0% SLVT cells and 55.1% utilization. Its clock figures
+still come from placement-estimated parasitics.
 
 top-place-1
 ===========
@@ -235,6 +253,31 @@ The controller's flip-flops must be clocked from the root, ahead of the tree, an
 the tree's depth itself (1.3 ns over a 500 um L with the platform's clock wire
 estimate) needs the slice's treatment: clock nets estimated and routed on the
 upper layers. Both are for the next run.
+
+top-cts-2
+=========
+
+Two changes followed top-cts-1 (commit a71f1e0). The clock controller's five
+flip-flops are moved onto the clock gate's own clock net after the tree, at
+about 120 ps, so that their enables launch with the clock they gate. In the
+flow, scan_en is held to two core cycles instead of one, because the
+controller's launch pulse comes at least three clk periods after scan_en falls.
+The controller's check now asserts that gap, and a controller with a one-stage
+synchronizer (a new fault case) is caught by it.
+
+The first attempt stopped in the repair with ODB-0445 on the tree's non-default
+rule, as the kit's notes warn, so the top's tree is now built with
+-apply_ndr none. The second got from -1,048.9 ps before repair to -27.6 ps after
+210 passes and then ended on signal 11 inside repair_timing::
+
+    Clock controller: 5 flip-flops moved to the root, 1 buffers removed
+      0* | ... | -1048.9 ... | 1936 |
+    210* | ... |  -27.590 | -1086.8 | -5285.7 | 1936 | clkload14/Y
+    Command terminated by signal 11
+
+The worst endpoints are now the output pins of the tree's dummy loads
+(clkload*), which are clock nets timed as data. That is where the next run
+starts. No clock tree database of the top exists yet.
 
 Not run yet
 ===========

@@ -8,8 +8,10 @@ slice-place-3,xchg_slice,3b748fb,3_place,7.9,0,,,,13893,53% utilization; 10 chai
 slice-cts-1,xchg_slice,3b748fb,4_cts,-555,,,,,,stopped; macro clock pins on shared tree nets arrived 443-846 ps
 slice-cts-2,xchg_slice,3b748fb,4_cts,1.6,0,14.9,,,,one buffer per macro; macros 20-80 ps early; 6220 hold buffers
 slice-grt-1,xchg_slice,3b748fb,5_1_grt,0.01,0,,0,,,577 more hold buffers; no antenna violation
-slice-drt-1,xchg_slice,3b748fb,5_2_route,,,,,20801,,running; violations after the first pass
+slice-drt-1,xchg_slice,3b748fb,5_2_route,,,,,0,,8 passes (20801 violations after the first); 2 h 9 min; 20 GB
 top-place-1,xchg_top,709db42,3_place,0.0,0,1.4,,,120354,Q 249.66 um; 48 chains of 667-672; capture mode 0.0
 top-grt-1,xchg_top,709db42,global route,,,,not converged,,,stopped after 29 extra iterations
 top-ir-early-2,xchg_top,709db42,grid,,,,,,,1.15% VDD and 0.78% VSS with slice supply pins cut to 10.8 um
 top-cts-1,xchg_top,6c99d32,4_cts,-725,-5620.5,,,,,stopped; flip-flops at 1333 ps mean; worst at the OCC multiplexer enable and TAP scan enables
+slice-final-1,xchg_slice,3b748fb,6_final,,,,,0,14504,55% utilization; GDS; scan shift and BIST pass on the routed netlist
+top-cts-2,xchg_top,a71f1e0,4_cts,-27.6,-1086.8,,,,,repair ended on signal 11 after ODB-0445 was avoided; OCC flip-flops at the root

@@ -58,6 +58,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1) that the layout flow adds; transparent while the clock is low, so the next flip-flop takes the bit half a cycle late"
 
+# the slice's deepest macro has 128 words, so the top bit of the 8-bit status field is 0
+[[allow]]
+what = "constant_output"
+names = ["bist_fail_addr[7]"]
+reason = "the BIST status carries an 8-bit address for every engine; the slice's macros have at most 128 words, so bit 7 is always 0"
+
 # Port budgets of the slice, from the top's timing. The top drives row_*, cfg_* and bist_*
 # from a register at the top region's edge and captures drain_* and the status outputs in a
 # register there, so each side of a slice port gets 0.5 ns of the 0.943 ns period outside

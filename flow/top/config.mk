@@ -67,6 +67,9 @@ export SLICE_CHAIN_TABLE    ?= $(PROJECT_ROOT)/build/slice/results/asap7/xchg_sl
 # views. The ping-pong macros come off before the tree and go onto the register
 # tree after it.
 export PRE_CTS_TCL  = $(TOP_DIR)/macro_clock_detach.tcl
+# The tree's non-default rule stops the repair after it (ODB-0445), so the top's
+# tree is built without one. The other arguments are the flow's own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Routing
