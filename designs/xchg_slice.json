@@ -62,7 +62,7 @@
       "+test=backpressure +seed=3",
       "+test=config +seed=4",
       "+test=bist +seed=5",
-      "+test=bist_fault +seed=6 +bist_fault_inst=u_slice2.u_lane_mem_3_1 +bist_fault_addr=90 +bist_fault_bit=37",
+      "+test=bist_fault +seed=6 +bist_fault_inst=u_slice2*lane_mem_3_1 +bist_fault_addr=90 +bist_fault_bit=37",
       "+test=resets +seed=7",
       "+test=bist_handshake +seed=9",
       "+test=latency +seed=8",

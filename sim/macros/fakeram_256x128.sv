@@ -17,13 +17,34 @@ module fakeram_256x128 (
   string fault_instance;
   string instance_name;
 
+  // Each part of the pattern between '*' must appear in the instance path, in
+  // order, so that a pattern also matches the flattened names of a netlist.
   function automatic bit name_contains(string text, string pattern);
-    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
-      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+    int position;
+    int part_start;
+    string part;
+    position = 0;
+    part_start = 0;
+    for (int end_index = 0; end_index <= pattern.len(); end_index++) begin
+      if (end_index == pattern.len() || pattern[end_index] == "*") begin
+        if (end_index > part_start) begin
+          bit found;
+          part = pattern.substr(part_start, end_index - 1);
+          found = 1'b0;
+          for (int i = position; i + part.len() <= text.len(); i++) begin
+            if (!found && text.substr(i, i + part.len() - 1) == part) begin
+              found = 1'b1;
+              position = i + part.len();
+            end
+          end
+          if (!found) begin
+            return 1'b0;
+          end
+        end
+        part_start = end_index + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   initial begin
