@@ -140,16 +140,17 @@ Sign-off status
 
 Nothing is signed off. Every level will be signed off by one complete sign-off
 run with every mode at the slow and fast corners, and its results will be
-entered here.
+entered here. The slice's first run is recorded as slice-signoff-1, and the top
+has not been routed yet.
 
-========================================  =============  =============
-Item                                      Slice          Top
-========================================  =============  =============
-sign-off verdict                          to be entered  to be entered
-die size and Q                                           to be entered
-worst setup and hold slack, every mode    to be entered  to be entered
-static IR drop against 0.5% and 1.9%      to be entered  to be entered
-BIST on the final netlist, all 80 macros                 to be entered
-scan shift through every chain            to be entered  to be entered
-throughput, rows per 1,000 cycles                        to be entered
-========================================  =============  =============
+========================================  =================  =============
+Item                                      Slice              Top
+========================================  =================  =============
+sign-off verdict                          FAIL, 7 checks     not run
+die size and Q                            231.66 x 116.91    Q 249.66 um
+worst setup and hold slack, every mode    -60.9 ps, +6.9 ps  not run
+static IR drop against 0.5% and 1.9%      1.63%              1.15% early
+BIST on the final netlist, all 80 macros  pass               not run
+scan shift through every chain            pass               not run
+throughput, rows per 1,000 cycles                            1000 (RTL)
+========================================  =================  =============

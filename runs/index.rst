@@ -6,26 +6,27 @@ The table lists every run that decided something. Figures are at the slow corner
 0.63 V, 100 C) with 30 ps setup uncertainty and 5% derate unless a row says otherwise. Every
 figure that rests on the SRAM macros' typical-only Liberty view is an estimate.
 
-==============  ==========  =======  ==========  =======  ==========  =============  ======================================
-Run             Level       Commit   Stage       WNS ps   TNS ps      Overflow       Note
-==============  ==========  =======  ==========  =======  ==========  =============  ======================================
-slice-synth-1   xchg_slice  c558bc2  synthesis                                       41,478 cells, 19 macros, 13,000 um2
-slice-place-1   xchg_slice  c558bc2  placement   -69.0    -10,433.5                  fill path, 19 logic levels
-slice-place-2   xchg_slice  2cc91ed  placement   -2.1     -2.1                       53% utilization, chains 592 to 593
-top-trial-1     xchg_top    2cc91ed  placement                        not converged  L outline, notch kept empty
-top-synth-1     xchg_top    32afe59  synthesis                                       41,566 cells, slices as blocks
-slice-place-3   xchg_slice  3b748fb  placement   +7.9     0                          rebuilt from scratch, 53%, 10 chains    
-slice-cts-1     xchg_slice  3b748fb  clock tree  -555                                stopped: macro clocks 443 to 846 ps
-slice-cts-2     xchg_slice  3b748fb  clock tree  +1.6     0                          hold +14.9 (15 margin), 6,220 hold buffers
-slice-grt-1     xchg_slice  3b748fb  global rt   +0.01    0           0              577 more hold buffers, no antenna fault
-slice-drt-1     xchg_slice  3b748fb  detail rt                                       0 violations after 8 passes, 2 h 9 min
-slice-final-1   xchg_slice  3b748fb  GDS                                             55% utilization, 0 antenna faults
-top-place-1     xchg_top    709db42  placement   0.0      0                          Q 249.66 um, 48 chains of 667 to 672
-top-grt-1       xchg_top    709db42  global rt                        not converged  stopped after 29 and 12 extra iterations
-top-ir-early-2  xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
-top-cts-1       xchg_top    6c99d32  clock tree  -725                                stopped: OCC multiplexer and TAP scan enables
-top-cts-2       xchg_top    a71f1e0  clock tree  -27.6                               repair crashed (ODB-0445, then signal 11)
-==============  ==========  =======  ==========  =======  ==========  =============  ======================================
+================  ==========  =======  ==========  =======  ==========  =============  ======================================
+Run               Level       Commit   Stage       WNS ps   TNS ps      Overflow       Note
+================  ==========  =======  ==========  =======  ==========  =============  ======================================
+slice-synth-1     xchg_slice  c558bc2  synthesis                                       41,478 cells, 19 macros, 13,000 um2
+slice-place-1     xchg_slice  c558bc2  placement   -69.0    -10,433.5                  fill path, 19 logic levels
+slice-place-2     xchg_slice  2cc91ed  placement   -2.1     -2.1                       53% utilization, chains 592 to 593
+top-trial-1       xchg_top    2cc91ed  placement                        not converged  L outline, notch kept empty
+top-synth-1       xchg_top    32afe59  synthesis                                       41,566 cells, slices as blocks
+slice-place-3     xchg_slice  3b748fb  placement   +7.9     0                          rebuilt from scratch, 53%, 10 chains
+slice-cts-1       xchg_slice  3b748fb  clock tree  -555                                stopped: macro clocks 443 to 846 ps
+slice-cts-2       xchg_slice  3b748fb  clock tree  +1.6     0                          hold +14.9 (15 margin), 6,220 hold buffers
+slice-grt-1       xchg_slice  3b748fb  global rt   +0.01    0           0              577 more hold buffers, no antenna fault
+slice-drt-1       xchg_slice  3b748fb  detail rt                                       0 violations after 8 passes, 2 h 9 min
+slice-final-1     xchg_slice  3b748fb  GDS                                             55% utilization, 0 antenna faults
+slice-signoff-1   xchg_slice  3b748fb  sign-off    -60.9                               FAIL: 7 checks, hold +6.9 ps
+top-place-1       xchg_top    709db42  placement   0.0      0                          Q 249.66 um, 48 chains of 667 to 672
+top-grt-1         xchg_top    709db42  global rt                        not converged  stopped after 29 and 12 extra iterations
+top-ir-early-2    xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
+top-cts-1         xchg_top    6c99d32  clock tree  -725                                stopped: OCC multiplexer and TAP scan enables
+top-cts-2         xchg_top    a71f1e0  clock tree  -27.6                               repair crashed (ODB-0445, then signal 11)
+================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
 
@@ -278,6 +279,45 @@ rule, as the kit's notes warn, so the top's tree is now built with
 The worst endpoints are now the output pins of the tree's dummy loads
 (clkload*), which are clock nets timed as data. That is where the next run
 starts. No clock tree database of the top exists yet.
+
+slice-signoff-1
+===============
+
+The first whole sign-off run of the slice (signoff run signoff/xchg_slice.toml,
+every mode at SS and FF) on the routed database of slice-final-1 took 40
+minutes on 6 threads and ended in SIGNOFF FAIL. It passed 21 checks: among them
+lvs, drc, routing, equiv, rtl, crossings, constrained, exceptions, sdc, bench,
+coverage and mutants, power (171.3 mW on the workload) and hold in every mode
+and corner (+6.9 ps worst). The misses::
+
+    FAIL  slack       setup/func/SS -15.1 ps, u_input_fifo/read_select[6] to u_heap_write/heap_write_data[254]
+                      setup/capture/SS -60.9 ps, u_mbist/u_sequencer/active to u_mbist/u_recorder/miss[17]
+    FAIL  ir          drop/VDD 1.633% (at most 0.5), drop/VSS 1.408%, at u_null_mem/u_macro
+    FAIL  clocks      port_skew 47.2 ps (at most 47.15), scan_lockup_8/CLK
+    FAIL  electrical  slew 322.5 ps (at most 320) on 12 scan enable pins at SS
+    FAIL  gatesim     bist_fault on both netlists; resets from seed 1 and from all ones
+    FAIL  structure   constant output bist_fail_addr[7]
+    ERROR record      no recorded figures yet
+
+=================  =========================================  ==========================================
+Miss               Cause                                      Next step
+=================  =========================================  ==========================================
+setup              heap merge path and the BIST recorder      ECO on the routed slice
+                   (capture mode times the BIST paths too)
+IR drop            the macros reach the M5 straps only        denser M5 over the macro columns
+                   through their M4 pins
+port skew          chain-end lockup latches on the clock      hang them on a leaf of the tree
+                   root
+slew               the scan_en tree                           one more buffer level
+gatesim, fault     the fault pattern did not match the        the models take a '*' (commit e9a5b49)
+                   flattened macro names
+gatesim, resets    the top's drain buffer sees a slice beat   not yet understood
+                   while full, from a random start
+structure          the slice's macros have at most 128        listed under [[allow]] (commit 1c17eab)
+                   words
+=================  =========================================  ==========================================
+
+Every miss stands in signoff/pending with its figure.
 
 Not run yet
 ===========

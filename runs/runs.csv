@@ -15,3 +15,4 @@ top-ir-early-2,xchg_top,709db42,grid,,,,,,,1.15% VDD and 0.78% VSS with slice su
 top-cts-1,xchg_top,6c99d32,4_cts,-725,-5620.5,,,,,stopped; flip-flops at 1333 ps mean; worst at the OCC multiplexer enable and TAP scan enables
 slice-final-1,xchg_slice,3b748fb,6_final,,,,,0,14504,55% utilization; GDS; scan shift and BIST pass on the routed netlist
 top-cts-2,xchg_top,a71f1e0,4_cts,-27.6,-1086.8,,,,,repair ended on signal 11 after ODB-0445 was avoided; OCC flip-flops at the root
+slice-signoff-1,xchg_slice,3b748fb,sign-off,-60.9,,6.9,,0,,SIGNOFF FAIL: slack ir clocks electrical gatesim structure record; 171.3 mW

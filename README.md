@@ -30,6 +30,7 @@ is listed below and in `signoff/pending`.
 | Control outputs known after reset | no X or Z | none in 2,772 cycles | `make fourstate`, d32df7a |
 | Slice setup at SS, 943 ps | WNS no worse than -47 ps placed | +7.9 ps placed, +1.6 ps after the tree, +0.01 ps at global route | `slice-place-3`, `slice-cts-2`, `slice-grt-1`, 3b748fb |
 | Slice hold at FF | met in every mode | +14.9 ps against a 15 ps margin after the tree; 6,220 hold buffers, none at a macro input | `slice-cts-2`, 3b748fb |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (LVS, DRC, routing, equivalence, crossings, hold, mutants, coverage and more); slack, IR, clocks, electrical, gatesim, structure and record miss | `slice-signoff-1`, 3b748fb database |
 | Slice after routing, sign-off timing | setup and hold met in every mode at SS and FF | setup -15.1 ps (func, bist), -60.9 ps (capture); hold met everywhere | `slice-signoff-1` on `slice-final-1`, 3b748fb |
 | Slice routing | no violation | 0 after 8 passes, no antenna fault, LVS and routing checks pass | `slice-drt-1`, `slice-signoff-1` |
 | Slice static IR drop | 0.5% share | 1.63% VDD, 1.41% VSS | `slice-signoff-1` |
