@@ -277,8 +277,12 @@ rule, as the kit's notes warn, so the top's tree is now built with
     Command terminated by signal 11
 
 The worst endpoints are now the output pins of the tree's dummy loads
-(clkload*), which are clock nets timed as data. That is where the next run
-starts. No clock tree database of the top exists yet.
+(clkload*), which are clock nets timed as data. A probe on the tree of the
+first attempt found 577 such outputs, and its report_checks through one of them
+had not ended after 10 minutes, so the paths were not read. The port budgets'
+-reference_pin lies behind the clock controller's multiplexer, whose select
+comes from inputs, and that is the first thing to look at. No clock tree
+database of the top exists yet.
 
 slice-signoff-1
 ===============
