@@ -139,10 +139,12 @@ set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$scan_edge -min 0 $scan_outputs
 # test_mode and scan_en are constant in every sign-off mode. The flow leaves
-# them free, so that shift paths get hold repair, and bounds scan_en below.
+# them free, so that shift paths get hold repair, and bounds scan_en below
+# from the port. The bound ignores clock latency, so its input delay is taken
+# from the clock's ideal edge rather than the tree's mean arrival.
 if {$flow_run} {
-  set_input_delay {*}$scan_edge -max 0 [get_ports scan_en]
-  set_input_delay {*}$scan_edge -min 0 [get_ports scan_en]
+  set_input_delay -clock $core_clock -max 0 [get_ports scan_en]
+  set_input_delay -clock $core_clock -min 0 [get_ports scan_en]
 }
 
 # Crossings
@@ -254,6 +256,12 @@ if {$flow_run} {
   set_max_delay 1886 -ignore_clock_latency -from [get_ports scan_en]
   # Flow: scan_en is quiet around every capture and shift edge (see above)
   set_false_path -hold -from [get_ports scan_en]
+  # Flow: the test controls also select scan_clk at the clock multiplexer.
+  # They change only while scan_clk is low and the fast clock gate is shut,
+  # so the select is no data path into the tree; make occ-test counts every
+  # core_clk pulse across each change of scan_en. Without this the bound
+  # above ends at the tree's unloaded dummy cells.
+  set_false_path -from [get_ports {scan_en test_mode}] -through [get_pins u_occ/u_clock_mux/A2]
   # Flow: static test_mode
   set_max_delay 2000 -ignore_clock_latency -from [get_ports test_mode]
   # Flow: static test_mode

@@ -62,11 +62,13 @@ TIMING_MODE  ?= func
 views-slice:
 	for corner in slow fast typical; do \
 	  $(ORFS_SLICE) run RUN_SCRIPT=$(XCHG_ROOT)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=xchg_views_$$corner XCHG_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=xchg_views_$$corner XCHG_CORNER=$$corner FLOW_VARIANT=$(VIEW_VARIANT) \
 	    XCHG_STAGE=$(VIEW_STAGE) XCHG_VIEWS=$(SLICE_VIEWS) || exit 1; \
 	done
 
 VIEW_STAGE ?= 3_place
+# The final slice is the ECO variant's
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
 
 PICTURE_STAGE ?= 3_place
 
@@ -96,6 +98,27 @@ check-floorplan-bad:
 
 clean-slice:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
+
+# Change on the routed slice
+# The ECO variant starts from the base variant's final database and ends in
+# its own final database and GDS, which the views, the top and sign-off read.
+SLICE_BASE    = $(SLICE_WORK)/results/asap7/xchg_slice/base
+SLICE_ECO     = $(SLICE_WORK)/results/asap7/xchg_slice/eco
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN  ?= 5
+
+eco-slice: final-slice
+	mkdir -p $(SLICE_ECO)
+	cp $(SLICE_BASE)/6_final.odb $(SLICE_ECO)/6_0_eco_in.odb
+	cp $(SLICE_BASE)/6_final.sdc $(SLICE_ECO)/6_0_eco_in.sdc
+	cp $(SLICE_BASE)/6_final.spef $(SLICE_ECO)/6_0_eco_in.spef
+	cp $(SLICE_BASE)/scan_chains.tsv $(SLICE_ECO)/scan_chains.tsv
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(XCHG_ROOT)/flow/slice/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_1_fill.sdc
+	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_final.sdc
+	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Top
 synth-top:

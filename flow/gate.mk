@@ -31,10 +31,13 @@ GATE_VERILATOR = verilator --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-
 
 # Netlists
 # The VT suffix is mapped to the RVT model names, the only ones shipped.
-$(GATE_DIR)/slice_%.v: $$(wildcard $(SLICE_RESULTS)/$$*.odb)
-	@test -f $(SLICE_RESULTS)/$*.odb || { echo "FAIL: no slice database $(SLICE_RESULTS)/$*.odb"; exit 1; }
+# The final slice is the ECO variant's.
+slice_db = $(if $(filter 6_final,$(1)),$(SLICE_ECO),$(SLICE_RESULTS))/$(1).odb
+
+$(GATE_DIR)/slice_%.v: $$(wildcard $$(call slice_db,$$*))
+	@test -f $(call slice_db,$*) || { echo "FAIL: no slice database $(call slice_db,$*)"; exit 1; }
 	mkdir -p $(GATE_DIR)
-	GATE_DB=$(SLICE_RESULTS)/$*.odb GATE_NETLIST=$(GATE_DIR)/slice_$*.layout.v \
+	GATE_DB=$(call slice_db,$*) GATE_NETLIST=$(GATE_DIR)/slice_$*.layout.v \
 	  openroad -no_init -no_splash -exit $(GATE_SCRIPTS)/write_netlist.tcl > $(GATE_DIR)/slice_$*.netlist.log 2>&1
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_DIR)/slice_$*.layout.v > $@
 

@@ -39,6 +39,7 @@ step lock signoff lock
 step model make check-model
 step cases_current bash -c 'make cases && git diff --exit-code -- tests/cases'
 step occ make occ-test
+step drain_credit_bad_input make drain-credit-bad
 step fourstate make fourstate
 step fourstate_bad_input make fourstate-bad
 step top_function verdict signoff run signoff/xchg_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_top"

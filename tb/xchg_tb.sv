@@ -818,6 +818,7 @@ module xchg_tb;
     end
     wait_cycles(RESET_CYCLES - 8);
     rst_n = 1'b1;
+    $asserton;
     acks_owed = 0;
     reset_check = 1'b0;
     outputs_checked = 1'b1;
@@ -844,6 +845,7 @@ module xchg_tb;
       wait_cycles(RESET_CYCLES + 4);
     join
     rst_n = 1'b1;
+    $asserton;
     outputs_checked = 1'b1;
     wait_cycles(10);
     reset_window = 1'b0;
@@ -1609,6 +1611,9 @@ module xchg_tb;
 
   initial begin : main
     int seed;
+    // Design assertions are checked only once the first core reset has acted, because before
+    // it the two ends of a credit link hold power-up values.
+    $assertoff;
     finished = 1'b0;
     errors = 0;
     message_limit = 30;

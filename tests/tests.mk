@@ -1,6 +1,6 @@
 # Project checks outside the sign-off command
 
-.PHONY: fourstate fourstate-bad
+.PHONY: fourstate fourstate-bad drain-credit-bad
 
 FOURSTATE_DIR := $(BUILD)/verif/fourstate
 FOURSTATE_TB := tests/fourstate/xchg_fourstate_tb.sv
@@ -39,3 +39,20 @@ fourstate-bad:
 	@if grep -q "^FOURSTATE FAIL" $(FOURSTATE_BAD)/sim.log; then \
 	  echo "PASS fourstate-bad: the barrier state without reset is rejected"; \
 	else echo "FAIL fourstate-bad: the check accepted the broken copy"; exit 1; fi
+
+# The bad input is the drain engine with five credits against a drain buffer of four
+# entries. Backpressure holds egress long enough to fill the buffer, and the target passes
+# only if the buffer's assertion stops the bench.
+DRAIN_BAD_DIR := $(BUILD)/verif/drain_credit_bad
+DRAIN_BAD_RTL := tests/faults/slice_drain_credit_five.sv $(filter-out rtl/slice_drain.sv,$(RTL))
+drain-credit-bad:
+	mkdir -p $(DRAIN_BAD_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xchg_tb \
+	  -Mdir $(DRAIN_BAD_DIR)/obj $(BENCH) $(DRAIN_BAD_RTL) $(MODELS) > $(DRAIN_BAD_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(DRAIN_BAD_DIR)/build.log; exit 1; }
+	-timeout 600 $(DRAIN_BAD_DIR)/obj/Vxchg_tb +test=backpressure +seed=3 +period_ns=0.943 > $(DRAIN_BAD_DIR)/sim.log 2>&1
+	@grep -E "Assertion failed|BENCH" $(DRAIN_BAD_DIR)/sim.log | head -n 3
+	@if grep -qE "top_drain_buffer\.sv:[0-9]+: Assertion failed" $(DRAIN_BAD_DIR)/sim.log && \
+	  ! grep -q "^BENCH PASS" $(DRAIN_BAD_DIR)/sim.log; then \
+	  echo "PASS drain-credit-bad: the drain engine with five credits is rejected on the buffer assertion"; \
+	else echo "FAIL drain-credit-bad: the bench did not stop on the buffer assertion (see $(DRAIN_BAD_DIR)/sim.log)"; exit 1; fi

@@ -8,7 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(XCHG_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+if {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)]} {
+  repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

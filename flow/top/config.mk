@@ -22,7 +22,8 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_fast.lib $(PING_PONG_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_typical.lib $(PING_PONG_LIB)
-export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/base/6_final.gds
+# The routed slice is the ECO variant of its flow
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
@@ -71,11 +72,22 @@ export PRE_CTS_TCL  = $(TOP_DIR)/macro_clock_detach.tcl
 # tree is built without one. The other arguments are the flow's own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+# The repair's buffer removal ends on signal 11 in the tree of buffered nets
+# that it rebuilds (rsz::Resizer::stitchTrees), so it is left out at the top.
+export SKIP_BUFFER_REMOVAL = 1
+# The slices' own insertion delay sets the top's latency near 1 ns, and the
+# tree's branches part early, so the 5% derates leave thousands of short
+# paths short of hold. The repair may add buffers up to 60% of the cell count.
+export HOLD_MAX_BUFFER_PERCENT = 60
 
 # Routing
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
+# The global router gives M7 over the slices about a third of its tracks,
+# while the detailed router finds them free, so S0's links across S1 show as
+# overflow that the detailed router resolves (see the run record top-route-1).
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
                              -drc_report_iter_step 5 -verbose 1
 
