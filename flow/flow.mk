@@ -116,6 +116,8 @@ eco-slice: final-slice
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(XCHG_ROOT)/flow/slice/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(XCHG_ROOT)/flow/slice/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_1_fill.sdc
 	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_final.sdc
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,4 +1,4 @@
-include = "signoff/xchg_top.limits.toml"
+include = ["signoff/xchg_top.limits.toml", "signoff/xchg_top_bumps.toml"]
 design = "designs/xchg_top.json"
 
 [files]

@@ -7,8 +7,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
 }
@@ -26,84 +24,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
 remove_fillers
-
-# Macro straps
-# Each macro's M4 supply bars reached the grid only where a slice M5 strap
-# crossed them, one or two per bar, and the null-flag macro dropped 1.6%.
-# An M5 strap pair every 1.08 um over the macros brings that under 0.6%.
-set boxes_before 0
-foreach net {VDD VSS} {
-  foreach wire [[$block findNet $net] getSWires] {
-    incr boxes_before [llength [$wire getWires]]
-  }
-}
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name macro_straps -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256} \
-  -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macro_straps -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid macro_straps -layers {M4 M5}
-add_pdn_connect -grid macro_straps -layers {M5 M6}
-pdngen
-set boxes_after 0
-foreach net {VDD VSS} {
-  foreach wire [[$block findNet $net] getSWires] {
-    incr boxes_after [llength [$wire getWires]]
-  }
-}
-puts "Macro straps: [expr {$boxes_after - $boxes_before}] supply shapes added"
-
-# Signal wires over the macros on M4 to M6 make way for the straps
-set macro_boxes {}
-set margin [expr {round(0.2 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-set strap_layers {M4 M5 M6}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set cleared {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set hit 0
-  $path_iterator begin $wire
-  while {!$hit && [$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set layer [[[$shape getTechVia] getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni $strap_layers} {
-        continue
-      }
-      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
-      foreach box $macro_boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-  }
-  if {$hit} {
-    dict set cleared [$net getName] 1
-  }
-}
-puts "Macro straps: [dict size $cleared] signal nets cross the macros on M4 to M6"
+
 # Routing layers and capacity as in the flow's global route. The router
 # follows every change from here on. The resizer estimates the nets that it
 # changes from placement, and the others keep their extracted parasitics.
@@ -119,7 +41,7 @@ foreach corner {slow fast} {
 # The flow times one mode with the test controls free. Sign-off also times
 # capture, where the BIST engine's select reaches the macro wrappers, and
 # each mode's case analysis, so the repair reads each mode's constraints.
-report_slack "after the straps"
+report_slack "before the change"
 foreach mode {capture func bist} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(XCHG_SDC)
@@ -200,7 +122,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_fall]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   if {abs($arrival - $mean) < 25.0} {
     continue
   }
@@ -259,8 +181,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved, and of the nets under the
-# straps, are rebuilt
+# Wires of every net whose pins changed or moved are rebuilt
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getOrigin]} {
@@ -283,22 +204,8 @@ foreach name [dict keys $cleared] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  # A pin taken off and put back marks the net for the incremental route
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 puts "Change: [dict size $changed] cells changed or moved, [dict size $cleared] nets to route again"
 global_route -end_incremental -verbose
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb

@@ -84,12 +84,11 @@ export HOLD_MAX_BUFFER_PERCENT = 60
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
-# The global router gives M7 over the slices about a third of its tracks,
-# while the detailed router finds them free, so S0's links across S1 show as
-# overflow that the detailed router resolves (see the run record top-route-1).
-export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
-                             -drc_report_iter_step 5 -verbose 1
+# S0's links across S1 take nine extra iterations to clear (run top-grt-3).
+# More than fifteen means the floorplan has changed, and the step stops.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_detail_route.tcl
+export DETAILED_ROUTE_ARGS  = -drc_report_iter_step 5 -verbose 1
 
 # Reports
 # The kit gives M8 and M9 no resistance, which stops the final report's grid analysis.

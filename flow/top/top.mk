@@ -40,7 +40,7 @@ ir-early-top:
 
 # Feed points for the sign-off configuration's [power] sources
 bump-sources-top:
-	TOP_DB=$(TOP_RESULTS)/$(BUMP_STAGE).odb BUMP_SOURCES=$(TOP_WORK)/bump_sources.toml \
+	TOP_DB=$(TOP_RESULTS)/$(BUMP_STAGE).odb BUMP_SOURCES=$(XCHG_ROOT)/signoff/xchg_top_bumps.toml \
 	$(TOP_OPENROAD) $(XCHG_ROOT)/scripts/bump_sources.tcl
 
 BUMP_STAGE ?= 6_final
