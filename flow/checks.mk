@@ -15,7 +15,7 @@ TARGETS_LIST      ?=
 TARGETS_LIMITS    ?=
 TARGETS_SPEF      ?=
 TARGETS_SLICE_LIB ?= $(SLICE_VIEWS)/xchg_slice_slow.lib
-TARGETS_SLICE_DB  ?= $(SLICE_ECO)/6_final.odb
+TARGETS_SLICE_DB  ?= $(SLICE_FINAL)/6_final.odb
 TARGETS_RUN = FLOW_HOME=$(FLOW_HOME) XCHG_ROOT=$(XCHG_ROOT) TARGETS_LIST='$(TARGETS_LIST)' \
 	TARGETS_LIMITS=$(TARGETS_LIMITS) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_SLICE_LIB=$(TARGETS_SLICE_LIB) \
 	$(CHECKS_OPENROAD) $(XCHG_ROOT)/scripts/checks/targets.tcl
@@ -23,7 +23,7 @@ TARGETS_SHOW = grep -E '^(PASS|FAIL|INFO|NOTE|Targets|targets) |ERROR|^Error'
 
 check-targets-slice:
 	@mkdir -p $(CHECKS_DIR)
-	@TARGETS_LEVEL=slice TARGETS_DB=$(or $(TARGETS_DB),$(SLICE_ECO)/6_final.odb) $(TARGETS_RUN) \
+	@TARGETS_LEVEL=slice TARGETS_DB=$(or $(TARGETS_DB),$(SLICE_FINAL)/6_final.odb) $(TARGETS_RUN) \
 	  > $(CHECKS_DIR)/targets_slice.log 2>&1; status=$$?; \
 	  $(TARGETS_SHOW) $(CHECKS_DIR)/targets_slice.log; exit $$status
 

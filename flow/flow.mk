@@ -8,6 +8,12 @@ TOP_WORK     ?= $(BUILD_DIR)/top
 SLICE_VIEWS  ?= $(SLICE_WORK)/views
 FLOW_CORES   ?= 4
 
+# The routed slice that the views, the target checks, the gate-level tests and
+# the top read: base, or eco once make eco-slice has finished. Sign-off reads
+# the files that its configurations name.
+export SLICE_FINAL_VARIANT ?= base
+SLICE_FINAL = $(SLICE_WORK)/results/asap7/xchg_slice/$(SLICE_FINAL_VARIANT)
+
 SLICE_CONFIG := $(XCHG_ROOT)/flow/slice/config.mk
 TOP_CONFIG   := $(XCHG_ROOT)/flow/top/config.mk
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/xchg_slice/base
@@ -67,8 +73,7 @@ views-slice:
 	done
 
 VIEW_STAGE ?= 3_place
-# The final slice is the ECO variant's
-VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),$(SLICE_FINAL_VARIANT),base)
 
 PICTURE_STAGE ?= 3_place
 

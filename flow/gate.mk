@@ -31,8 +31,7 @@ GATE_VERILATOR = verilator --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-
 
 # Netlists
 # The VT suffix is mapped to the RVT model names, the only ones shipped.
-# The final slice is the ECO variant's.
-slice_db = $(if $(filter 6_final,$(1)),$(SLICE_ECO),$(SLICE_RESULTS))/$(1).odb
+slice_db = $(if $(filter 6_final,$(1)),$(SLICE_FINAL),$(SLICE_RESULTS))/$(1).odb
 
 $(GATE_DIR)/slice_%.v: $$(wildcard $$(call slice_db,$$*))
 	@test -f $(call slice_db,$*) || { echo "FAIL: no slice database $(call slice_db,$*)"; exit 1; }

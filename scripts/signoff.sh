@@ -28,7 +28,6 @@ step() {
 
 # Layout
 step slice_layout make final-slice FLOW_CORES=$threads
-step slice_eco make eco-slice FLOW_CORES=$threads
 step slice_views make views-slice FLOW_CORES=$threads VIEW_STAGE=6_final
 step top_layout make final-top FLOW_CORES=$threads
 

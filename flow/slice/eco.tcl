@@ -7,9 +7,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
-}
 set_propagated_clock [all_clocks]
 
 proc report_slack {label} {
@@ -91,9 +88,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Chain-end lockup latches
-# They were hung on the clock root, while sign-off holds every register on a
-# port path to 5% of the period around the mean arrival. Each goes onto the
-# leaf net nearest to it whose arrival lies within 10 ps of the mean.
+# They drive the scan outputs, and sign-off holds every register on a port
+# path to 5% of the period around the mean arrival. One that lies further
+# than 25 ps from the mean goes onto the leaf net nearest to it whose arrival
+# lies within 10 ps of the mean.
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set total 0.0
 set count 0

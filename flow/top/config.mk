@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_fast.lib $(PING_PONG_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_typical.lib $(PING_PONG_LIB)
-# The routed slice is the ECO variant of its flow
-export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/eco/6_final.gds
+SLICE_FINAL_VARIANT ?= base
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/$(SLICE_FINAL_VARIANT)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline

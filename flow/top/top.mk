@@ -3,7 +3,7 @@
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/xchg_top/base
 TOP_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top global-route-top timing-top picture-top ir-early-top bump-sources-top
+.PHONY: floorplan-top place-top cts-top route-top final-top global-route-top timing-top picture-top picture-top-routed ir-early-top bump-sources-top
 
 floorplan-top: synth-top
 	$(ORFS_TOP) floorplan
@@ -32,6 +32,12 @@ picture-top:
 	mkdir -p $(TOP_REPORTS)
 	XCHG_DB=$(TOP_RESULTS)/3_place.odb XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_placed.png \
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(XCHG_ROOT)/flow/top/picture.tcl
+
+picture-top-routed:
+	mkdir -p $(TOP_REPORTS)
+	XCHG_DB=$(TOP_RESULTS)/6_final.odb XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_routed.png \
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(XCHG_ROOT)/flow/top/picture_routed.tcl
+	test -s $(TOP_REPORTS)/xchg_top_routed.png
 
 # Early grid analysis, from the slice's abstract alone
 ir-early-top:
