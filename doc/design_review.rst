@@ -20,8 +20,10 @@ macro clocks 20 to 80 ps early, no hold buffer ends at a macro input, and the
 6,220 hold buffers are on the scan shift paths. DR-11 is covered by run
 top-ir-early-2, whose early grid run gives 1.15% against the top's share of
 1.9%, while static IR at both levels on the workload is still to come. DR-9 is
-open, because the top's global route of run top-grt-1 had not converged when it
-was stopped. The channel widths are held by the target check.
+covered by run top-grt-3: with the routed slice's abstract, the top's global
+route ends with no overflow after nine extra iterations, where top-grt-1 on the
+placed slice's abstract had not converged when it was stopped. The channel
+widths are held by the target check.
 
 =====  ========  ======================  ======================  ==================
 ID     Severity  Failing case            Fix                     Test or

@@ -645,13 +645,28 @@ channel, which its 560 wires would fill to three quarters. The spare area of the
 top region takes the link repeaters, hold buffers and routing, and no added
 logic.
 
-The outline is fixed at RTL freeze from a placed and hold-repaired trial, not
-from synthesized area. The placed slice measures 231.66 by 116.91 um, about 15%
-wider than the plan's 200 um, so two slices side by side with a 12 um channel
-between them and at either die edge set 2Q = 2 x 231.66 + 36 = 499.32 um and
-Q = 249.66 um (run top-place-1). The bounding box is 499.32 by 499.32 um and the
-L, without the notch, covers 186,990 um2. These are the trial's figures. The
-outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze from the placed, hold-repaired and routed
+slice, not from synthesized area. The slice was built on a 231.66 by 116.91 um
+die, about 15% wider than the plan's 200 um, so two slices side by side with a
+12 um channel between them and at either die edge set 2Q = 2 x 231.66 + 36 =
+499.32 um and Q = 249.66 um (runs top-place-2 and top-grt-3). Routed, its
+cells and macros fill 55.1% of the core, against the 53% target, because hold
+repair added 6,800 buffers after placement.
+
+At 53% the same cells need a core of 233.98 by 117.18 um (4,333 sites by 434
+rows, the aspect ratio kept), so the outline at RTL freeze is:
+
+==========  ======================  ===================  ===============
+Level       Die                     Bounding box         Die area (um2)
+==========  ======================  ===================  ===============
+xchg_slice  236.14 × 119.34 um      236.14 × 119.34 um   28,181
+xchg_top    L with Q = 254.14 um    508.28 × 508.28 um   193,761
+==========  ======================  ===================  ===============
+
+The west arm then holds two slices of 119.34 um with the 12 um channel between
+them in 250.7 um of its 254.14 um. The block that is built and signed off in
+this revision keeps the trial outline (Q = 249.66 um, 186,990 um2 for the L);
+the next full run of the slice moves to the frozen one.
 
 Slices route on M1 to M6 and have their supply pins on M6 straps over the whole
 block. The top routes signals on M1 to M7 and has a power mesh on M8 and M9 over

@@ -26,6 +26,10 @@ top-grt-1         xchg_top    709db42  global rt                        not conv
 top-ir-early-2    xchg_top    709db42  grid                                            1.15% VDD, 0.78% VSS, slice pins cut
 top-cts-1         xchg_top    6c99d32  clock tree  -725                                stopped: OCC multiplexer and TAP scan enables
 top-cts-2         xchg_top    a71f1e0  clock tree  -27.6                               repair crashed (ODB-0445, then signal 11)
+top-place-2       xchg_top    f82bacf  placement   0.0      0                          routed slice's views, 48 chains of 667 to 672
+top-cts-3         xchg_top    f82bacf  clock tree  -72.3                               hold -36.7 after 17,757 hold buffers
+top-grt-3         xchg_top    f82bacf  global rt   -113.5   -208.2      0              hold +15.0 after 4,472 more, DR-9 closed
+slice-eco-1       xchg_slice  2f9729f  ECO         +15.4    0                          route stopped: full-route pace
 ================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -283,6 +287,101 @@ had not ended after 10 minutes, so the paths were not read. The port budgets'
 -reference_pin lies behind the clock controller's multiplexer, whose select
 comes from inputs, and that is the first thing to look at. No clock tree
 database of the top exists yet.
+
+top-place-2
+===========
+
+The top placed again, now from the views of the routed slice (slice-final-1),
+so that its database carries the slice abstract that the GDS merge and
+sign-off read. The earlier placement (top-place-1) was made from the placed
+slice's views, whose M6 supply pins were still whole straps. Placement gives
+setup 0.0 ps in the flow mode and the same 48 chains (667 to 672 flip-flops,
+of which 8,458 flip-flops are the top's own), at 49% of the top's core.
+
+top-cts-3
+=========
+
+The top was placed again from the routed slice's views (top-place-2), so that
+the database holds the slice abstract that the GDS merge and sign-off read; the
+earlier placement had the placed slice's, whose M6 supply pins were not yet cut
+into pieces. Three changes to the tree step:
+
+- The flow's bound on scan_en ended at the tree's unloaded dummy cells, because
+  scan_en and test_mode also select scan_clk at the clock controller's
+  multiplexer. That select is no data path (it changes only while scan_clk is
+  low and the fast gate is shut, and the controller's check counts every
+  core_clk pulse across each change), so the flow SDC drops paths through the
+  multiplexer's select. scan_en's input delay in the flow is taken from the
+  ideal clock edge, since its bound ignores latency; from the tree's mean
+  arrival it lost 1,039 ps of the 1,886.
+- The repair's buffer removal is off, because it ended on signal 11 in the tool
+  (rsz::Resizer::stitchTrees in top-cts-2).
+- Hold repair may add up to 60% of the cell count.
+
+The tree balances the top's flip-flops to the slices' own insertion delay, so
+they sit near 1,010 ps at SS (1,059 ps mean after the repair), with the slice
+clock pins near 650 ps. The latency balancer builds separate delay chains on
+different branches, so many pairs of flip-flops part within 250 ps of the root,
+and the 5% derates then cost tens of picoseconds of hold on short paths. At FF
+the top's flip-flops also lie about 75 ps after the slices' own, since the two
+branches scale differently between corners::
+
+    setup  before repair  -1023.8 ps    after  -72.3 ps (u_ingress/u_gate_head/u_icg/ENA)
+    hold   7,494 endpoints, -274.7 ps   after  -36.7 ps, 17,757 hold buffers (+1.1% area)
+
+The setup miss left is the ingress clock gates' enable, which comes from
+s_axis_tvalid 170 um away at the west edge and is checked against the gate's
+own clock, about 130 ps ahead of the flip-flops. The hold misses left are scan
+hops between the merge buffers and the BIST controller.
+
+top-grt-3
+=========
+
+Global route of the tree of top-cts-3 with the routed slice's abstract: no
+overflow after 9 of the allowed extra iterations, 4 minutes (review finding
+DR-9 closed at global route)::
+
+    Total         12344808       1166699            9.45%             0 /  0 /  0
+
+The earlier runs (top-grt-1 and a probe on the old placement) kept 10,000 to
+11,500 units of overflow on M3, M5 and M7 over S1, where S0's links cross.
+
+slice-eco-1
+===========
+
+The misses of slice-signoff-1 that the routed slice can take are closed by a
+scripted change on its final database (make eco-slice: flow/slice/eco.tcl and
+eco_route.tcl), which writes the flow's eco variant. Views, gate-level tests,
+target checks, the top's GDS merge and sign-off read that variant.
+
+- Setup is repaired by sizing and threshold swaps alone, in capture, func and
+  bist with each mode's sign-off constraints. Buffering is left out, because
+  the incremental router has no routes yet for new nets (RSZ-0074).
+- The eight scan enable drivers whose nets ended over 320 ps of slew are
+  sized up one step.
+- The ten chain-end lockup latches move from their leaf, about 47 ps after the
+  flip-flops' mean of 322.9 ps, onto clknet_leaf_13_clk_regs, whose arrival lies
+  within 10 ps of the mean. (The run's log prints the latches' falling-edge
+  arrival, half a period later; the script now compares the rising one, which
+  moves the same ten.)
+- Hold is checked in every mode. Nothing fell below the 5 ps margin, so no
+  buffer was added.
+
+::
+
+    capture before repair   setup -60.9 ps   hold +6.1 ps
+    capture after repair    setup +15.4 ps   (204 cells resized, 193 of them by threshold)
+    func, bist              setup +16.2 ps   hold +6.1 ps
+    Change: 197 cells changed or moved, 511 nets to route again
+
+The first attempt also laid M5 straps every 1.08 um over every macro, for the
+IR miss. On a copy of the routed grid that gave 0.60% on VDD and 0.56% on VSS
+against 1.63% and 1.41% (a pitch of 0.54 um gave no more), with the worst spots
+moved to clock buffers at row ends beside the macros. It took the wires off
+the 5,522 signal nets that crossed the macros on M4 to M6, and the detailed
+router stopped after 9 minutes on a pin without an access point (DRT-1231). The
+straps belong in the slice's grid at its next full run, so this change leaves
+them out and the IR miss stands.
 
 slice-signoff-1
 ===============

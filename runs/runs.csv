@@ -16,3 +16,7 @@ top-cts-1,xchg_top,6c99d32,4_cts,-725,-5620.5,,,,,stopped; flip-flops at 1333 ps
 slice-final-1,xchg_slice,3b748fb,6_final,,,,,0,14504,55% utilization; GDS; scan shift and BIST pass on the routed netlist
 top-cts-2,xchg_top,a71f1e0,4_cts,-27.6,-1086.8,,,,,repair ended on signal 11 after ODB-0445 was avoided; OCC flip-flops at the root
 slice-signoff-1,xchg_slice,3b748fb,sign-off,-60.9,,6.9,,0,,SIGNOFF FAIL: slack ir clocks electrical gatesim structure record; 171.3 mW
+top-place-2,xchg_top,f82bacf,3_place,0.0,0,,,,120354,routed slice views; 48 chains of 667 to 672
+top-cts-3,xchg_top,f82bacf,4_cts,-72.3,-1491.5,-36.7,,,,17757 hold buffers; worst setup at the ingress clock gate enables
+top-grt-3,xchg_top,f82bacf,5_1_grt,-113.5,-208.2,15.0,0,,,4472 more hold buffers; no overflow after 9 extra iterations
+slice-eco-1,xchg_slice,2f9729f,eco,15.4,0,6.1,,,,sizing only; 197 cells; detailed route stopped at the pace of a full route
