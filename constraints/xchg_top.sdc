@@ -119,10 +119,11 @@ set_output_delay {*}$core_edge -min 0 $egress_outputs
 
 # TAP: 16 ns of the 40 outside in both directions. TDO leaves on the falling
 # edge, so the outside samples it half a period later on the rising edge.
-set_input_delay -clock tck -max 16000 $tap_inputs
-set_input_delay -clock tck -min 0 $tap_inputs
-set_output_delay -clock tck -max 16000 $tap_outputs
-set_output_delay -clock tck -min 0 $tap_outputs
+set tap_edge [at_mean_arrival tck]
+set_input_delay {*}$tap_edge -max 16000 $tap_inputs
+set_input_delay {*}$tap_edge -min 0 $tap_inputs
+set_output_delay {*}$tap_edge -max 16000 $tap_outputs
+set_output_delay {*}$tap_edge -min 0 $tap_outputs
 
 # Scan and test pins
 # Chains run on the core clock's root, so the budgets follow it: 2 ns of a

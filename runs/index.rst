@@ -30,6 +30,9 @@ top-place-2       xchg_top    f82bacf  placement   0.0      0                   
 top-cts-3         xchg_top    f82bacf  clock tree  -72.3                               hold -36.7 after 17,757 hold buffers
 top-grt-3         xchg_top    f82bacf  global rt   -113.5   -208.2      0              hold +15.0 after 4,472 more, DR-9 closed
 slice-eco-1       xchg_slice  2f9729f  ECO         +15.4    0                          route stopped: full-route pace
+top-drt-1         xchg_top    8c590cf  detail rt                                       1 marker after 64 passes, 70 min
+slice-signoff-2   xchg_slice  124548d  sign-off    -60.9                               FAIL on 2 stale pending rows, gatesim passes
+top-signoff-1     xchg_top    124548d  sign-off    -38.8                               FAIL: 10 checks, hold -10.9, 735 mW
 ================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -422,10 +425,67 @@ structure          the slice's macros have at most 128        listed under [[all
 
 Every miss stands in signoff/pending with its figure.
 
+top-drt-1
+=========
+
+Detailed route of top-grt-3 on 8 threads: 70 minutes, 14.1 GB. The violations
+fell from 18,632 after the first pass to 2,758, 1,954, 105, 63 and 44, and one
+stayed to the router's last pass (64): an M2 spacing marker between net9771 and
+the notch's obstruction at (249.65, 303.35), in the 6 um column between S1 and
+the notch. Antenna check: no net or pin violation. 594,659 vias, 122,349 um2 of
+cells and macros at 50% of the top's core::
+
+    [INFO DRT-0199]   Number of violations = 18632.
+    [INFO DRT-0199]   Number of violations = 2758.
+    ...
+    [INFO DRT-0199]   Number of violations = 1.
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net9771
+        bbox = (249.6470, 303.3540) - (249.6600, 303.3720) on Layer M2
+
+The marker lies against the notch's blockage, which is no metal, and the
+sign-off routing check judges it on its own rules.
+
+slice-signoff-2
+===============
+
+The slice's second whole sign-off run on the slice-final-1 database, with the
+bench that checks the design's assertions only after the first core reset,
+took 41 minutes on 6 threads and was recorded (runs/signoff.csv). Every
+gate-level item passes now (22 of 22, both netlists, three random starts and
+all ones). The verdict is FAIL only because the pending rows for gatesim and
+record had nothing left under them; the rows are removed. The open items are
+those of slice-signoff-1: setup -15.1 and -60.9 ps, IR 1.63%, port skew 47.2
+ps, slew 322.5 ps. Power 171.3 mW. With the BIST run as the workload (own
+configuration, --only power,ir): 168.2 mW, IR 1.63% VDD and 1.41% VSS.
+
+top-signoff-1
+=============
+
+The top's first whole sign-off run (every mode at SS, TT and FF) on the routed
+top of top-drt-1, with the base slice's views and GDS, took 75 minutes on 12
+threads and was recorded. SIGNOFF FAIL with 19 checks passing, among them LVS,
+DRC (on 500 of 2,500 windows), equivalence, rtl, bench, coverage, mutants,
+power (735.1 mW), constrained and exceptions::
+
+    FAIL  slack       setup -38.8 ps (s_axis_tvalid to u_ingress/u_gate_head/u_icg/ENA), hold -10.9 ps at FF
+    FAIL  clocks      port skew 131 ps at SS; TAP clock pin slew 181 ps at TT (60 allowed)
+    FAIL  electrical  slew 478 ps on 159 pins at SS
+    FAIL  ir          VDD 2.26% (1.9 allowed), VSS passes
+    FAIL  routing     the one M2 marker against the notch obstruction
+    FAIL  crossings   12 groups without a [[crossing]] entry
+    FAIL  sdc         TAP budgets against the ideal tck edge
+    FAIL  structure   s_axis_tlast unread
+    FAIL  gatesim     directed run, m_axis_tdata in reset in test mode
+    FAIL  levels      the slice's run said FAIL
+
+With the BIST run as the workload (--only power,ir): 721.6 mW, IR passes on
+both rails. The TAP budgets, s_axis_tlast and the slice's stale rows are
+mended in the files after the run; the rest is listed in signoff/pending.
+
 Not run yet
 ===========
 
-The slice's GDS and routed views, the top's clock tree, routing and GDS, every
-whole sign-off run, and the flat timing, scan shift and BIST simulations on
-final netlists. The scan shift and BIST simulations have run on the placed and
-globally routed netlists (README).
+Flat timing across both levels on these final netlists and parasitics (make
+flat-timing), the slice ECO's detailed route, and the crossing entries of the
+top.

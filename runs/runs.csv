@@ -20,3 +20,6 @@ top-place-2,xchg_top,f82bacf,3_place,0.0,0,,,,120354,routed slice views; 48 chai
 top-cts-3,xchg_top,f82bacf,4_cts,-72.3,-1491.5,-36.7,,,,17757 hold buffers; worst setup at the ingress clock gate enables
 top-grt-3,xchg_top,f82bacf,5_1_grt,-113.5,-208.2,15.0,0,,,4472 more hold buffers; no overflow after 9 extra iterations
 slice-eco-1,xchg_slice,2f9729f,eco,15.4,0,6.1,,,,sizing only; 197 cells; detailed route stopped at the pace of a full route
+top-drt-1,xchg_top,8c590cf,5_route,,,,,1,122349,64 passes; one M2 marker at the notch obstruction
+slice-signoff-2,xchg_slice,124548d,sign-off,-60.9,,6.9,,0,,SIGNOFF FAIL on two stale pending rows; gatesim 22 of 22; 171.3 mW
+top-signoff-1,xchg_top,124548d,sign-off,-38.8,,-10.9,,1,,SIGNOFF FAIL: slack clocks electrical ir routing crossings sdc structure gatesim levels; 735.1 mW

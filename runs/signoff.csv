@@ -14,3 +14,19 @@ xchg_slice,setup_slack_ns,-0.060936
 xchg_slice,synth_cells,42837
 xchg_slice,timed_endpoints,59557
 xchg_slice,wire_length_um,464796
+xchg_top,bench_cycles,5364
+xchg_top,bench_rows_per_kcycle,1000
+xchg_top,bench_seal_to_egress_cycles,17
+xchg_top,cell_area_um2,8010.32
+xchg_top,core_area_um2,247105
+xchg_top,die_area_um2,249320
+xchg_top,excepted_endpoints,2386
+xchg_top,exceptions,22
+xchg_top,hold_slack_ns,-0.010882
+xchg_top,max_delays_ns,57.943
+xchg_top,period_ns,0.943
+xchg_top,power_mw,735.142
+xchg_top,setup_slack_ns,-0.038769
+xchg_top,synth_cells,41558
+xchg_top,timed_endpoints,77082
+xchg_top,wire_length_um,683281

@@ -125,3 +125,9 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ingress tlast
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the interface ignores s_axis_tlast and keeps it for AXI4-Stream compliance; the row header frames every packet"

@@ -604,7 +604,10 @@ if {"scan" in $targets} {
 
 # Clock tree
 # Insertion delay is the late arrival of the active edge at each register's
-# clock pin in func mode at the slow corner, with propagated clocks. The
+# clock pin at the slow corner, with propagated clocks, in the flow's mode.
+# In func mode the clock controller's gate has its test input held at 1, and
+# OpenSTA passes no edge through a gate held so, which leaves the core's
+# registers without a clock. The
 # specification sets no skew limit and sign-off judges the registers on port
 # paths, so these lines are figures against the plan: macro clock pins about
 # 50 ps ahead of the mean flip-flop.
@@ -619,7 +622,7 @@ if {"clock" in $targets} {
     result FAIL "clock tree" "no clock tree in $database; clock figures need a database after clock tree synthesis"
     finish
   }
-  set ::SIGNOFF_MODE func
+  unset -nocomplain ::SIGNOFF_MODE ::env(SIGNOFF_MODE)
   set ::clock_tree_built 1
   source [setting XCHG_ROOT]/constraints/xchg_$level.sdc
   set spef [setting TARGETS_SPEF]
@@ -637,6 +640,7 @@ if {"clock" in $targets} {
   }
   set period [get_property [get_clocks clk] period]
   set flops {}
+  set unclocked {}
   foreach {edge pins} [list rise [all_registers -rise_clock clk -edge_triggered -clock_pins] \
       fall [all_registers -fall_clock clk -edge_triggered -clock_pins]] {
     foreach pin $pins {
@@ -645,6 +649,10 @@ if {"clock" in $targets} {
         continue
       }
       set arrival [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+        continue
+      }
       if {$edge eq "fall"} {
         set arrival [expr {$arrival - $period / 2.0}]
       }
@@ -654,6 +662,9 @@ if {"clock" in $targets} {
   if {![llength $flops]} {
     result FAIL "clock tree" "no flip-flop is clocked by clk"
     finish
+  }
+  if {[llength $unclocked]} {
+    result FAIL "clock tree" "[llength $unclocked] flip-flops have no arrival of clk, among them [lrange $unclocked 0 2]"
   }
   set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
   set shortest [tcl::mathfunc::min {*}$flops]
