@@ -180,7 +180,18 @@ proc load_slices {model net} {
 # as sign-off draws a hardened block, and then spread over its area, which is the grid's own
 # figure. The spread run takes the slice off the net, so it comes second.
 set supply 0.7
-set limit_pct 1.9
+# The top's share comes from its limits file, so it moves with them.
+set limits [open [file join $::env(XCHG_ROOT) signoff xchg_top.limits.toml]]
+set limit_pct ""
+while {[gets $limits line] >= 0} {
+  if {[regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> value]} {
+    set limit_pct $value
+  }
+}
+close $limits
+if {$limit_pct eq ""} {
+  utl::error FLW 822 "no ir_drop_pct in the top's limits"
+}
 set grid_over 0
 set report [open [file join $out ir_early.txt] w]
 puts $report [format "loads: slices 4 x %.1f mW (macros %.1f), ping-pong 4 x %.1f mW, top logic %.1f mW,\

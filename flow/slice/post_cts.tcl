@@ -12,9 +12,10 @@ source $::env(XCHG_ROOT)/flow/slice/lockup_leaves.tcl
 estimate_parasitics -placement
 
 # The restitch hangs scan inputs straight on flip-flop outputs that may run
-# far, which left 73 pins over the slew limit in run slice-signoff-3.
-repair_design_helper
-estimate_parasitics -placement
+# far, which left 73 pins over the slew limit in run slice-signoff-3. The
+# global route's repair takes them with the flow's slew margin. A
+# repair_design here, in the session that rewired the chains, crashed in
+# run slice-cts-4 (signal 11 in dbModITerm::getParent).
 
 # Setup in every sign-off mode
 # The flow's constraints leave the test controls free. Capture and bist put

@@ -295,7 +295,7 @@ if {$need_slow * $need_fast < 0.0} {
   set need_slow [expr {-$need_slow}]
   set need_fast [expr {-$need_fast}]
 }
-set spine [$block findNet clock_trunk_spine]
+set spine [$block findNet clock_trunk_spine_clk]
 set stage_buffers {}
 
 # The far site lies in the first direction from the branch point with free

@@ -12,8 +12,11 @@ set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
 source $::env(XCHG_ROOT)/flow/top/clock_rows.tcl
 
+# A net takes its driving buffer's name with _clk behind it: Verilog gives
+# nets and instances one name space, so the same name for both would stop the
+# netlist's readers.
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clk]
   $net setSigType CLOCK
   return $net
 }

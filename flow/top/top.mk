@@ -41,7 +41,7 @@ picture-top-routed:
 
 # Early grid analysis, from the slice's abstract alone
 ir-early-top:
-	FLOW_HOME=$(FLOW_HOME) SLICE_LEF=$(SLICE_VIEWS)/xchg_slice.lef IR_EARLY_DIR=$(TOP_WORK)/ir_early \
+	XCHG_ROOT=$(XCHG_ROOT) FLOW_HOME=$(FLOW_HOME) SLICE_LEF=$(SLICE_VIEWS)/xchg_slice.lef IR_EARLY_DIR=$(TOP_WORK)/ir_early \
 	$(TOP_OPENROAD) $(XCHG_ROOT)/scripts/ir_early.tcl
 
 # Feed points for the sign-off configuration's [power] sources
