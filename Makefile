@@ -65,6 +65,7 @@ include flow/checks.mk
 include tests/tests.mk
 include tests/formal/formal.mk
 include flow/gate.mk
+include flow/handoff.mk
 
 # the checks of every landing
 ci:

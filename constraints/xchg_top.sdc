@@ -228,6 +228,13 @@ if {$mode in {shift capture}} {
   set_max_delay 40000 -ignore_clock_latency -from $tap_inputs -to [get_clocks scan_clk]
   # Test modes: TAP pins into the scan-clocked data registers
   set_false_path -hold -from $tap_inputs -to [get_clocks scan_clk]
+  # Test modes: the instruction register into the scan-clocked data registers.
+  # tck is held still while the chains run, so the instruction register is a
+  # constant then. Its hold to the data registers read -15.4 ps at FF in run
+  # top-grt-5 as a timed crossing.
+  set_max_delay 40000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks scan_clk]
+  # Test modes: the instruction register into the scan-clocked data registers
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks scan_clk]
 }
 
 # Scan hops between the core and TAP clock branches

@@ -5,163 +5,298 @@ Hitchhiker-XCHG integration notes
 The chip sees Hitchhiker-XCHG as one hard block, ``xchg_top``, an L-shaped
 layout that wraps around the transmit DMA. The four slices inside it are
 hardened separately and are already placed in the top, so chip integration
-needs the top's views only. The slice's views are built in the same way,
-because the top's own timing and power runs use them.
+needs the top's views only. The slice's views are handed over as well, because
+the top's own timing views are built on them and a chip team may want to time
+the block flat.
 
-Nothing is signed off yet. The figures that sign-off will give are entered in
-the table at the end of this document when the runs exist.
-
-
-Views
-=====
-
-``make views`` builds the hand-off views of both levels from a clean checkout
-and writes them under ``build/<level>/views/``, with ``top`` and ``slice`` as
-the level. The table gives the top's files, and the slice's files carry
-``xchg_slice`` in place of ``xchg_top``. None of them is kept in the
-repository.
-
-=======  ============================  ============================================
-View     File                          Note
-=======  ============================  ============================================
-GDS      ``xchg_top.gds``              full layout, the slices included
-LEF      ``xchg_top.lef``              abstract with pins, obstructions over the L
-                                       and the supply pins
-Liberty  ``xchg_top_slow.lib``,        timing models at SS 0.63 V 100 C and at FF
-         ``xchg_top_fast.lib``
-netlist  ``xchg_top.v``                final netlist with the slices as instances
-SPEF     ``xchg_top_slow.spef``,       parasitics of the final layout at maximum
-         ``xchg_top_fast.spef``        and minimum RC
-SDC      ``xchg_top_<mode>.sdc``       constraints for func, shift, capture and
-                                       bist
-=======  ============================  ============================================
-
-Each Liberty view is written in a session with its own corner alone, from an SDC
-without a driving cell on the clock port, because the timing-model writer would
-otherwise count that cell into every arc. Every macro in the block has a typical
-Liberty view only, so figures that rest on macro timing are estimates.
-
-
-Clocks and resets
-=================
-
-=============  =====================================================================
-Port           What the chip must provide
-=============  =====================================================================
-``clk``        the core clock at 1.06 GHz, for all logic but the TAP
-``rst_n``      asynchronous, active low, at least 16 ``clk`` cycles long with
-               ``clk`` running
-``tck``        the TAP clock at 25 MHz at most, asynchronous to ``clk``, and may be
-               stopped
-``trst_n``     asynchronous, active low, asserted at power-up for at least 2 ``tck``
-               periods, with or without ``tck``
-``scan_clk``   100 MHz from the tester in test mode, may be held low otherwise
-``test_mode``  static, 0 in functional use and for BIST
-=============  =====================================================================
-
-The block has no clock divider or PLL of its own. The on-chip clock controller
-at the root of its core tree needs ``clk`` and ``scan_clk`` directly from the
-chip's clock sources. Each reset acts on its own domain only, as described in
-*Hitchhiker-XCHG interface*, section Resets. A packet cut by ``rst_n`` ends on
-egress without ``m_axis_tlast``, so the DMA must be reset with the block or
-discard such a packet.
-
-``s_axis_tready`` and ``m_axis_tvalid`` are gated by the ``rst_n`` port itself.
-Both fall asynchronously with ``rst_n``, within one ``clk`` period including
-each port's outside budget, and both rise synchronously, at a rising edge of
-``clk`` some cycles after ``rst_n`` rises. They are 0 from power-up for as long
-as ``rst_n`` is low, before the block's reset synchronizer has settled, so the
-parser and the DMA never see a handshake from the block's random start state.
-The parser and the DMA sample both ports on ``clk``, so the fall may land at
-any point of a cycle, and a beat offered at that edge may or may not move. The
-constraints bound the path from ``rst_n`` to both ports with a
-``set_max_delay``, which the chip's own timing should keep.
-
-
-Data ports
-==========
-
-Ingress (``s_axis_*``) enters on the west edge from the query parser, which sits
-a block away, and egress (``m_axis_*``) leaves on the notch edge to the adjacent
-DMA. Both are registered at the boundary. The block is timed with the input and
-output delays of *Hitchhiker-XCHG specification*, section Sizes and margins, and
-the chip must meet the same delays from the parser and into the DMA.
-
-
-TAP
-===
-
-The block has its own IEEE 1149.1 TAP on ``tck``, ``trst_n``, ``tap_tms``,
-``tap_tdi``, ``tap_tdo`` and ``tap_tdo_en``, described for the NIC test team in
-*Hitchhiker-XCHG interface*, section TAP. It has no boundary-scan register, so
-the chip either brings it to its own pins or links it behind the chip's TAP. In
-either case ``tap_tdo_en`` drives the output enable of the pad or the select of
-the linking multiplexer, because ``tap_tdo`` itself is never high impedance. The
-TAP timing leaves 16 ns of the 40 ns period for the chip's wiring on each side,
-and ``tap_tdo`` changes on the falling edge of ``tck``. BIST is run with
-``test_mode`` at 0.
-
-
-Scan
-====
-
-The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``, all
-within 5% of one length, with ``scan_en``, ``test_mode`` and ``scan_clk``. A
-lockup latch sits wherever a chain enters or leaves a slice or changes clock
-branch inside the block, and the chip adds its own where it joins chains across
-blocks. The tester changes ``scan_en`` only while ``scan_clk`` is low.
-After ``scan_en`` falls, the block makes its own two capture pulses from
-``clk``, so ``clk`` must run during capture.
-
-
-Power
-=====
-
-The block has one supply pair, VDD and VSS, always on. Its power mesh on M8 and
-M9 covers the whole L and is fed from bumps. VDD and VSS bumps each lie on a
-50 um grid, offset from each other by half a pitch. The block's static IR drop
-is analysed with a bump at every point of that grid over the L and no other
-feed, so the chip's bump map must match it there. The block's signals use M1 to
-M7 over the whole L, so chip routing over the block is limited to M8 and M9
-clear of the mesh.
+Nothing is signed off yet. The last section lists where each level stands, and
+every figure in this document names the run that gave it.
 
 
 Outline and the DMA notch
 =========================
 
-The bounding box is 2Q by 2Q, and the transmit DMA owns its northeast quadrant.
-No cell, wire, via or power strap of the block enters that quadrant on any
-layer. The DMA block is placed in the notch, and its ingress pins face the
-block's egress pins on the notch's north-facing edge, at its west end.
+The bounding box is 2Q by 2Q, and the transmit DMA owns its northeast quadrant,
+the notch. No cell, wire, via, pin or power shape of the block lies in the notch
+on any layer. The revision that is handed over has Q = 249.66 um, a bounding
+box of 499.32 by 499.32 um and 186,990 um2 for the L. The outline frozen in
+*Hitchhiker-XCHG specification*, section Partitions and floorplan, has Q =
+254.14 um and comes with the next full layout run.
 
-========================  =====================================
-Edge                      Pins
-========================  =====================================
-west                      ingress ``s_axis_*``
-notch, north-facing edge  egress ``m_axis_*``
-south                     ``clk``, ``rst_n``, TAP and scan pins
-========================  =====================================
+The notch has two inner edges. Its west edge (x = Q, y > Q) is the east side of
+the west arm and carries no pins. Its south edge (y = Q, x > Q) is the north
+side of the south arm. It faces the DMA and carries the egress pins and nothing
+else.
 
-The floorplan and Q are described in *Hitchhiker-XCHG specification*, section
-Partitions and floorplan.
+How the L is written
+--------------------
+
+The kit's technology LEF defines no overlap layer, so a LEF reader with the kit
+cannot take a non-rectangular boundary. The abstract therefore keeps the
+bounding box as its ``SIZE``, and the L is given by obstructions: every layer
+that the block uses, M1 to M9 and the threshold-voltage layers, is obstructed
+over the west arm and the south arm, up to the notch edges, and not at all in
+the notch. A comment at the head of the LEF says so. The chip's placer must
+accept the DMA inside the block's bounding box, for example by placing both as
+fixed macros, and the chip's router sees the notch as free on every layer.
+
+In the layout the die boundary (layer 235) is drawn as the L polygon. The flow's
+own GDS draws it as the square and carries the notch's placement blockage on
+layer 31, which the hand-off removes.
+
+``make handoff`` checks both views. The LEF is read back with the kit's
+technology (``scripts/handoff/check_lef.tcl``), and the check fails when any
+pin or obstruction reaches into the notch, when a layer from M1 to M7 leaves
+part of either arm open, or when a pin lies on another edge than its own (the
+table below). On the handed-over revision it found the 297 egress pins on the
+notch edge, no other pin there, and nothing in the notch. ``make handoff-bad``
+feeds it damaged copies and expects a failure for each: an egress pin moved
+10 um into the notch, an M4 obstruction over the notch's corner, and ``tck``
+moved onto the notch edge. The layout check (``scripts/handoff/merge_gds.py``)
+fails on any shape in the notch on any layer of the merged top.
+
+
+Pins
+====
+
+=============================================  ===========  ===========================  ======
+Pins                                           Edge         Position                     Layers
+=============================================  ===========  ===========================  ======
+``s_axis_*`` (260)                             west         y from 172.8 to 247.6 um     M4, M6
+``m_axis_*`` (297)                             notch south  x from 251.6 to 336.9 um     M5
+clock, reset, TAP, scan and test pins (107)    south        x from 244.6 to 254.6 um     M5, M7
+``VDD``, ``VSS``                               top          pads over the L              M9
+=============================================  ===========  ===========================  ======
+
+The south pins sit in the channel between S2 and S3. Positions are those of the top routed in top-drt-1. Exact shapes are in the LEF.
+Ingress faces the query parser, which sits a block away to the west. Egress
+faces the DMA's ingress at the west end of the notch edge.
+
+
+Clocks
+======
+
+=============  =========  ==================================================================
+Port           Frequency  Use
+=============  =========  ==================================================================
+``clk``        1.06 GHz   all core logic and macros, through the on-chip clock controller
+``scan_clk``   100 MHz    scan shift in test mode, may be held low otherwise
+``tck``        25 MHz     the TAP, asynchronous to ``clk``, may be stopped
+=============  =========  ==================================================================
+
+The block has no PLL or divider. Its clock controller sits at the root of the
+core tree and needs ``clk`` and ``scan_clk`` straight from the chip's clock
+sources. Inside, a buffered trunk on M6 and M7 reaches each slice and the top's
+own registers. The timing views include the block's insertion delay in their
+arcs, so the chip balances its tree against the views and adds no latency of
+its own for the block. Every port budget below counts from the clock edge at
+the block's own registers.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``trst_n`` the TAP. Either can be asserted alone,
+and each acts on its own domain only, as *Hitchhiker-XCHG interface*, section
+Resets, describes.
+
+* ``rst_n`` is asynchronous and active low, and must be low for at least 16
+  ``clk`` cycles with ``clk`` running. Inside, it passes a three-stage
+  synchronizer, and each slice registers it once more.
+* ``trst_n`` is asynchronous and active low, and must be asserted at power-up
+  for at least 2 ``tck`` periods, with or without ``tck``.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are gated by the ``rst_n`` port itself
+(an AND gate after their registers). Both fall asynchronously with ``rst_n``
+and rise synchronously, at a rising edge of ``clk`` some cycles after ``rst_n``
+rises. They are 0 from power-up for as long as ``rst_n`` is low, before the
+synchronizer has settled, so the parser and the DMA never see a handshake from
+the block's random start state. The constraints hold the path from ``rst_n`` to
+both ports, with each port's outside budget, to one ``clk`` period, so the fall
+reaches the parser's and the DMA's registers by the second ``clk`` edge after
+``rst_n`` falls. The chip's own timing should keep that bound. A beat offered
+at the edge where ``rst_n`` falls may or may not move. A packet cut by
+``rst_n`` ends on egress without ``m_axis_tlast``, so the DMA must be reset
+with the block or discard such a packet.
+
+
+Port timing
+===========
+
+Budgets are the delay outside the block, counted from the clock edge at the
+block's registers. The block is timed with the drivers and loads in the table,
+and the chip must meet the same figures.
+
+==============================  =========  ===========  =======================  ========
+Ports                           Clock      Outside      Driver and load          Modes
+==============================  =========  ===========  =======================  ========
+``s_axis_*`` inputs             ``clk``    380 ps max   BUFx4                    all
+``s_axis_tready``               ``clk``    380 ps max   10 fF                    all
+``m_axis_tready``               ``clk``    330 ps max   BUFx4                    all
+``m_axis_*`` outputs            ``clk``    330 ps max   4 fF                     all
+``tap_tms``, ``tap_tdi``        ``tck``    16 ns max    BUFx2                    all
+``tap_tdo``, ``tap_tdo_en``     ``tck``    16 ns max    6 fF                     all
+``scan_in``, ``scan_out``       core       2 ns max     BUFx2, 6 fF              shift
+``scan_in``, ``scan_out``       core       200 ps max   BUFx2, 6 fF              others
+``rst_n`` to both handshakes    none       943 ps path  BUFx2                    all
+``clk``, ``scan_clk``, ``tck``                          BUFx8                    all
+==============================  =========  ===========  =======================  ========
+
+Every minimum (hold) budget is 0 ps. The ingress budget leaves 943 − 30 − 380
+= 533 ps inside the block to the first register, and egress leaves 583 ps after
+the last register. Both interfaces are registered directly at the edge.
+``tap_tdo`` changes on the falling edge of ``tck``, so the outside samples it
+half a period later. The mode-specific SDC files give every constraint with
+its reason (see Views).
+
+
+Layers
+======
+
+The slices route signals on M1 to M6 and carry their supply straps on M6. The
+top routes signals on M1 to M7, M7 running over the slices, and has its power
+mesh on M8 and M9 over the whole L. The abstract obstructs M1 to M9 over the L,
+so the chip routes around the L, not over it.
+
+
+Power and IR drop
+=================
+
+The block has one supply pair, VDD and VSS, always on. Its M8 and M9 mesh is fed
+from bumps. VDD and VSS bumps each lie on a 50 um grid, offset from each other
+by half a pitch: 75 of each over the L, each feeding the mesh at 15 points on
+the M9 straps under its pad. Sign-off analyses the static drop with exactly
+those feed points and no other, so the chip's bump map must put a bump of the
+right rail at every one of them. ``make handoff`` lists them in
+``power/feed_points_VDD.csv`` and ``power/feed_points_VSS.csv``.
+
+Currents and drops come from the sign-off runs slice-signoff-3 (slice) and
+top-signoff-1 (top), each with the workload run and with the BIST run in which
+every macro runs. Power is at the typical corner and 0.70 V. Each rail carries
+the whole current, power over supply. The macros' power is the customer's
+estimate per macro, so every figure here is an estimate.
+
+======================  =========  =============  ========  ========
+Run                     Power      Rail current   VDD drop  VSS drop
+======================  =========  =============  ========  ========
+slice, workload         171.6 mW   245 mA         0.65%     0.58%
+slice, BIST             168.3 mW   240 mA         0.64%     0.58%
+top, workload           735.1 mW   1,050 mA       2.26%     1.84%
+top, BIST               721.6 mW   1,031 mA       1.67%     1.22%
+======================  =========  =============  ========  ========
+
+The limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at
+the workload's own power, since static drop is linear in current. The slice's
+drop adds to the top's, so the 2.4% is shared as 0.8% in the slice and 1.6% in
+the top. The slice meets its share. The top misses it on both rails with the
+workload and on VDD with BIST, so the block as handed over drops 2.91% at the
+workload's power, 3.6% at 1.25 times that power, against 3%. The top's grid was
+strengthened after top-signoff-1, and the next routed top is judged again.
+``make handoff`` writes the table afresh from the sign-off runs into
+``power/power.rst``, and a run that is missing is shown as missing.
+
+
+What the chip provides
+======================
+
+* ``clk`` at 1.06 GHz, ``scan_clk`` at 100 MHz in test mode, and ``tck`` at
+  25 MHz at most, from the chip's clock sources, balanced against the block's
+  timing views.
+* ``rst_n`` low for at least 16 ``clk`` cycles with ``clk`` running, and
+  ``trst_n`` low at power-up for at least 2 ``tck`` periods.
+* ``test_mode`` at 0 in functional use and for BIST, set before any clock runs.
+* The query parser within 380 ps of ingress and the DMA within 330 ps of
+  egress, as in Port timing, and a DMA that discards a packet cut by
+  ``rst_n``.
+* The DMA in the notch, with its ingress pins facing the egress pins.
+* A bump of the right rail over every feed point, and nothing routed over the L.
+* The TAP brought to the NIC's pins or linked behind the chip's TAP, with
+  ``tap_tdo_en`` driving the pad's output enable or the linking multiplexer's
+  select, since ``tap_tdo`` is never high impedance (*Hitchhiker-XCHG TAP
+  guide*).
+* Lockup latches where the chip joins the block's 48 chains to its own, and a
+  tester that keeps the scan rules (*Hitchhiker-XCHG scan for ATPG*).
+
+
+Views
+=====
+
+``make handoff`` builds every view from the committed scripts under
+``scripts/handoff/`` and writes it into ``build/handoff/``, which is not kept
+in the repository. Its inputs are make variables that default to the final
+databases of both levels (``HANDOFF_TOP_DB``, ``HANDOFF_SLICE_DB``, their GDS
+and chain tables, and ``HANDOFF_TOP_RUN`` and ``HANDOFF_SLICE_RUN`` for the
+sign-off runs). Each step's log and time are in ``build/handoff_work/logs/``.
+
+========================================  ============================================  ============================================
+File                                      View                                          Check
+========================================  ============================================  ============================================
+``gds/xchg_top.gds``                      the top with the slice's final layout merged  every slice cell equal to the slice's own
+                                          into its four instances, L boundary           layout, four instances, nothing in the notch
+``gds/xchg_slice.gds``                    the slice                                     boundary equal to its LEF
+``lef/xchg_top.lef``                      abstract, L as obstructions                   read back: notch empty, L covered, pin edges
+``lef/xchg_slice.lef``                    abstract, pins on the south edge              read back: core covered on M1 to M6, nothing
+                                                                                        on M7 to M9, pin edge
+``lib/xchg_<level>_<corner>_<mode>.lib``  timing model per corner (SS, TT, FF) and      every loaded net has parasitics, setup and
+                                          mode (func, shift, capture, bist)             hold arcs present, pins equal to the LEF
+``verilog/xchg_<level>.v``                final netlist without physical-only cells     ports equal to the LEF
+``spef/xchg_<level>_<corner>.spef``       sign-off's extraction                         the sign-off run read the same database
+``sdc/xchg_<level>_<mode>.sdc``           constraints of one mode as plain SDC          read back equal to the source, a reason
+                                                                                        above every exception
+``power/``                                currents, drops, feed points                  missing runs shown as missing
+``scan/``                                 chain table and order files                   held to the final netlists
+``MANIFEST.sha256``                       sha256 of every file                          for ``sha256sum -c``
+``INPUTS.sha256``                         sha256 of every input                         for ``sha256sum -c``
+========================================  ============================================  ============================================
+
+Each timing view is written in a session of its own, with one corner's
+libraries and that corner's parasitics loaded, because with several corners in
+one session the fast view gets the slow clock-to-output and hides hold misses.
+The SDC of the session has no driving cell on the clock port, because the
+model writer would count that cell into every arc. The top's view of a mode
+reads the slice's view of the same corner and mode. The kit's ASAP7
+extraction rules have one set of values, so the three parasitics files of a
+level hold the same values. Every SRAM macro has a typical Liberty view only,
+so every figure that rests on macro timing is an estimate.
+
+The SDC files are written by sourcing the level's constraints in the mode with
+every constraint command recorded. Each command is written with its objects as
+queries by name and with the comment that stands above it in the source, which
+for every exception is its reason. The check reads the file back into the
+final database and compares the constraints, line for line, with those of the
+source. The port delays refer to the register nearest the clock's mean
+arrival at the slow corner.
+
+The top's shift views carry hold arcs on 50 pins only, because in shift the
+constraints drop the hold check on the stream ports, which carry nothing then.
+
+``make handoff-bad`` shows every check failing once on a damaged input: the
+three abstracts above, a mode's SDC without one reason and one without an
+exception, a top layout with an M3 wire drawn into the notch, and a top
+abstract that lacks ``tck``. Each is rejected for its fault.
 
 
 Sign-off status
 ===============
 
-Nothing is signed off. Every level will be signed off by one complete sign-off
-run with every mode at the slow and fast corners, and its results will be
-entered here. The slice's first run is recorded as slice-signoff-1, and the top
-has not been routed yet.
+Nothing is signed off. Every level will be signed off by one complete run with
+every mode at the slow and fast corners.
 
-========================================  =================  =============
-Item                                      Slice              Top
-========================================  =================  =============
-sign-off verdict                          FAIL, 7 checks     not run
-die size and Q                            231.66 x 116.91    Q 249.66 um
-worst setup and hold slack, every mode    -60.9 ps, +6.9 ps  not run
-static IR drop against 0.5% and 1.9%      1.63%              1.15% early
-BIST on the final netlist, all 80 macros  pass               not run
-scan shift through every chain            pass               not run
-throughput, rows per 1,000 cycles                            1000 (RTL)
-========================================  =================  =============
+==========================================  ===================  =================
+Item                                        Slice                Top
+==========================================  ===================  =================
+last sign-off run                           slice-signoff-3      top-signoff-1
+verdict                                     FAIL                 FAIL, 10 checks
+die                                         231.66 × 116.91 um   Q 249.66 um
+worst setup slack, every mode               −27.3 ps             −38.8 ps
+worst hold slack, every mode                −14.9 ps             −10.9 ps
+static IR drop, workload, VDD               0.65% (0.8%)         2.26% (1.6%)
+BIST on the final netlist, all 80 macros    pass                 pass, global route
+scan shift through every chain              pass                 pass, global route
+==========================================  ===================  =================
+
+The top of top-signoff-1 is an older revision whose RTL predates the current
+one. Its views are built and checked by ``make handoff`` as a trial of the
+hand-off. They must be built again from the next routed top after its
+sign-off run, because the parasitics are taken only from a sign-off run on the
+same database.

@@ -40,6 +40,11 @@ slice-grt-2       xchg_slice  18b4c26  global rt   -11.2    0           0       
 slice-drt-2       xchg_slice  18b4c26  detail rt                                       0 violations after 7 passes, 1 h 30 min
 slice-signoff-3   xchg_slice  e6c3016  sign-off    -27.3                               IR 0.65% passes; slack, clocks, slew open
 top-grt-4         xchg_top    cdc6395  global rt   0.0      0           0              new RTL, trunk, grid; hold +14.6, 37 min
+slice-cts-4       xchg_slice  a630a47  clock tree                                      crashed: repair_design after the restitch
+slice-cts-5       xchg_slice  a630a47  clock tree  +16.3    0                          clock gates ICGx4, 303.8 ps, 1,005 hold buffers
+slice-grt-3       xchg_slice  a630a47  global rt   +40.0    0           0              179 slew nets repaired, 356 hold buffers, 18 min
+top-cts-5         xchg_top    a630a47  clock tree  -41.8                               chains restitched by leaf, hold buffers 13.0%
+top-grt-5         xchg_top    a630a47  global rt   0.0      0           0              313 more hold buffers, 27 min
 ================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -638,6 +643,77 @@ the cells against the aim of 10%, four fifths of them on the top's scan shift
 paths, which the slice's restitch by clock leaf has not yet reached. The
 detailed route, the top's sign-off and the flat timing on this layout were
 not run in this revision.
+
+slice-cts-4, slice-cts-5 and slice-grt-3
+========================================
+
+The next slice run takes the flow of commit a630a47 from synthesis: every clock gate sized
+to ICGx4 before the tree, and slew repair after the chain restitch. The first try
+(slice-cts-4) crashed in that slew repair, in the session that had just rewired the
+chains::
+
+    repair_design -verbose -cap_margin 10 -slew_margin 25
+    Signal 11 received
+     2# odb::dbModITerm::getParent() const
+
+The global route's own repair runs repair_design in a fresh session on the same kind of
+database, and did so without trouble in slice-grt-2, so the extra repair was taken out of
+the tree step and the slew margin of 25% now applies there. The rerun (slice-cts-5)::
+
+    Clock gates: 44 sized up to ICGx4_ASAP7_75t_L
+    Macro clocks: 71 tree buffers, flip-flops at 303.8 ps, target 253.8 ps
+    Scan restitch: 5869 flip-flops changed place; leaf changes along the chains 4359 before, 899 after
+    [INFO RSZ-0032] Inserted 1005 hold buffers.
+    worst slack max 16.3      worst slack min 14.9
+
+and at global route (slice-grt-3), with no overflow in 18 minutes::
+
+    [INFO RSZ-0034] Found 179 slew violations.
+    [INFO RSZ-0038] Inserted 453 buffers in 175 nets.
+    final |  ... |   40.008 | ...       (setup repaired to its 40 ps margin)
+    [INFO RSZ-0032] Inserted 356 hold buffers.
+
+=============================  ==================  ==================
+Figure                         slice-cts-3, grt-2  slice-cts-5, grt-3
+=============================  ==================  ==================
+flip-flop insertion, SS        331.1 ps            303.8 ps
+hold buffers after the tree    1,561               1,005
+hold buffers at global route   +577                +356
+setup at global route (flow)   -11.2 ps            +40.0 ps
+global route wall time         36 min              18 min
+=============================  ==================  ==================
+
+top-cts-5 and top-grt-5
+=======================
+
+The top's chains are now restitched after the tree by clock leaf, as in the slice
+(flow/top/scan_restitch.tcl). An earlier trial of the same restitch left scan_out 140 ps
+short of setup, because a new last flip-flop in a chain hung the lockup latch on an
+unbuffered wire across the die. Each segment's last flip-flop now stays last, so the latch
+keeps the wire that placement buffered. The trunk's nets are named apart from their
+buffers. The run restarted from the placement of top-grt-4::
+
+    Scan restitch: 7337 flip-flops changed place, 6 kept behind the flip-flop that feeds them;
+      leaf changes along the chains 6189 before, 2105 after; chains of 667 to 672
+    Hold buffers: 855 on slice links and drains, 1209 on ports, 3339 on scan shift paths, 803 other,
+      6206 in all of 47674 cells (13.0%)
+
+At global route (27 min) there is no overflow, setup ends at 0.0 ps in the flow's mode
+(126 endpoints repaired, worst u_ingress/head_data from -56 ps) and 313 more hold buffers
+went in. Separate sessions per mode on this database show hold at -15.4 ps in capture and
+shift on the TAP's instruction to data register paths; func and bist cannot be judged
+this way, because OpenSTA passes no rising edge through the clock controller's gate once
+its enable is a constant, so those modes wait for the sign-off run.
+
+=============================  ==================  ==================
+Figure                         top-cts-4, grt-4    top-cts-5, grt-5
+=============================  ==================  ==================
+hold buffers after the tree    13,935 (25.1%)      6,206 (13.0%)
+  of which on shift paths      11,064              3,339
+hold buffers at global route   +665                +313
+setup at global route (flow)   0.0 ps              0.0 ps
+global route wall time         37 min              27 min
+=============================  ==================  ==================
 
 Not run yet
 ===========

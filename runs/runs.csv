@@ -30,3 +30,8 @@ slice-grt-2,xchg_slice,18b4c26,5_1_grt,-11.2,,-17.5,0,,,hold at FF on five scan 
 slice-drt-2,xchg_slice,18b4c26,5_2_route,,,,,0,,0 violations after 7 passes; 1 h 30 min; first pass 15911 markers
 slice-signoff-3,xchg_slice,e6c3016,sign-off,-27.3,,-14.9,,0,,IR 0.65% and 0.64% with BIST pass; slack clocks electrical open; 171.6 mW
 top-grt-4,xchg_top,cdc6395,5_1_grt,0.0,,14.6,0,,,new RTL and clock trunk; 14600 hold buffers (25.9%); top registers at 708.9 ps SS; 37 min
+slice-cts-4,xchg_slice,a630a47,4_1_cts,,,,,,,crashed with signal 11 in repair_design after the chain restitch
+slice-cts-5,xchg_slice,a630a47,4_1_cts,16.3,0,14.9,,,,clock gates sized to ICGx4; flip-flops at 303.8 ps; 1005 hold buffers
+slice-grt-3,xchg_slice,a630a47,5_1_grt,40.0,0,,0,,,453 buffers on 175 slew nets; 356 hold buffers; 18 min
+top-cts-5,xchg_top,a630a47,4_1_cts,-41.8,,14.9,,,,chains restitched by clock leaf; 6206 hold buffers (13.0%); 3339 on shift paths
+top-grt-5,xchg_top,a630a47,5_1_grt,0.0,,,0,,,313 more hold buffers; capture and shift hold -15.4 ps on TAP paths; 27 min
