@@ -99,22 +99,31 @@ Open:
 - the slice's cell count and outline, about twice the estimates; the built slice is
   within the frozen outline's area.
 
-Known weaknesses: the slice's mutants pass at exactly the bar (26 of 30). Of its four
-survivors, survivor 0 (a BIST restart) is shown by `make mutant-proofs` to reach no port
-of the top, though the slice's check drives the slice's own ports; survivor 14 (a reset
-value that the first row overwrites) and survivor 32 (a write-mask bit) rest on reasoning
-only, with no committed proof; survivor 13 changes only test-mode bypass data, which the
-interface leaves undefined. Control survivor 106 shows at the slice's `cfg_idle` but not
-through the top. At the top, survivor 27 (bypass data) is new, since the directed run no
-longer reads `m_axis_tdata` in test mode, and survivors 14 and 107 change no port value
-that the specification fixes. The bench has reached its limit of 12 runs. The seal is not
-visible at the ports, so the bench counts the seal figure from the accept of the
-completing beat less the fill's fixed 5-cycle row path. The bench checks the design's
-assertions only once the first core reset has acted, because before it both ends of a
-credit link hold power-up values; `make drain-credit-bad` shows that the drain buffer's
-assertion still stops a drain engine with one credit too many. The kit's model of the
-asynchronously reset flip-flop acts only on an edge of its reset pin, so gate-level
-benches drop `trst_n` just after time 0.
+Known weaknesses: the slice's mutants pass at exactly the bar (26 of 30). The sign-off
+check still counts all four slice survivors, because its own proofs work on the slice's
+ports while the bench sees only the top's. Survivor 0 (a BIST restart) and survivor 14
+(the reset value of the row context's destination, which every accepted row loads before
+anything reads it) have committed proofs in `make mutant-proofs` that they change nothing
+that leaves the logic around them in functional and BIST use. Survivor 32 (bit 56 of the
+write mask of lane memory 7, slot 0, stuck at 1) could only show if the low half of a word
+were written after its high half within one chunk, and rows are always written in order.
+A proof of that order over the fill, lane write, seal queue and drain did not finish in
+40 minutes, so survivor 32 rests on reasoning. Survivor 13 changes only the heap macro's
+scan bypass in test mode, where every output but the two reset-gated handshakes follows
+the scan chains, so no check at the RTL's ports can read it. Control survivor 106 shows at
+the slice's `cfg_idle`, but the top's barrier reads that flag two cycles late beside the
+merge's empty flag, and a drain engine that waits inside a chunk always has that chunk's
+packet open in the merge. This also rests on reasoning, because the merge's half of the
+proof did not finish. At the top, survivor 27 (bypass data of a ping-pong macro) is of the
+same kind as 13, and survivors 14 (a BIST end one cycle later) and 107 (a drain start that
+the heap grant already holds back) change only timing that the specification leaves free.
+The bench has reached its limit of 12 runs. The seal is not visible at the ports, so the
+bench counts the seal figure from the accept of the completing beat less the fill's fixed
+5-cycle row path. The bench checks the design's assertions only once the first core reset
+has acted, because before it both ends of a credit link hold power-up values;
+`make drain-credit-bad` shows that the drain buffer's assertion still stops a drain engine
+with one credit too many. The kit's model of the asynchronously reset flip-flop acts only
+on an edge of its reset pin, so gate-level benches drop `trst_n` just after time 0.
 
 ## RTL freeze
 
@@ -146,7 +155,7 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make check-targets-slice`, `make check-targets-top`, `make flat-timing` | the targets that sign-off does not measure, and timing across both levels |
 | `make hold-buffers-slice`, `make hold-buffers-top` | hold buffers by class (shift, capture, functional, interface) on a database (`HOLD_DB`); `hold-buffers-bad` shows the count failing where it cannot classify |
 | `make check-gate-enables`, `make reset-ports-gate` | no clock gate enable taken from a port, and both handshake ports low from power-up with `rst_n` low on the gate-level netlist; each has a `-bad` twin |
-| `make mutant-proofs` | the committed proof behind one mutant that reaches no port |
+| `make mutant-proofs` | the committed proofs behind the slice's survivors 0 and 14, which reach no port |
 | `make ci` | the checks of every landing (test command; `.ci/run` calls it) |
 | `make signoff` | both levels to GDS, sign-off of each with both workloads and every own check (hours); the top's layout runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
 
