@@ -31,38 +31,71 @@ verdict() {
   [ $status -eq 0 ] || return $status
 }
 
-# slice through placement, in the background
-make place-slice FLOW_CORES=6 > "$out/slice_place.log" 2>&1 &
-place_pid=$!
+# Three lanes side by side on 14 threads: the slice's flow through global
+# placement and the early sign-off of both levels (6), the sign-off's
+# function checks (6), and the long simulations (2).
+gp=build/slice/results/asap7/xchg_slice/base/3_3_place_gp.odb
 
-step lock signoff lock
-step model make check-model
-step cases_current bash -c 'make cases && git diff --exit-code -- tests/cases'
-step occ make occ-test
-step drain_credit_bad_input make drain-credit-bad
-step fourstate make fourstate
-step fourstate_bad_input make fourstate-bad
-step top_function verdict signoff run signoff/xchg_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_top"
-step slice_function verdict signoff run signoff/xchg_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_slice"
+layout_lane() {
+  step slice_global_place make place-gp-slice FLOW_CORES=6
+  step slice_early verdict signoff run signoff/xchg_slice.toml --early $gp -j 6
+  step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_3_place_gp && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
+  step floorplan make check-floorplan-slice CHECK_DB=$gp
+  step floorplan_bad_input make check-floorplan-bad CHECK_DB=$gp
+  step targets make check-targets-slice TARGETS_DB=$gp TARGETS_LIST="slvt utilization scan"
+  step targets_bad_input make check-targets-bad BAD_TARGETS_DB=$gp
+  step scan_shift make scan-shift-slice NETLIST=3_3_place_gp
+  step scan_shift_bad_input make scan-shift-slice-bad NETLIST=3_3_place_gp
+}
 
-if wait $place_pid; then
-  echo "PASS slice_place"
-  passed=$((passed + 1))
-else
-  echo "FAIL slice_place, last lines of $out/slice_place.log:"
-  tail -20 "$out/slice_place.log" | sed 's/^/    /'
-  failed=$((failed + 1))
-fi
+simulation_lane() {
+  step occ make occ-test
+  step drain_credit_bad_input make drain-credit-bad
+  step fourstate make fourstate
+  step fourstate_bad_input make fourstate-bad
+  step mutant_proofs make mutant-proofs
+}
 
-step slice_early verdict signoff run signoff/xchg_slice.toml --early build/slice/results/asap7/xchg_slice/base/3_place.odb -j 6
-step top_early bash -c 'make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6'
-placed=build/slice/results/asap7/xchg_slice/base/3_place.odb
-step floorplan make check-floorplan-slice CHECK_DB=$placed
-step floorplan_bad_input make check-floorplan-bad CHECK_DB=$placed
-step targets make check-targets-slice TARGETS_DB=$placed TARGETS_LIST="slvt utilization scan"
-step targets_bad_input make check-targets-bad BAD_TARGETS_DB=$placed
-step scan_shift make scan-shift-slice NETLIST=3_place
-step scan_shift_bad_input make scan-shift-slice-bad NETLIST=3_place
+function_lane() {
+  step lock signoff lock
+  step model make check-model
+  step cases_current bash -c 'make cases && git diff --exit-code -- tests/cases'
+  step top_function verdict signoff run signoff/xchg_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_top"
+  step slice_function verdict signoff run signoff/xchg_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_slice"
+}
+
+# Each lane counts in a subshell and leaves its tally in a file.
+lane() {
+  local name=$1
+  passed=0
+  failed=0
+  "$name" > "$out/lane_$name.txt"
+  echo "$passed $failed" > "$out/lane_$name.count"
+}
+
+start=$SECONDS
+lane layout_lane &
+layout_pid=$!
+lane simulation_lane &
+simulation_pid=$!
+lane function_lane &
+function_pid=$!
+wait $layout_pid $simulation_pid $function_pid
+passed=0
+failed=0
+
+for name in function_lane simulation_lane layout_lane; do
+  cat "$out/lane_$name.txt"
+  if [ -f "$out/lane_$name.count" ]; then
+    read lane_passed lane_failed < "$out/lane_$name.count"
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+  else
+    echo "FAIL $name: the lane ended without its count"
+    failed=$((failed + 1))
+  fi
+done
+echo "wall time $((SECONDS - start)) s"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -79,6 +79,7 @@ step scan_shift_slice 1 make scan-shift-slice NETLIST=6_final
 step scan_shift_top 1 make scan-shift-top NETLIST=6_final
 step bist_netlist_top 1 make bist-netlist-top NETLIST=6_final
 step fourstate 1 make fourstate
+step mutant_proofs 1 make mutant-proofs
 step targets_slice 1 make check-targets-slice
 step targets_top 1 make check-targets-top
 step flat_timing 3 make flat-timing
