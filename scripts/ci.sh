@@ -31,21 +31,22 @@ verdict() {
   [ $status -eq 0 ] || return $status
 }
 
-# Three lanes side by side on 14 threads: the slice's flow through global
-# placement and the early sign-off of both levels (6), the sign-off's
-# function checks (6), and the long simulations (2).
-gp=build/slice/results/asap7/xchg_slice/base/3_3_place_gp.odb
+# Three lanes side by side on 14 threads: the slice's flow through placement
+# and the early sign-off of both levels (6), the sign-off's function checks
+# (6), and the long simulations (2). The layout checks read the legalized
+# placement, since the macro keep-outs mean nothing before legalization.
+placed=build/slice/results/asap7/xchg_slice/base/3_place.odb
 
 layout_lane() {
-  step slice_global_place make place-gp-slice FLOW_CORES=6
-  step slice_early verdict signoff run signoff/xchg_slice.toml --early $gp -j 6
-  step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_3_place_gp && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
-  step floorplan make check-floorplan-slice CHECK_DB=$gp
-  step floorplan_bad_input make check-floorplan-bad CHECK_DB=$gp
-  step targets make check-targets-slice TARGETS_DB=$gp TARGETS_LIST="slvt utilization scan"
-  step targets_bad_input make check-targets-bad BAD_TARGETS_DB=$gp
-  step scan_shift make scan-shift-slice NETLIST=3_3_place_gp
-  step scan_shift_bad_input make scan-shift-slice-bad NETLIST=3_3_place_gp
+  step slice_place make place-slice FLOW_CORES=6
+  step slice_early verdict signoff run signoff/xchg_slice.toml --early $placed -j 6
+  step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
+  step floorplan make check-floorplan-slice CHECK_DB=$placed
+  step floorplan_bad_input make check-floorplan-bad CHECK_DB=$placed
+  step targets make check-targets-slice TARGETS_DB=$placed TARGETS_LIST="slvt utilization scan"
+  step targets_bad_input make check-targets-bad BAD_TARGETS_DB=$placed
+  step scan_shift make scan-shift-slice NETLIST=3_place
+  step scan_shift_bad_input make scan-shift-slice-bad NETLIST=3_place
 }
 
 simulation_lane() {
