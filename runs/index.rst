@@ -45,6 +45,9 @@ slice-cts-5       xchg_slice  a630a47  clock tree  +16.3    0                   
 slice-grt-3       xchg_slice  a630a47  global rt   +40.0    0           0              179 slew nets repaired, 356 hold buffers, 18 min
 top-cts-5         xchg_top    a630a47  clock tree  -41.8                               chains restitched by leaf, hold buffers 13.0%
 top-grt-5         xchg_top    a630a47  global rt   0.0      0           0              313 more hold buffers, 27 min
+slice-drt-3       xchg_slice  a630a47  detail rt                                       0 violations after 7 passes, 2 h 1 min shared
+slice-signoff-4   xchg_slice  0e70495  sign-off    -23.1                               hold and IR pass; 25 checks pass, 4 open
+top-drt-2         xchg_top    a630a47  detail rt                                       1 M6 short at S2's edge after 64 passes, 3 h 4 min
 ================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -714,6 +717,64 @@ hold buffers at global route   +665                +313
 setup at global route (flow)   0.0 ps              0.0 ps
 global route wall time         37 min              27 min
 =============================  ==================  ==================
+
+slice-drt-3 and slice-signoff-4
+===============================
+
+The detailed route of slice-grt-3 ended with no violation after seven passes. Its first
+pass left 15,485 markers (15,911 in slice-drt-2). It took 12 h 19 min of processor time
+on 8 threads against 10 h 50 min in slice-drt-2, but 2 h 1 min of wall time against
+1 h 28 min, because the top's detailed route and two other jobs shared the machine, and
+the router got about six of its eight threads::
+
+    [INFO DRT-0199]   Number of violations = 15485.
+    [INFO DRT-0199]   Number of violations = 1855.
+    [INFO DRT-0199]   Number of violations = 1223.
+    [INFO DRT-0199]   Number of violations = 36.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:19:26, elapsed time = 02:00:58, memory = 17713.43 (MB)
+
+The whole sign-off run (signoff run signoff/xchg_slice.toml, 6 threads, 44 minutes)
+passes 25 checks, among them hold at every corner, IR, LVS, DRC, routing, gatesim,
+crossings, bench, mutants and coverage. record fails only because the cell area and hold
+slack moved from the recorded figures. Open::
+
+    slack       setup/func/SS -5.6 ps, u_mbist/u_sequencer/active to u_heap_mem_0/u_macro/wd_in[89], 15 endpoints
+                setup/capture/SS -23.1 ps, u_mbist/u_sequencer/active to u_mbist/u_recorder/miss[15], 20 endpoints
+    clocks      port_skew 50.4 ps at SS (at most 47.15), u_mbist/u_recorder/miss[3]/CLK at 335.0, mean 284.6
+    electrical  slew 326.9 ps at SS on u_seal_queue/g_entry[6].entry[15]/SI, one pin
+    ir          drop/VDD 0.616% at clkbuf_2_2_0_clk_regs, drop/VSS 0.578%                      pass
+
+==================  ===============  ===============  ==================================
+Figure              slice-signoff-3  slice-signoff-4  Cause of what is left
+==================  ===============  ===============  ==================================
+setup func, capt.   -12.3, -27.3 ps  -5.6, -23.1 ps   BIST sequencer's active net
+hold at FF          -14.9 ps         +10.9 ps         passes
+port skew           49.4 ps          50.4 ps          recorder miss leaf, 50 ps late
+slew                424 ps, 73 pins  326.9 ps, 1 pin  one scan input
+IR drop VDD, VSS    0.65%, 0.58%     0.62%, 0.58%     passes (0.8% share)
+mean clock arrival  313.3 ps         284.6 ps
+power (workload)    171.6 mW         171.4 mW
+==================  ===============  ===============  ==================================
+
+All three open rows are small and local (one net's fan-out, one leaf, one pin), which
+is the ECO stage's job on the routed database. That stage's route of the changed nets
+alone stopped on one marker outside the held area when it ran on this database, so it
+is not part of this revision.
+
+top-drt-2
+=========
+
+The detailed route of top-grt-5 ran on 4 threads beside the slice's route and took
+3 h 4 min. Its first pass left 18,527 markers, the second 3,182, and one short on M6 at
+S2's edge stayed through all 64 passes::
+
+    violation type: Short
+        srcs: net:net3189 inst:u_slice2
+        bbox = (242.4210, 104.5120) - (242.5800, 104.5440) on Layer M6
+
+The top's sign-off on this layout runs with the new slice.
 
 Not run yet
 ===========

@@ -35,3 +35,6 @@ slice-cts-5,xchg_slice,a630a47,4_1_cts,16.3,0,14.9,,,,clock gates sized to ICGx4
 slice-grt-3,xchg_slice,a630a47,5_1_grt,40.0,0,,0,,,453 buffers on 175 slew nets; 356 hold buffers; 18 min
 top-cts-5,xchg_top,a630a47,4_1_cts,-41.8,,14.9,,,,chains restitched by clock leaf; 6206 hold buffers (13.0%); 3339 on shift paths
 top-grt-5,xchg_top,a630a47,5_1_grt,0.0,,,0,,,313 more hold buffers; capture and shift hold -15.4 ps on TAP paths; 27 min
+slice-drt-3,xchg_slice,a630a47,5_2_route,,,,,0,,0 violations after 7 passes; first pass 15485; 2 h 1 min wall on a shared machine
+slice-signoff-4,xchg_slice,0e70495,sign-off,-23.1,,10.9,,0,,hold and IR pass; setup on the BIST sequencer's active net; port skew 50.4 ps; one slew pin
+top-drt-2,xchg_top,a630a47,5_2_route,,,,,1,,one M6 short between net3189 and u_slice2 after 64 passes; 3 h 4 min on 4 threads

@@ -86,6 +86,9 @@ step flat_timing 3 make flat-timing
 step hold_buffers_slice 3 make hold-buffers-slice
 step hold_buffers_top 3 make hold-buffers-top
 
+# Views for integration from the signed-off databases
+step handoff 2 make handoff HANDOFF_JOBS=2
+
 echo "$passed passed, $failed failed; stage times in $stages"
 column -t "$stages"
 [ "$failed" -eq 0 ]

@@ -38,15 +38,15 @@ commit e6c3016 unless a row names another. What is open is listed below and in
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20 (survivor 12 now caught by `barrier`, a new survivor 27 in test-mode bypass data); slice 26 of 30 and 19 of 20 | mutants checks on the new bench, 962044f; slice again in `slice-signoff-3` |
 | Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6%, no exclusions; in CI | sign-off coverage check |
 | Control outputs known after reset | no X or Z | none in 2,772 cycles | `make fourstate`, d32df7a |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL on stale rows only (ir, record); 24 checks pass, among them LVS, DRC, routing, equivalence, crossings, IR, power, bench, gatesim, mutants and coverage; slack, clocks and electrical are open | `slice-signoff-3`, e6c3016 on the 18b4c26 database |
-| Slice timing after routing | setup and hold met in every mode at SS and FF | setup -12.3 ps (func, bist), -27.3 ps (capture); hold -14.9 ps at FF on 5 scan inputs behind a slow clock gate | `slice-signoff-3` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them hold, LVS, DRC, routing, equivalence, crossings, IR, power, bench, gatesim, mutants and coverage; slack, clocks and electrical are open, and record fails because the cell area and hold slack moved from the recorded figures | `slice-signoff-4`, 0e70495 on the a630a47 database |
+| Slice timing after routing | setup and hold met in every mode at SS and FF | hold met everywhere (+10.9 ps at FF); setup -5.6 ps (func) and -23.1 ps (capture) on the BIST sequencer's active net, +11.3 ps in bist | `slice-signoff-4` |
 | Slice ECO on the routed database | setup met | +15.4 ps on the earlier database by sizing 204 cells; its detailed route runs at the pace of a full route and was stopped; a faster route of the changed nets alone is being built | `slice-eco-1`, 2f9729f |
-| Slice static IR drop | 0.8% share | 0.65% VDD, 0.58% VSS on the workload; 0.64% and 0.58% with the BIST run; M5 straps over each macro stop short of its pin edge | `slice-signoff-3`, `xchg_slice_bist` |
-| Slice power on the workload | none given | 171.6 mW (168.3 mW with the BIST run) | `slice-signoff-3` |
+| Slice static IR drop | 0.8% share | 0.62% VDD, 0.58% VSS on the workload (`slice-signoff-4`); 0.64% and 0.58% with the BIST run (`slice-signoff-3`); M5 straps over each macro stop short of its pin edge | `slice-signoff-4`, `xchg_slice_bist` |
+| Slice power on the workload | none given | 171.4 mW (168.3 mW with the BIST run in `slice-signoff-3`) | `slice-signoff-4` |
 | Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die (27,083 um2 against the 28,181 maximum); 3.5% of the cells are hold buffers after the tree (1,561, was 6,013) | `slice-place-4`, `slice-cts-3` |
-| Slice detailed route | about 1.5 h at a pinned thread count | 1 h 30 min on 8 threads, no violation after 7 passes; first pass 15,911 markers (was 20,801 in 2 h 9 min) | `slice-drt-2`, 18b4c26 |
+| Slice detailed route | about 1.5 h at a pinned thread count | 1 h 30 min on 8 threads alone (`slice-drt-2`, 18b4c26); 2 h 1 min beside the top's route (`slice-drt-3`, a630a47, 12 h 19 min of processor time against 10 h 50 min), no violation after 7 passes, first pass 15,485 markers | `slice-drt-2`, `slice-drt-3` |
 | Flat timing, both levels | met at SS and FF in every mode | setup -30.8 ps (func, SS, scan_in to a slice scan input), -69.0 ps (capture); hold -17.3 ps (SS), -10.9 ps (FF); no failing path between a slice and the top | `make flat-timing` on top-signoff-1 and slice-signoff-2 (run flat-timing-1) |
-| Hold buffers by class | about 10% of the cells at each level | slice 3.5% after the tree (1,561); top 32.3% on the routed top of top-signoff-1, 80% of them on scan shift paths | `make hold-buffers-slice`, `make hold-buffers-top`; `slice-cts-3` |
+| Hold buffers by class | about 10% of the cells at each level | slice 1,005 after the tree and 356 more at global route (3.1% of 43,981 placed cells); top 13.0% after the tree (6,206, of which 3,339 on scan shift paths, was 25.1%) and 313 more at global route | `slice-cts-5`, `slice-grt-3`, `top-cts-5`, `top-grt-5` |
 | Top crossings | every group listed with its scheme | 13 of 13 items pass on the netlist of top-signoff-1 | crossings check, 962044f |
 | Outline at RTL freeze | slice at 53%, L with a quarter notch, channels at most 12 um | slice 236.14 x 119.34 um (28,181 um2), Q = 254.14 um, 508.28 um square bounding box, L of 193,761 um2; built with Q = 249.66 um (186,990 um2) | specification, from `slice-final-1` |
 | Top global route | no overflow (DR-9) | 0 after 9 extra iterations, 37 min | `top-grt-4`, cdc6395 |
