@@ -48,6 +48,7 @@ top-grt-5         xchg_top    a630a47  global rt   0.0      0           0       
 slice-drt-3       xchg_slice  a630a47  detail rt                                       0 violations after 7 passes, 2 h 1 min shared
 slice-signoff-4   xchg_slice  0e70495  sign-off    -23.1                               hold and IR pass; 25 checks pass, 4 open
 top-drt-2         xchg_top    a630a47  detail rt                                       1 M6 short at S2's edge after 64 passes, 3 h 4 min
+top-signoff-2     xchg_top    8018016  sign-off    -41.0                               IR 1.13% passes; slack, clocks, slew open
 ================  ==========  =======  ==========  =======  ==========  =============  ======================================
 
 The same rows are in ``runs.csv``.
@@ -776,10 +777,50 @@ S2's edge stayed through all 64 passes::
 
 The top's sign-off on this layout runs with the new slice.
 
+top-signoff-2
+=============
+
+The sign-off of the layout of top-drt-2 ran with the slice of slice-drt-3 and its views
+(signoff run signoff/xchg_top.toml on 6 threads, with every check but drc, mutants and
+coverage, which CI runs on the same RTL; drc was left for a run in which the rest
+passes). The slice was laid out again while the top's route ran, so the top was placed
+and its clock stage balanced against the views of slice-drt-2. Passing now: IR (1.13% on
+VDD and 0.61% on VSS against the top's 1.6% share, 2.26% in top-signoff-1), LVS,
+equivalence, rtl, gatesim, crossings (13 of 13), sdc, structure, power and the TAP
+clock's slew. Open::
+
+    slack       hold/func/FF -29.2 ps, u_slice0/bist_fail_macro[4] to u_bist_ctrl/result_fields[5], 68 endpoints
+                hold/func/TT -18.6 ps, the same path, 20 endpoints
+                setup/capture/SS -41.0 ps, u_mbist/u_sequencer/active to u_egress/m_axis_tdata[121]
+                setup/func/SS -3.6 ps, s_axis_tdata[108] to u_ingress/head_data[108]
+                hold/func/SS -2.4 ps, u_slice1/cfg_idle to u_barrier/slice_idle_q[1]
+    clocks      port_skew 51.1 ps at SS (at most 47.15), scan_lockup_9/CLK at 729.9, mean 678.8; 45 of 869
+    electrical  slew 350.3 ps at SS on gen_link[0].u_link/row_data[127]/D, 5 pins
+    macros      lef/xchg_slice: 12 differences from the LEF that the layout was made with
+
+The hold misses at TT and FF are the slice's outputs into the top: the new slice clocks
+its registers about 25 ps sooner (284.6 ps at SS against 309.2 ps), and the top's clock
+stage still matches the old figure. Placing the top again from the new views removes
+both this and the LEF difference. Setup in capture comes from the same BIST sequencer net
+as in the slice.
+
+=============================  ==================  ==================
+Figure                         top-signoff-1       top-signoff-2
+=============================  ==================  ==================
+checks failing or open         10                  4 (and drc not run)
+IR drop VDD, VSS               2.26%, 1.9%         1.13%, 0.61%
+port skew at SS                131 ps              51.1 ps
+TAP clock slew at TT           181 ps              passes
+slew over 320 ps               159 pins, 478 ps    5 pins, 350.3 ps
+setup, worst mode              -38.8 ps            -41.0 ps (capture)
+hold at FF                     -10.9 ps            -29.2 ps (slice views)
+top register insertion, SS     1,051 ps            678.8 ps
+=============================  ==================  ==================
+
 Not run yet
 ===========
 
-The slice's next full run with its clock gates sized up and slew repaired
-after the restitch; the ECO stage on the routed slice; the top's detailed
-route, sign-off and flat timing on the layout of top-grt-4; a whole make
-signoff from a clean checkout.
+The top placed again from the views of slice-drt-3, which its hold at FF and the
+slice LEF check need; the ECO stage on either routed database inside make signoff; the
+top's drc check and flat timing across both levels on these layouts; a whole make signoff
+from a clean checkout.

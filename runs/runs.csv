@@ -38,3 +38,4 @@ top-grt-5,xchg_top,a630a47,5_1_grt,0.0,,,0,,,313 more hold buffers; capture and 
 slice-drt-3,xchg_slice,a630a47,5_2_route,,,,,0,,0 violations after 7 passes; first pass 15485; 2 h 1 min wall on a shared machine
 slice-signoff-4,xchg_slice,0e70495,sign-off,-23.1,,10.9,,0,,hold and IR pass; setup on the BIST sequencer's active net; port skew 50.4 ps; one slew pin
 top-drt-2,xchg_top,a630a47,5_2_route,,,,,1,,one M6 short between net3189 and u_slice2 after 64 passes; 3 h 4 min on 4 threads
+top-signoff-2,xchg_top,8018016,sign-off,-41.0,,-29.2,,,,IR 1.13% VDD passes; hold at FF from slice views of the earlier slice; port skew 51.1 ps; 5 slew pins

@@ -9,22 +9,23 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/pictures/xchg_top_routed.png)
 
-The picture is the routed top (run `top-drt-1` in runs/, commit 8c590cf): the L outline
-with the DMA notch empty in the northeast, the four slices, the top region between the
-south row and the west arm, and S0's links crossing S1 on M7. The placed top is in
-`runs/pictures/xchg_top_placed.png`.
+The picture is the routed top (run `top-drt-2`, commit a630a47): the L outline with the
+DMA notch empty in the northeast, the four slices, the top region between the south row and
+the west arm, the ingress from the west edge and S0's links crossing S1 on M7. The routed
+slice (`slice-drt-3`) is in `runs/pictures/xchg_slice_routed.png`.
 
 **Status: not signed off.** RTL is frozen (below), with the interface fixes that the
-first top sign-off asked for. The slice was laid out again with its fixes in the base flow
-and routed once, in 1 h 30 min (`slice-drt-2`). Its third whole sign-off run
-(`slice-signoff-3`) passes IR on both workloads (0.65% against 0.8%) and 24 checks in
-all, and leaves three open: setup (-12 ps, -27 ps in capture) and hold at FF (-15 ps on
-five scan inputs), port skew (49.4 ps against 47.15) and slew (73 pins up to 424 ps).
-The top is routed to GDS from the RTL before the interface fixes (`top-signoff-1`). Its
-next layout, with the new RTL, clock trunk, grid and repeaters, reaches global route with
-no overflow, setup 0.0 ps and hold +14.6 ps (`top-grt-4`); its detailed route and
-sign-off are still to run. The figures in this file come from the runs that each row names, at
-commit e6c3016 unless a row names another. What is open is listed below and in
+first top sign-off asked for. Both levels were laid out again in this revision with
+their fixes in the base flow. The slice's sign-off (`slice-signoff-4`) passes 25 checks,
+hold and IR among them, and leaves three small misses open: setup on the BIST
+sequencer's active net (-5.6 ps in func, -23.1 ps in capture), port skew on the BIST
+recorder's leaf (50.4 ps against 47.15) and one scan input at 326.9 ps of slew. The top's
+sign-off on its new layout (`top-signoff-2`, without the drc check) passes IR (1.13%
+against 1.6%), LVS, equivalence, crossings and gatesim, and leaves slack, port skew (51.1
+ps), slew on 5 pins and the slice LEF check open. Its hold misses at FF (-29.2 ps) come
+from placing the top against the views of the earlier slice, which the slice's new run
+made about 25 ps slower than the new slice. The figures in this file come from the runs
+that each row names, at the commits named there. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -46,21 +47,21 @@ commit e6c3016 unless a row names another. What is open is listed below and in
 | Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die (27,083 um2 against the 28,181 maximum); 3.5% of the cells are hold buffers after the tree (1,561, was 6,013) | `slice-place-4`, `slice-cts-3` |
 | Slice detailed route | about 1.5 h at a pinned thread count | 1 h 30 min on 8 threads alone (`slice-drt-2`, 18b4c26); 2 h 1 min beside the top's route (`slice-drt-3`, a630a47, 12 h 19 min of processor time against 10 h 50 min), no violation after 7 passes, first pass 15,485 markers | `slice-drt-2`, `slice-drt-3` |
 | Flat timing, both levels | met at SS and FF in every mode | setup -30.8 ps (func, SS, scan_in to a slice scan input), -69.0 ps (capture); hold -17.3 ps (SS), -10.9 ps (FF); no failing path between a slice and the top | `make flat-timing` on top-signoff-1 and slice-signoff-2 (run flat-timing-1) |
-| Hold buffers by class | about 10% of the cells at each level | slice 1,005 after the tree and 356 more at global route (3.1% of 43,981 placed cells); top 13.0% after the tree (6,206, of which 3,339 on scan shift paths, was 25.1%) and 313 more at global route | `slice-cts-5`, `slice-grt-3`, `top-cts-5`, `top-grt-5` |
+| Hold buffers by class | about 10% of the cells at each level | slice 1,095 on the routed slice (2.5% of 43,981 cells: 726 shift, 369 functional); top 6,466 on the routed top (13.4% of 48,300 cells: 3,598 shift, 2,013 functional, 855 interface; 32.3% on the routed top of top-signoff-1) | `make hold-buffers-slice` and `make hold-buffers-top` on the routed databases of `slice-drt-3` and `top-drt-2` |
 | Top crossings | every group listed with its scheme | 13 of 13 items pass on the netlist of top-signoff-1 | crossings check, 962044f |
 | Outline at RTL freeze | slice at 53%, L with a quarter notch, channels at most 12 um | slice 236.14 x 119.34 um (28,181 um2), Q = 254.14 um, 508.28 um square bounding box, L of 193,761 um2; built with Q = 249.66 um (186,990 um2) | specification, from `slice-final-1` |
-| Top global route | no overflow (DR-9) | 0 after 9 extra iterations, 37 min | `top-grt-4`, cdc6395 |
-| Top timing after global route | setup and hold met at SS and FF | setup 0.0 ps and hold +14.6 ps with the new RTL, clock trunk, grid and repeaters; top registers at 708.9 ps at SS (aim about 650), 14,600 hold buffers (25.9% of cells, 11,706 on shift paths) | `top-grt-4`, cdc6395 |
+| Top global route | no overflow (DR-9) | 0 after 9 extra iterations, 27 min | `top-grt-5`, a630a47 |
+| Top timing after global route | setup and hold met at SS and FF | setup 0.0 ps in the flow's mode; top registers at 708.9 ps at SS (aim about 650); hold buffers after the chain restitch 13.4% of cells (was 25.9%) | `top-cts-5`, `top-grt-5`, a630a47 |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the routed slice netlist inside the top netlist after global routing, which detailed routing and fill leave unchanged in logic | `top-place-2`; `make scan-shift-top TOP_NETLIST=5_1_grt` |
 | BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the top netlist after global routing (unchanged in logic by detailed routing) and the routed slice netlist in all four slices; the fault case reports its macro and address, and all 80 macros report their own stuck cell | `make bist-netlist-top TOP_NETLIST=5_1_grt` |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 
-| Top routing | no violation | 1 M2 spacing marker against the notch obstruction after 64 passes; no antenna fault; LVS and DRC pass | `top-drt-1`, `top-signoff-1` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (LVS, DRC, equivalence, rtl, bench, coverage, mutants, power, constraints); slack, clocks, electrical, IR, routing, crossings, sdc, structure, gatesim and levels fail | `top-signoff-1` |
-| Top timing after routing | setup and hold met in every mode at SS and FF | setup -38.8 ps (ingress clock gate enables), hold -10.9 ps at FF | `top-signoff-1` |
-| Top static IR drop | 1.6% share | VDD 2.26%, VSS 1.9% or less, at 735.1 mW; both at most 1.9% with the BIST run as the workload (721.6 mW) | `top-signoff-1`, `xchg_top_bist` |
+| Top routing | no violation | 1 M6 short between net3189 and S2's abstract after 64 passes, 3 h 4 min on 4 threads; LVS passes | `top-drt-2`, `top-signoff-2` |
+| Top sign-off | SIGNOFF PASS | not signed off: every check but drc, mutants and coverage ran; IR, LVS, equivalence, rtl, bench, gatesim, crossings, sdc, structure, power and constraints pass; slack, clocks, electrical and macros (the slice LEF changed under the layout) are open | `top-signoff-2`, 8018016 |
+| Top timing after routing | setup and hold met in every mode at SS and FF | setup -41.0 ps (capture, BIST sequencer net), -3.6 ps (func, one ingress port path); hold -29.2 ps at FF on the slices' BIST result outputs, from the earlier slice's views | `top-signoff-2` |
+| Top static IR drop | 1.6% share | VDD 1.13%, VSS 0.61% on the workload, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`) | `top-signoff-2` |
 | Targets on the routed top | see the specification | all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
 ## Closed and open
@@ -68,34 +69,32 @@ commit e6c3016 unless a row names another. What is open is listed below and in
 Closed: specification and interface (`doc/`), design review table (DR-1 to DR-16, each
 with the run or test that covers it), RTL of both levels (frozen, with recorded interface
 fixes), reference model and generated cases, the self-checking bench (12 runs), mutants and
-coverage at both levels, the four-state simulation, the OCC check, the slice to GDS with its
-fixes in the base flow and a recorded sign-off run (IR, LVS, DRC, routing, gatesim and the
-rest pass), the top's crossing entries, flat timing across both levels on the final
-netlists, hold buffers counted by class, scan shift and BIST through the TAP on routed
-netlists, the project's own checks (targets, flat timing, scan shift, netlist BIST, clock
-gate enables, the reset gate on the handshake ports, the drain buffer's assertion, hold
-buffer classes), each with the bad input that it must reject.
+coverage at both levels with committed proofs for two slice survivors, the four-state
+simulation, the OCC check, both levels to GDS with their fixes in the base flow and a
+recorded sign-off run each, IR at both levels within the shares (slice 0.62%, top 1.13%),
+the top's crossing entries, hold buffers counted by class, scan shift and BIST through the
+TAP on layout netlists, the project's own checks (targets, flat timing, scan shift,
+netlist BIST, clock gate enables, the reset gate on the handshake ports, the drain
+buffer's assertion, hold buffer classes, the hand-off views' read-back), each with the bad
+input that it must reject, and `make handoff` with the TAP guide, the scan description and
+the integration notes in `doc/`.
 
 Open:
-- the slice's setup, hold, port skew and slew misses (`slice-signoff-3`). The hold and
-  port skew misses sit behind the null-flag clock gate, an ICGx1 that takes 109 ps at FF to
-  reach its subtree; the flow now sizes every clock gate up before the tree (trial
-  `slice-icg-1`: mean insertion 331 to 307 ps, hold buffers 2,000 to 1,198) and repairs
-  slew after the chain restitch with a 25% margin. These take effect at the next slice
-  run, which this revision has not made;
-- an ECO stage on the routed databases for the last violations: the detailed route of a
-  change on the routed slice runs at the pace of a full route, so a route of the changed
-  nets alone is being built and is not in `make signoff` yet;
-- the top: its new clock structure (trunk from the clock controller, port leaves, TAP
-  tree, common delay stage), its grid straps over the crossbar and links and its link
-  repeaters are judged up to the clock tree and global route only; the top's own scan
-  chains still carry most of its hold buffers (25% of its cells after the tree), for a
-  restitch by clock leaf as in the slice (a trial cut the shift-path hold buffers from
-  12,622 to 4,686 but left scan_out 140 ps short of setup, so it is not in the flow); the
-  trunk names some nets after their buffers, which Verilator rejects when it builds the
-  scan shift bench on a new top netlist; the top's misses in `signoff/pending`;
-- a whole `make signoff` from a clean checkout with each stage's time (the script records
-  them; it has not run whole);
+- the slice's three small misses (`slice-signoff-4`): setup on the BIST sequencer's
+  active net, port skew on the BIST recorder's leaf and one slew pin;
+- the top (`top-signoff-2`): hold at TT and FF on the slices' outputs and the slice LEF
+  check, both because the top was placed against the views of the earlier slice and needs
+  placing again from the new ones; setup in capture on the BIST sequencer's net; port skew
+  of 51.1 ps on the scan lockup latches at SS; slew on 5 link pins; one M6 short at S2's
+  edge; the drc check, which was left out of this run;
+- the ECO stage on the routed databases: a route of the changed nets alone, with every
+  other wire held, is being built; it ran to completion once on a copy of the slice of
+  `slice-drt-3` in 48 minutes on 3 threads, its sign-off was not read in this revision,
+  and it is not part of `make signoff` yet;
+- flat timing across both levels on these layouts, and a whole `make signoff` from a
+  clean checkout with each stage's time (the script records them; it has not run whole);
+- the aims of about 650 ps of top register insertion (708.9 ps in the flow's estimate,
+  678.8 ps at sign-off) and about 10% hold buffers at the top (13.4%);
 - the slice's cell count and outline, about twice the estimates; the built slice is
   within the frozen outline's area.
 
@@ -156,7 +155,8 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make hold-buffers-slice`, `make hold-buffers-top` | hold buffers by class (shift, capture, functional, interface) on a database (`HOLD_DB`); `hold-buffers-bad` shows the count failing where it cannot classify |
 | `make check-gate-enables`, `make reset-ports-gate` | no clock gate enable taken from a port, and both handshake ports low from power-up with `rst_n` low on the gate-level netlist; each has a `-bad` twin |
 | `make mutant-proofs` | the committed proofs behind the slice's survivors 0 and 14, which reach no port |
-| `make ci` | the checks of every landing (test command; `.ci/run` calls it) |
+| `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
+| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 40 min 32 s on a loaded machine at commit 72142d4 |
 | `make signoff` | both levels to GDS, sign-off of each with both workloads and every own check (hours); the top's layout runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
 
 `build/` holds every result and is rebuilt by make from the committed files.
