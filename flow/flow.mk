@@ -105,27 +105,83 @@ clean-slice:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
 
 # Change on the routed slice
-# The ECO variant starts from the base variant's final database and ends in
-# its own final database and GDS, which the views, the top and sign-off read.
+# The ECO variant of a level starts from its base variant's final database
+# and ends in its own final database and GDS, which the views, the top and
+# sign-off read.
 SLICE_BASE    = $(SLICE_WORK)/results/asap7/xchg_slice/base
 SLICE_ECO     = $(SLICE_WORK)/results/asap7/xchg_slice/eco
-ECO_SETUP_MARGIN ?= 15
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 5
+ECO_SLEW_MARGIN  ?= 10
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_SCRIPT = $(XCHG_ROOT)/flow/scripts/eco_route_held.tcl
+
+# Sign-off's own extraction of the base database is read where it is newer
+# than the database, and the flow's SPEF otherwise.
+eco_parasitics = $(shell test -f $(1)/FF.spef && test -f $(2)/6_final.odb && test $(1)/SS.spef -nt $(2)/6_final.odb && echo $(1))
+
+# Arguments: the level's flow command, base results, ECO results, edit
+# script and sign-off folder
+define eco_edit
+	mkdir -p $(3)
+	cp $(2)/6_final.odb $(3)/6_0_eco_in.odb
+	cp $(2)/6_final.sdc $(3)/6_0_eco_in.sdc
+	cp $(2)/6_final.spef $(3)/6_0_eco_in.spef
+	cp $(2)/scan_chains.tsv $(3)/scan_chains.tsv
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_PARASITICS=$(call eco_parasitics,$(5)/parasitics,$(2)) \
+	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_0_eco
+endef
+
+# Arguments: the level's flow command and ECO results
+define eco_route
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+	cp $(2)/6_0_eco_in.sdc $(2)/6_1_fill.sdc
+	cp $(2)/6_0_eco_in.sdc $(2)/6_final.sdc
+	$(1) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
+.PHONY: eco-slice eco-route-slice eco-route-bad-slice
 
 eco-slice: final-slice
-	mkdir -p $(SLICE_ECO)
-	cp $(SLICE_BASE)/6_final.odb $(SLICE_ECO)/6_0_eco_in.odb
-	cp $(SLICE_BASE)/6_final.sdc $(SLICE_ECO)/6_0_eco_in.sdc
-	cp $(SLICE_BASE)/6_final.spef $(SLICE_ECO)/6_0_eco_in.spef
-	cp $(SLICE_BASE)/scan_chains.tsv $(SLICE_ECO)/scan_chains.tsv
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(XCHG_ROOT)/flow/slice/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(XCHG_ROOT)/flow/slice/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route
-	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_1_fill.sdc
-	cp $(SLICE_ECO)/6_0_eco_in.sdc $(SLICE_ECO)/6_final.sdc
-	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_edit,$(ORFS_SLICE),$(SLICE_BASE),$(SLICE_ECO),$(XCHG_ROOT)/flow/slice/eco.tcl,$(BUILD_DIR)/signoff/xchg_slice)
+	$(call eco_route,$(ORFS_SLICE),$(SLICE_ECO))
+
+# Route, report and GDS again from the change's 6_0_eco_grt.odb
+eco-route-slice:
+	$(call eco_route,$(ORFS_SLICE),$(SLICE_ECO))
+
+# The held route must reject a small change on the routed slice with one pin
+# buried under a patch of another net, and for its markers.
+ECO_BAD = $(SLICE_WORK)/results/asap7/xchg_slice/eco_bad
+ECO_BAD_LOG = $(SLICE_WORK)/logs/asap7/xchg_slice/eco_bad/6_0_eco_route.log
+
+eco-route-bad-slice:
+	mkdir -p $(ECO_BAD)
+	cp $(SLICE_BASE)/6_final.sdc $(ECO_BAD)/6_0_eco_in.sdc
+	XCHG_ECO_BASE=$(SLICE_BASE)/6_final.odb $(ORFS_SLICE) FLOW_VARIANT=eco_bad run \
+	  RUN_SCRIPT=$(XCHG_ROOT)/tests/cases/eco_route_blocked_pin.tcl RUN_LOG_NAME_STEM=6_0_eco_bad_input
+	@if $(ORFS_SLICE) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
+	    RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null; then \
+	  echo "the held ECO route accepted a blocked pin"; exit 1; \
+	elif ! grep -q "FLW-0980.*routing markers" $(ECO_BAD_LOG); then \
+	  echo "the held ECO route failed on the blocked pin, but not for its markers (see $(ECO_BAD_LOG))"; exit 1; \
+	else \
+	  echo "the held ECO route rejected the blocked pin as expected"; \
+	fi
+
+# Change on the routed top, by the same steps
+TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
+
+.PHONY: eco-top eco-route-top
+
+eco-top: final-top
+	$(call eco_edit,$(ORFS_TOP),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
+	$(call eco_route,$(ORFS_TOP),$(TOP_ECO))
+
+eco-route-top:
+	$(call eco_route,$(ORFS_TOP),$(TOP_ECO))
 
 # Top
 synth-top:

@@ -133,6 +133,13 @@ $(SCAN_TOP_SIM)/scan_chains.svh: $(GATE_DIR)/top_$(TOP_NETLIST).v $(GATE_DIR)/sl
 $(SCAN_TOP_SIM)/obj/Vscan_shift_tb: $(SCAN_TOP_SIM)/scan_chains.svh $(SCAN_BENCH) $(GATE_TESTS)/kit_sequential.sv
 	$(call build_scan,$(SCAN_TOP_SIM),$(GATE_DIR)/top_$(TOP_NETLIST).v $(GATE_DIR)/slice_$(NETLIST).v,+define+XCHG_TOP)
 
+# The top's restitch names the slice flip-flops from the slice's table of its
+# time. After the slice is laid out again under a routed top, the slice part
+# is renewed from the new table.
+.PHONY: renew-top-chains
+renew-top-chains:
+	python3 $(GATE_SCRIPTS)/renew_top_chains.py $(TOP_CHAINS) $(SLICE_CHAINS)
+
 scan-shift-top: $(SCAN_TOP_SIM)/obj/Vscan_shift_tb
 	@$(call run_scan,$(SCAN_TOP_SIM),top_$(TOP_NETLIST)_slice_$(NETLIST))
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_TOP_SIM)/scan_shift.log && ! grep -qE "^error|%Error" $(SCAN_TOP_SIM)/scan_shift.log

@@ -1,171 +1,337 @@
 # Engineering change on the routed slice
 
-# Run through the flow's "run" target with FLOW_VARIANT=eco. The input is the
-# routed and filled slice of the base variant, copied to 6_0_eco_in.*; the
-# output is 6_1_fill.odb, from which the flow's final report and GDS steps
-# take over.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set start [clock seconds]
 
-proc report_slack {label} {
-  puts "$label:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+# Modes
+# Each mode's constraints are read over the last ones, so every pin that
+# any mode holds by case analysis is freed before the next mode is read.
+# Those pins are the ones that the database's own constraints hold: the
+# flow reads the modes in turn too and writes out what the last one left,
+# which hides every path from the BIST select in its timing. Where
+# ECO_MODES is empty, the flow's constraints alone are used, freed as well.
+set case_objects {}
+set file [open $::env(RESULTS_DIR)/6_0_eco_in.sdc]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_case_analysis\s+\S+\s+(.*)$} $line -> objects]} {
+    lappend case_objects $objects
+  }
+}
+close $file
+
+proc free_cases {} {
+  foreach objects $::case_objects {
+    eval "unset_case_analysis $objects"
+  }
 }
 
-# Placement before the change
+proc read_mode {mode} {
+  free_cases
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(XCHG_SDC)
+}
+
+set setup_modes {capture func bist}
+set hold_modes {func shift capture bist}
+if {[info exists ::env(ECO_MODES)]} {
+  set setup_modes $::env(ECO_MODES)
+  set hold_modes $::env(ECO_MODES)
+}
+
+proc report_modes {label} {
+  global hold_modes
+  if {[llength $hold_modes] == 0} {
+    puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
+      [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  }
+  foreach mode $hold_modes {
+    read_mode $mode
+    puts [format "%s, %s: setup %.1f ps, hold %.1f ps" $label $mode \
+      [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  }
+}
+free_cases
+
+# Placement and connections before the change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 remove_fillers
-set cleared {}
 
-# Routing layers and capacity as in the flow's global route. The router
-# follows every change from here on. The resizer estimates the nets that it
-# changes from placement, and the others keep their extracted parasitics.
-source $::env(FASTROUTE_TCL)
-set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
+# Wires aside
+# The incremental global route takes the wires off every net that it routes
+# again, which includes the nets of a cell that only changed its threshold
+# flavour. The wires are detached from their nets for the change and put
+# back at the end on every net whose pins stayed as they were.
+set wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    dict set wires [$net getName] $wire
+    $wire detach
+  }
 }
 
-# Setup in every sign-off mode
-# The flow times one mode with the test controls free. Sign-off also times
-# capture, where the BIST engine's select reaches the macro wrappers, and
-# each mode's case analysis, so the repair reads each mode's constraints.
-report_slack "before the change"
-foreach mode {capture func bist} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(XCHG_SDC)
-  report_slack "$mode before repair"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal -verbose
-  report_slack "$mode after repair"
+# Clock gates
+# A gate left at ICGx1 can take over 100 ps at FF to drive its subtree, so
+# its registers are clocked late against the ungated ones. That costs hold
+# on the scan inputs that they capture and skew at the ports.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr sized_gates
+  }
+}
+puts "Clock gates: $sized_gates sized up to [$gate_master getName]"
+
+# Parasitics
+# The resizer estimates the nets that it changes from placement, and every
+# other net keeps its extracted parasitics at each corner.
+# Sign-off's own extraction is used where ECO_PARASITICS names its folder.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -placement
+set spef_files {}
+foreach {corner name} {slow SS fast FF} {
+  set spef $::env(RESULTS_DIR)/6_0_eco_in.spef
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    set spef $::env(ECO_PARASITICS)/$name.spef
+  }
+  puts "Parasitics: $corner corner from $spef"
+  read_spef -corner $corner $spef
+  dict set spef_files $corner $spef
+}
+
+# Port registers near the mean clock arrival
+# Sign-off holds every register on a port path to 5% of the period around
+# the mean clock arrival of all registers. One that lies further out than
+# 95% of that goes onto the nearest leaf clock net of its own clock gate
+# whose arrival lies within 10 ps of the mean, at most four to a leaf, so
+# that the leaf's own delay hardly changes. A clock gate sits early in the
+# tree on purpose and stays where it is. Port paths are found in
+# func mode, where the test controls are constant, and the mode's case
+# analysis is freed again afterwards, which leaves the flow's constraints.
+# Where the modes can't be read (ECO_MODES empty), the step is left out.
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "port" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set moved 0
+if {[llength $setup_modes] > 0} {
+  read_mode func
+  set period [get_property [get_clocks clk] period]
+  set total 0.0
+  set count 0
+  set leaves {}
+  set registers {}
+  foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set leaves [[$iterm getNet] getName] $pin
+    dict set registers [[$iterm getInst] getName] 1
+  }
+  set mean [expr {$total / $count}]
+  set candidates {}
+  dict for {name pin} $leaves {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set arrival [get_property $driver arrival_max_rise]
+    if {abs($arrival - $mean) < 10.0} {
+      set net [$block findNet $name]
+      lappend candidates [list $net [clock_source $net] {*}[[[sta::sta_to_db_pin $driver] getInst] getLocation]]
+    }
+  }
+  set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]]
+  set seen {}
+  set added {}
+  foreach candidate $candidates {
+    dict set added [[lindex $candidate 0] getName] 0
+  }
+  foreach cell $port_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || ![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set gate 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set clock_pin $pin
+      }
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq "" || abs($arrival - $mean) < 0.95 * 0.05 * $period} {
+      continue
+    }
+    set source [clock_source [$iterm getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e12
+    foreach candidate $candidates {
+      lassign $candidate net net_source leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$net_source eq $source && $distance < $best_distance && [dict get $added [$net getName]] < 4} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port registers: %s at %.1f ps has no leaf near the mean below %s" [$inst getName] $arrival $source]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr added [$best getName]
+    incr moved
+    puts [format "Port registers: %s from %.1f ps onto %s" [$inst getName] $arrival [$best getName]]
+  }
+  puts [format "Port registers: mean arrival %.1f ps over %d registers, %d moved" $mean $count $moved]
+  free_cases
+} else {
+  puts "Port registers: left alone, since the constraints are read only once"
+}
+
+# The moves are made outside the resizer, so the placement estimate and the
+# extracted parasitics are read again for its bookkeeping.
+if {$moved > 0} {
+  estimate_parasitics -placement
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner [dict get $spef_files $corner]
+  }
 }
 
 # Slew
-# A few scan enable nets end just over the 320 ps limit. Their drivers are
-# sized up one step at a time, since buffering a routed net here would need
-# global routes that the incremental router has not made yet.
-set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-for {set round 1} {$round <= 3} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set sized 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name slack]} {
-      continue
-    }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
-    if {$driver eq ""} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
-      continue
-    }
-    set step [lsearch $ladder $size]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
-      continue
-    }
-    set bigger [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavor]
-    if {$bigger ne "NULL"} {
-      $inst swapMaster $bigger
-      incr sized
-    }
-  }
-  puts "Slew: round $round, $sized drivers sized up"
-  if {$sized == 0} {
-    break
-  }
+# The flow's constraints leave the scan enable free, so that its nets are
+# checked too.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+report_modes "Before timing repair"
+
+# Setup in every sign-off mode
+set setup_options {-skip_gate_cloning}
+if {[lindex [array get ::env SKIP_BUFFER_REMOVAL] 1] in {1 true}} {
+  lappend setup_options -skip_buffer_removal
+}
+if {[llength $setup_modes] == 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
+}
+foreach mode $setup_modes {
+  read_mode $mode
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
 }
 
-# Chain-end lockup latches
-# They drive the scan outputs, and sign-off holds every register on a port
-# path to 5% of the period around the mean arrival. One that lies further
-# than 25 ps from the mean goes onto the leaf net nearest to it whose arrival
-# lies within 10 ps of the mean.
-set clock_pins [all_registers -edge_triggered -clock_pins]
-set total 0.0
-set count 0
-foreach pin $clock_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "INF" && $arrival ne ""} {
-    set total [expr {$total + $arrival}]
-    incr count
-  }
+# Hold in every sign-off mode, at both corners
+set hold_options {}
+set buffer_limit [lindex [array get ::env HOLD_MAX_BUFFER_PERCENT] 1]
+if {$buffer_limit ne ""} {
+  lappend hold_options -max_buffer_percent $buffer_limit
 }
-set mean [expr {$total / $count}]
-puts [format "Lockup latches: mean flip-flop clock arrival %.1f ps over %d pins" $mean $count]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  if {abs($arrival - $mean) < 10.0} {
-    lappend leaves [list [$output getNet] {*}[$inst getLocation]]
-  }
+if {[llength $hold_modes] == 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
 }
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  if {abs($arrival - $mean) < 25.0} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
+}
+report_modes "After the change"
+
+# Masters with the same layout
+# Threshold flavours of one cell differ only in their implant layers, so a
+# swap between them keeps the cell's place and wires.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 961 "no leaf clock net within 10 ps of the mean for [$inst getName]"
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  puts [format "Lockup latches: %s from %.1f ps onto %s" [$inst getName] $arrival [$best getName]]
+  return [lsort $shapes]
 }
 
-# Hold in every mode at the fast corner
-foreach mode {capture func bist shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(XCHG_SDC)
-  report_slack "$mode hold check"
-  if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  }
-}
-foreach mode {capture func bist} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(XCHG_SDC)
-  report_slack "$mode after the change"
-}
-
-# Legal placement for the changed cells only
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    dict set changed $name 1
+    continue
+  }
+  set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+  if {$old_master eq $master} {
+    continue
+  }
+  if {[master_shapes $old_master] eq [master_shapes $master]} {
+    incr swapped
+  } else {
     dict set changed $name 1
   }
 }
+
+# Legal placement for new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -179,11 +345,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved are rebuilt
+# Wires of every net whose pins changed, moved or were reconnected are rebuilt
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getOrigin]} {
     dict set changed $name 1
+  }
+}
+set cleared {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    dict set cleared $name 1
   }
 }
 foreach name [dict keys $changed] {
@@ -194,16 +367,22 @@ foreach name [dict keys $changed] {
     }
   }
 }
-foreach name [dict keys $cleared] {
+puts "Change: $swapped cells swapped in place, [dict size $changed] new, resized or moved,\
+  [dict size $cleared] nets to route again, [expr {[clock seconds] - $start}] s"
+global_route -end_incremental -verbose
+
+# Wires back
+# A net that the repair removed leaves its wire detached, which no net
+# and no view refers to.
+dict for {name wire} $wires {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  $wire attach $net
+  if {[dict exists $cleared $name]} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "Change: [dict size $changed] cells changed or moved, [dict size $cleared] nets to route again"
-global_route -end_incremental -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
