@@ -146,8 +146,8 @@ DR-12  serious   The best figures add    Top grid strengthened   sign-off ir at
                  workload's power (top   over the crossbar and   both workloads on
                  2.26% routed, slice     link registers, slice   routed databases
                  0.60% on an unrouted    straps over the macros  (slice: slice-
-                 copy of its grid),      kept clear of their     signoff-3; top:
-                 3.6% at 1.25 times      pin edges and judged    open)
+                 copy of its grid),      kept clear of their     signoff-4; top:
+                 3.6% at 1.25 times      pin edges and judged    top-signoff-2)
                  that power against 3%.  in a full route, both
                  The top passes with     levels checked with
                  the BIST run, so its    the workload and the

@@ -54,7 +54,7 @@ that each row names, at the commits named there. What is open is listed below an
 | Top timing after global route | setup and hold met at SS and FF | setup 0.0 ps in the flow's mode; top registers at 708.9 ps at SS (aim about 650); hold buffers after the chain restitch 13.4% of cells (was 25.9%) | `top-cts-5`, `top-grt-5`, a630a47 |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice | `make scan-shift-top NETLIST=6_final`, 45be6c6 |
-| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the top netlist after global routing (unchanged in logic by detailed routing) and the routed slice netlist in all four slices; the fault case reports its macro and address, and all 80 macros report their own stuck cell | `make bist-netlist-top TOP_NETLIST=5_1_grt` |
+| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/` |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 
