@@ -61,7 +61,7 @@ that each row names, at the commits named there. What is open is listed below an
 | Top routing | no violation | 1 M6 short between net3189 and S2's abstract after 64 passes, 3 h 4 min on 4 threads; LVS passes | `top-drt-2`, `top-signoff-2` |
 | Top sign-off | SIGNOFF PASS | not signed off: every check but drc, mutants and coverage ran; IR, LVS, equivalence, rtl, bench, gatesim, crossings, sdc, structure, power and constraints pass; slack, clocks, electrical and macros (the slice LEF changed under the layout) are open | `top-signoff-2`, 8018016 |
 | Top timing after routing | setup and hold met in every mode at SS and FF | setup -41.0 ps (capture, BIST sequencer net), -3.6 ps (func, one ingress port path); hold -29.2 ps at FF on the slices' BIST result outputs, from the earlier slice's views | `top-signoff-2` |
-| Top static IR drop | 1.6% share | VDD 1.13%, VSS 0.61% on the workload, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`) | `top-signoff-2` |
+| Top static IR drop | 1.6% share | VDD 1.13%, VSS 0.61% on the workload at 735.4 mW, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`); 0.69% and 0.55% with the BIST run at 721.6 mW; with the slice's 0.62% the sum is 1.75% against 2.4% | `top-signoff-2`, `xchg_top_bist` on the same layout |
 | Targets on the routed top | see the specification | all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
 ## Closed and open
