@@ -156,7 +156,7 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make check-gate-enables`, `make reset-ports-gate` | no clock gate enable taken from a port, and both handshake ports low from power-up with `rst_n` low on the gate-level netlist; each has a `-bad` twin |
 | `make mutant-proofs` | the committed proofs behind the slice's survivors 0 and 14, which reach no port |
 | `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
-| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 40 min 32 s on a loaded machine at commit 72142d4 |
+| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 32 min 10 s at commit 45be6c6 beside other jobs (40 min 32 s at 72142d4) |
 | `make signoff` | both levels to GDS, sign-off of each with both workloads and every own check (hours); the top's layout runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
 
 `build/` holds every result and is rebuilt by make from the committed files.
