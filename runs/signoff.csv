@@ -15,14 +15,15 @@ xchg_slice,setup_slack_ns,-0.023065
 xchg_slice,synth_cells,42837
 xchg_slice,timed_endpoints,59557
 xchg_slice,wire_length_um,529981
+xchg_top,bench_accept_to_egress_cycles,17
 xchg_top,bench_cycles,5364
 xchg_top,bench_rows_per_kcycle,1000
-xchg_top,bench_seal_to_egress_cycles,17
-xchg_top,cell_area_um2,8010.32
+xchg_top,bench_seal_to_egress_cycles,12
+xchg_top,cell_area_um2,7079.25
 xchg_top,core_area_um2,247105
 xchg_top,die_area_um2,249320
-xchg_top,excepted_endpoints,2386
-xchg_top,exceptions,22
+xchg_top,excepted_endpoints,3414
+xchg_top,exceptions,26
 xchg_top,hold_slack_ns,-0.010882
 xchg_top,max_delays_ns,57.943
 xchg_top,period_ns,0.943
