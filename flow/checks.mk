@@ -30,7 +30,7 @@ check-targets-slice:
 
 check-targets-top:
 	@mkdir -p $(CHECKS_DIR)
-	@TARGETS_LEVEL=top TARGETS_DB=$(or $(TARGETS_DB),$(TOP_RESULTS)/6_final.odb) \
+	@TARGETS_LEVEL=top TARGETS_DB=$(or $(TARGETS_DB),$(TOP_FINAL)/6_final.odb) \
 	  TARGETS_SLICE_DB=$(TARGETS_SLICE_DB) $(TARGETS_RUN) \
 	  > $(CHECKS_DIR)/targets_top.log 2>&1; status=$$?; \
 	  $(TARGETS_SHOW) $(CHECKS_DIR)/targets_top.log; exit $$status
@@ -74,7 +74,7 @@ hold-buffers-slice:
 
 hold-buffers-top:
 	@mkdir -p $(CHECKS_DIR)
-	@HOLD_LEVEL=top HOLD_DB=$(or $(HOLD_DB),$(TOP_RESULTS)/6_final.odb) \
+	@HOLD_LEVEL=top HOLD_DB=$(or $(HOLD_DB),$(TOP_FINAL)/6_final.odb) \
 	  HOLD_SDC=$(XCHG_ROOT)/constraints/xchg_top.sdc HOLD_OUT=$(CHECKS_DIR)/hold_buffers_top $(HOLD_RUN) \
 	  > $(CHECKS_DIR)/hold_buffers_top.log 2>&1; status=$$?; \
 	  $(HOLD_SHOW) $(CHECKS_DIR)/hold_buffers_top.log; exit $$status

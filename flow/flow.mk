@@ -8,11 +8,13 @@ TOP_WORK     ?= $(BUILD_DIR)/top
 SLICE_VIEWS  ?= $(SLICE_WORK)/views
 FLOW_CORES   ?= 4
 
-# The routed slice that the views, the target checks, the gate-level tests and
-# the top read: base, or eco once make eco-slice has finished. Sign-off reads
-# the files that its configurations name.
-export SLICE_FINAL_VARIANT ?= base
+# The routed database of each level that the views, the target checks, the
+# gate-level tests, the hand-off, the top and sign-off read: the variant
+# 'final', a link to the base variant when make final-LEVEL has finished and
+# to the eco variant when make eco-LEVEL has (select_final below).
+export SLICE_FINAL_VARIANT ?= final
 SLICE_FINAL = $(SLICE_WORK)/results/asap7/xchg_slice/$(SLICE_FINAL_VARIANT)
+TOP_FINAL   = $(TOP_WORK)/results/asap7/xchg_top/final
 
 SLICE_CONFIG := $(XCHG_ROOT)/flow/slice/config.mk
 TOP_CONFIG   := $(XCHG_ROOT)/flow/top/config.mk
@@ -31,7 +33,7 @@ ORFS_SLICE = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE
 ORFS_TOP   = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice \
-	place-gp-slice timing-slice views-slice picture-slice check-floorplan-slice \
+	place-gp-slice timing-slice views-slice views-slice-early picture-slice check-floorplan-slice \
 	check-floorplan-bad synth-top clean-slice
 
 # Slice
@@ -56,6 +58,16 @@ route-slice: cts-slice
 
 final-slice: route-slice
 	$(ORFS_SLICE) finish
+	$(call select_final,$(SLICE_WORK)/results/asap7/xchg_slice)
+
+# Argument: the level's results folder. The link 'final' names the eco
+# variant where its final database is newer than the base variant's, and
+# the base variant otherwise.
+define select_final
+	@if [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then \
+	  ln -sfn eco $(1)/final; else ln -sfn base $(1)/final; fi
+	@echo "final results: $(1)/final -> $$(readlink $(1)/final)"
+endef
 
 timing-slice:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(XCHG_ROOT)/flow/scripts/report_timing.tcl \
@@ -64,15 +76,22 @@ timing-slice:
 TIMING_STAGE ?= 3_place
 TIMING_MODE  ?= func
 
-# One session per corner, written into $(SLICE_VIEWS)
+# One session per corner, written into $(VIEW_DIR): the slice's views, or
+# with VIEW_STAGE=4_cts its early views, which the top starts from while the
+# slice is routed (views-slice-early)
 views-slice:
 	for corner in slow fast typical; do \
 	  $(ORFS_SLICE) run RUN_SCRIPT=$(XCHG_ROOT)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=xchg_views_$$corner XCHG_CORNER=$$corner FLOW_VARIANT=$(VIEW_VARIANT) \
-	    XCHG_STAGE=$(VIEW_STAGE) XCHG_VIEWS=$(SLICE_VIEWS) || exit 1; \
+	    RUN_LOG_NAME_STEM=xchg_views_$(VIEW_STAGE)_$$corner XCHG_CORNER=$$corner FLOW_VARIANT=$(VIEW_VARIANT) \
+	    XCHG_STAGE=$(VIEW_STAGE) XCHG_VIEWS=$(VIEW_DIR) || exit 1; \
 	done
 
 VIEW_STAGE ?= 3_place
+VIEW_DIR   ?= $(SLICE_VIEWS)
+SLICE_VIEWS_EARLY ?= $(SLICE_WORK)/views_early
+
+views-slice-early:
+	$(MAKE) --no-print-directory views-slice VIEW_STAGE=4_cts VIEW_DIR=$(SLICE_VIEWS_EARLY)
 VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),$(SLICE_FINAL_VARIANT),base)
 
 PICTURE_STAGE ?= 3_place
@@ -147,10 +166,12 @@ endef
 eco-slice: final-slice
 	$(call eco_edit,$(ORFS_SLICE),$(SLICE_BASE),$(SLICE_ECO),$(XCHG_ROOT)/flow/slice/eco.tcl,$(BUILD_DIR)/signoff/xchg_slice)
 	$(call eco_route,$(ORFS_SLICE),$(SLICE_ECO))
+	$(call select_final,$(SLICE_WORK)/results/asap7/xchg_slice)
 
 # Route, report and GDS again from the change's 6_0_eco_grt.odb
 eco-route-slice:
 	$(call eco_route,$(ORFS_SLICE),$(SLICE_ECO))
+	$(call select_final,$(SLICE_WORK)/results/asap7/xchg_slice)
 
 # The held route must reject a small change on the routed slice with one pin
 # buried under a patch of another net, and for its markers.
@@ -176,12 +197,15 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
 .PHONY: eco-top eco-route-top
 
+# The top's change reads the routed slice's views; its layout read the early ones.
 eco-top: final-top
-	$(call eco_edit,$(ORFS_TOP),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
-	$(call eco_route,$(ORFS_TOP),$(TOP_ECO))
+	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO))
+	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 eco-route-top:
-	$(call eco_route,$(ORFS_TOP),$(TOP_ECO))
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO))
+	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # Top
 synth-top:

@@ -40,10 +40,12 @@ $(GATE_DIR)/slice_%.v: $$(wildcard $$(call slice_db,$$*))
 	  openroad -no_init -no_splash -exit $(GATE_SCRIPTS)/write_netlist.tcl > $(GATE_DIR)/slice_$*.netlist.log 2>&1
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_DIR)/slice_$*.layout.v > $@
 
-$(GATE_DIR)/top_%.v: $$(wildcard $(TOP_RESULTS)/$$*.odb)
-	@test -f $(TOP_RESULTS)/$*.odb || { echo "FAIL: no top database $(TOP_RESULTS)/$*.odb"; exit 1; }
+top_db = $(if $(filter 6_final,$(1)),$(TOP_FINAL),$(TOP_RESULTS))/$(1).odb
+
+$(GATE_DIR)/top_%.v: $$(wildcard $$(call top_db,$$*))
+	@test -f $(call top_db,$*) || { echo "FAIL: no top database $(call top_db,$*)"; exit 1; }
 	mkdir -p $(GATE_DIR)
-	GATE_DB=$(TOP_RESULTS)/$*.odb GATE_NETLIST=$(GATE_DIR)/top_$*.layout.v \
+	GATE_DB=$(call top_db,$*) GATE_NETLIST=$(GATE_DIR)/top_$*.layout.v \
 	  openroad -no_init -no_splash -exit $(GATE_SCRIPTS)/write_netlist.tcl > $(GATE_DIR)/top_$*.netlist.log 2>&1
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_DIR)/top_$*.layout.v > $@
 

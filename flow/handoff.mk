@@ -5,7 +5,7 @@ HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
 HANDOFF_LOGS  = $(HANDOFF_WORK)/logs
 
 # Inputs: the final databases of both levels and their sign-off runs
-HANDOFF_TOP          ?= $(TOP_RESULTS)
+HANDOFF_TOP          ?= $(TOP_FINAL)
 HANDOFF_SLICE        ?= $(SLICE_FINAL)
 HANDOFF_TOP_DB       ?= $(HANDOFF_TOP)/6_final.odb
 HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP)/6_final.gds

@@ -40,7 +40,7 @@ placed=build/slice/results/asap7/xchg_slice/base/3_place.odb
 layout_lane() {
   step slice_place make place-slice FLOW_CORES=6
   step slice_early verdict signoff run signoff/xchg_slice.toml --early $placed -j 6
-  step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
+  step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && mkdir -p build/slice/views_early && cp build/slice/views/* build/slice/views_early/ && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
   step floorplan make check-floorplan-slice CHECK_DB=$placed
   step floorplan_bad_input make check-floorplan-bad CHECK_DB=$placed
   step targets make check-targets-slice TARGETS_DB=$placed TARGETS_LIST="slvt utilization scan"

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 threads=${THREADS:-8}
+top_threads=${TOP_THREADS:-6}
 signoff_threads=${SIGNOFF_THREADS:-6}
 out=build/signoff_run
 rm -rf "$out"
@@ -59,16 +60,28 @@ finish() {
   fi
 }
 
-# Slice layout and its views
-step slice_layout "$threads" make final-slice FLOW_CORES=$threads
-step slice_views "$threads" make views-slice FLOW_CORES=$threads VIEW_STAGE=6_final
+# The slice through its clock tree, and its early views, from which the top
+# is laid out while the slice is routed (the abstract is the routed slice's;
+# the timing views are the tree's, so the top's ECO stage reads the routed
+# slice's views)
+step slice_cts "$threads" make cts-slice FLOW_CORES=$threads
+step slice_views_early 1 make views-slice-early FLOW_CORES=1
+start_step top_route "$top_threads" make route-top FLOW_CORES=$top_threads
 
-# The top's layout runs beside the slice's sign-off, which the top's verdict reads.
-start_step top_layout "$threads" make final-top FLOW_CORES=$threads
+# The slice routed, its ECO stage for the last misses, and its views
+step slice_layout "$threads" make final-slice FLOW_CORES=$threads
+step slice_eco "$threads" make eco-slice FLOW_CORES=$threads
+step slice_views 1 make views-slice FLOW_CORES=1 VIEW_STAGE=6_final
+
+# The top's GDS merges the routed slice; its ECO stage runs beside the slice's
+# sign-off, which the top's verdict reads.
+finish top_route
+step top_final "$top_threads" make final-top FLOW_CORES=$top_threads
+start_step top_eco "$top_threads" make eco-top FLOW_CORES=$top_threads
 step slice_signoff "$signoff_threads" signoff run signoff/xchg_slice.toml -j $signoff_threads
 step slice_signoff_bist "$signoff_threads" signoff run signoff/xchg_slice_bist.toml --only power,ir \
   -j $signoff_threads --out build/signoff/xchg_slice_bist
-finish top_layout
+finish top_eco
 
 step top_signoff "$signoff_threads" signoff run signoff/xchg_top.toml -j $signoff_threads
 step top_signoff_bist "$signoff_threads" signoff run signoff/xchg_top_bist.toml --only power,ir \

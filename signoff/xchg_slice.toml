@@ -3,8 +3,8 @@ design = "designs/xchg_slice.json"
 
 [files]
 synth = "build/slice/results/asap7/xchg_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/xchg_slice/base/6_final.odb"
-gds = "build/slice/results/asap7/xchg_slice/base/6_final.gds"
+odb = "build/slice/results/asap7/xchg_slice/final/6_final.odb"
+gds = "build/slice/results/asap7/xchg_slice/final/6_final.gds"
 
 # modes
 [[mode]]

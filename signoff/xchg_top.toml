@@ -3,8 +3,8 @@ design = "designs/xchg_top.json"
 
 [files]
 synth = "build/top/results/asap7/xchg_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/xchg_top/base/6_final.odb"
-gds = "build/top/results/asap7/xchg_top/base/6_final.gds"
+odb = "build/top/results/asap7/xchg_top/final/6_final.odb"
+gds = "build/top/results/asap7/xchg_top/final/6_final.gds"
 
 # modes
 [[mode]]
@@ -47,7 +47,7 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "xchg_slice"
 lef = "build/slice/views/xchg_slice.lef"
-gds = "build/slice/results/asap7/xchg_slice/base/6_final.gds"
+gds = "build/slice/results/asap7/xchg_slice/final/6_final.gds"
 lib = { slow = "build/slice/views/xchg_slice_slow.lib", typical = "build/slice/views/xchg_slice_typical.lib", fast = "build/slice/views/xchg_slice_fast.lib" }
 
 # scan

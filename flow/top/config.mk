@@ -14,7 +14,12 @@ export XCHG_SDC        = $(SDC_FILE)
 # Slice and ping-pong macros
 # The slice enters as its abstract and its timing views, one per corner. The kit gives the
 # ping-pong macro a typical view only, so both corners read it.
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+# The top is laid out from the slice's early views, written after the slice's clock tree
+# (make views-slice-early), so that it runs while the slice is routed. The abstract is the
+# routed slice's (its obstructions cover the outline on every layer from the floorplan on).
+# The top's ECO stage reads the routed slice's views (SLICE_VIEWS on its command line), and
+# so does sign-off.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views_early
 SLICE_LEF    = $(SLICE_VIEWS)/xchg_slice.lef
 PING_PONG_LIB = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(KIT_DIR)/lef/fakeram_256x128.lef
@@ -22,7 +27,7 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_slow.lib $(PING_PONG_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_fast.lib $(PING_PONG_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xchg_slice_typical.lib $(PING_PONG_LIB)
-SLICE_FINAL_VARIANT ?= base
+SLICE_FINAL_VARIANT ?= final
 export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/slice/results/asap7/xchg_slice/$(SLICE_FINAL_VARIANT)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 

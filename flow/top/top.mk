@@ -19,6 +19,7 @@ route-top: cts-top
 
 final-top: route-top
 	$(ORFS_TOP) finish
+	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 global-route-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(XCHG_ROOT)/flow/top/global_route.tcl \
@@ -35,7 +36,7 @@ picture-top:
 
 picture-top-routed:
 	mkdir -p $(TOP_REPORTS)
-	XCHG_DB=$(TOP_RESULTS)/6_final.odb XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_routed.png \
+	XCHG_DB=$(TOP_FINAL)/6_final.odb XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_routed.png \
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(XCHG_ROOT)/flow/top/picture_routed.tcl
 	test -s $(TOP_REPORTS)/xchg_top_routed.png
 
