@@ -22,10 +22,10 @@ set ::env(XCHG_ECO_GCELLS) [concat [$grid getGridPatternX 0] [$grid getGridPatte
 # A plain detailed_route on this database runs as long as the first route
 # and moves wires that the change never touched. The nets to route are
 # routed instead in a scratch session, in which every other wire is fixed
-# special wiring, and only their new wires come back. The tolerance is how
-# far a new wire may reach past the area that it is checked against below.
-set tolerance [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set ::env(XCHG_ECO_REACH) [expr {$tolerance + round(0.2 * [$block getDbUnitsPerMicron])}]
+# special wiring, and only their new wires come back. The scratch session
+# holds every shape within 500 nm of the gcells around the nets' guides,
+# well over the widest spacing rule (72 nm).
+set ::env(XCHG_ECO_REACH) [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 set scratch_script [file join [file dirname [file normalize [info script]]] eco_route_scratch.tcl]
 
 # Nets that the change left without wires
@@ -79,55 +79,9 @@ proc net_tiles {net} {
   return $tiles
 }
 
-# Held area
-# New wires must stay within the gcells of their guides and cells and the
-# gcells around them, and below the routing layers within their cells, in
-# both cases give or take the tolerance. The scratch session held every
-# shape within the tolerance and a further 200 nm of those, well over the
-# widest spacing rule (72 nm), so no held shape within reach of a new wire
-# was left out there. The router sometimes cuts a corner between two guides,
-# so each spot beyond the area is checked again with the router's checker
-# on this database, which holds every shape, and a marker there on a net
-# just routed counts as a marker of the group.
-set bottom_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-proc mark {area margin x1 y1 x2 y2} {
-  global x_origin x_step y_origin y_step
-  upvar #0 $area cells
-  for {set i [expr {($x1 - $x_origin) / $x_step - $margin}]} {$i <= ($x2 - 1 - $x_origin) / $x_step + $margin} {incr i} {
-    for {set j [expr {($y1 - $y_origin) / $y_step - $margin}]} {$j <= ($y2 - 1 - $y_origin) / $y_step + $margin} {incr j} {
-      set cells($i,$j) 1
-    }
-  }
-}
-
-proc is_inside {layer x1 y1 x2 y2} {
-  global x_origin x_step y_origin y_step bottom_level tolerance
-  if {[$layer getType] eq "CUT"} {
-    set layer [$layer getUpperLayer]
-  }
-  if {[$layer getRoutingLevel] < $bottom_level} {
-    upvar #0 cell_area cells
-  } else {
-    upvar #0 route_area cells
-  }
-  set x_middle [expr {($x1 + $x2) / 2}]
-  set y_middle [expr {($y1 + $y2) / 2}]
-  set x1 [expr {min($x1 + $tolerance, $x_middle)}]
-  set x2 [expr {max($x2 - $tolerance, $x_middle + 1)}]
-  set y1 [expr {min($y1 + $tolerance, $y_middle)}]
-  set y2 [expr {max($y2 - $tolerance, $y_middle + 1)}]
-  for {set i [expr {($x1 - $x_origin) / $x_step}]} {$i <= ($x2 - 1 - $x_origin) / $x_step} {incr i} {
-    for {set j [expr {($y1 - $y_origin) / $y_step}]} {$j <= ($y2 - 1 - $y_origin) / $y_step} {incr j} {
-      if {![info exists cells($i,$j)]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-proc wires_outside {net} {
-  set outside {}
+# Wires and tiles
+proc wire_boxes {net} {
+  set boxes {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -135,48 +89,81 @@ proc wires_outside {net} {
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      if {![is_inside $layer {*}$box]} {
-        lappend outside $box
-      }
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  return $outside
+  return $boxes
 }
 
-proc merge_spots {boxes margin} {
-  set spots {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set spot [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    set merged 1
-    while {$merged} {
-      set merged 0
-      set others {}
-      foreach other $spots {
-        lassign $spot a1 b1 a2 b2
-        lassign $other c1 d1 c2 d2
-        if {$a1 <= $c2 && $c1 <= $a2 && $b1 <= $d2 && $d1 <= $b2} {
-          set spot [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
-          set merged 1
-        } else {
-          lappend others $other
+proc tile_index {value axis} {
+  global x_origin x_step y_origin y_step tile_size
+  if {$axis eq "x"} {
+    return [expr {($value - $x_origin) / ($x_step * $tile_size)}]
+  }
+  return [expr {($value - $y_origin) / ($y_step * $tile_size)}]
+}
+
+# Each check costs about as much as a box of eleven tiles, so a patch grows
+# by a neighbouring run of tiles wherever that adds fewer tiles than this.
+proc tile_boxes {tiles} {
+  global x_origin x_step y_origin y_step tile_size
+  set rows {}
+  foreach key [dict keys $tiles] {
+    lassign [split $key ,] i j
+    dict lappend rows $j $i
+  }
+  set runs {}
+  foreach j [lsort -integer [dict keys $rows]] {
+    set start ""
+    foreach i [lsort -integer [dict get $rows $j]] {
+      if {$start ne "" && $i == $last + 1} {
+        set last $i
+        continue
+      }
+      if {$start ne ""} {
+        lappend runs [list $start $j $last $j]
+      }
+      set start $i
+      set last $i
+    }
+    lappend runs [list $start $j $last $j]
+  }
+  set patches {}
+  foreach run $runs {
+    lassign $run i1 j1 i2 j2
+    set best -1
+    set best_waste 11
+    set index 0
+    foreach patch $patches {
+      lassign $patch p1 q1 p2 q2 count
+      if {$q2 >= $j1 - 1} {
+        set area [expr {(max($p2, $i2) - min($p1, $i1) + 1) * (max($q2, $j2) - min($q1, $j1) + 1)}]
+        set waste [expr {$area - $count - ($i2 - $i1 + 1)}]
+        if {$waste < $best_waste} {
+          set best $index
+          set best_waste $waste
         }
       }
-      set spots $others
+      incr index
     }
-    lappend spots $spot
+    if {$best < 0} {
+      lappend patches [list $i1 $j1 $i2 $j2 [expr {$i2 - $i1 + 1}]]
+      continue
+    }
+    lassign [lindex $patches $best] p1 q1 p2 q2 count
+    lset patches $best [list [expr {min($p1, $i1)}] [expr {min($q1, $j1)}] [expr {max($p2, $i2)}] \
+      [expr {max($q2, $j2)}] [expr {$count + $i2 - $i1 + 1}]]
   }
-  return $spots
+  set boxes {}
+  set margin 300
+  foreach patch $patches {
+    lassign $patch i1 j1 i2 j2
+    lappend boxes [list [expr {$x_origin + $i1 * $tile_size * $x_step - $margin}] \
+      [expr {$y_origin + $j1 * $tile_size * $y_step - $margin}] \
+      [expr {$x_origin + ($i2 + 1) * $tile_size * $x_step + $margin}] \
+      [expr {$y_origin + ($j2 + 1) * $tile_size * $y_step + $margin}]]
+  }
+  return $boxes
 }
 
 
@@ -344,56 +331,53 @@ for {set round 1} {$round <= $rounds && [dict size $pending] > 0} {incr round} {
       incr copied
     }
     close $file
-
-    # Spots beyond the held area
-    array unset ::cell_area
-    array unset ::route_area
-    array set ::cell_area {}
-    array set ::route_area {}
-    set outside {}
-    foreach name $group {
-      set net [$block findNet $name]
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        mark route_area 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-      foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        mark cell_area 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        mark route_area 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-    foreach name $group {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        lappend outside {*}[wires_outside $net]
-      }
-    }
-    set spots [merge_spots $outside [$block getDbUnitsPerMicron]]
-    set spot_markers 0
-    foreach spot $spots {
-      set spot_report $folder/spot.rpt
-      drt::check_drc -box $spot -output_file $spot_report
-      set file [open $spot_report]
-      set text [read $file]
-      close $file
-      foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-        if {![regexp {srcs:([^\n]*)} $marker -> sources]} {
-          continue
-        }
-        foreach source [split [string trim $sources]] {
-          if {[regexp {^net:(.+)$} $source -> name] && [dict exists $members [string map {\\ {}} $name]]} {
-            incr spot_markers
-            puts -nonewline $report "violation type:$marker"
-            break
-          }
-        }
-      }
-    }
-    incr markers $spot_markers
-    puts "ECO route: [llength $outside] new shapes beyond the held area in [llength $spots] spots,\
-      $spot_markers markers there"
   }
+
+  # Check in the database
+  # The scratch router does not judge corner spacing against held wires, so
+  # the new wires are checked again here, where every wire is an ordinary
+  # one, in one box for each patch of tiles that they cross. A marker with
+  # a net of this round among its sources counts as one of the round's.
+  set check_start [clock seconds]
+  set crossed {}
+  dict for {name unused} $pending {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      for {set i [tile_index $x1 x]} {$i <= [tile_index $x2 x]} {incr i} {
+        for {set j [tile_index $y1 y]} {$j <= [tile_index $y2 y]} {incr j} {
+          dict set crossed $i,$j 1
+        }
+      }
+    }
+  }
+  set boxes [tile_boxes $crossed]
+  set check_markers 0
+  foreach box $boxes {
+    set check_report $folder/check.rpt
+    drt::check_drc -box $box -output_file $check_report
+    set file [open $check_report]
+    set text [read $file]
+    close $file
+    foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+      if {![regexp {srcs:([^\n]*)} $marker -> sources]} {
+        continue
+      }
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $pending [string map {\\ {}} $name]]} {
+          incr check_markers
+          puts -nonewline $report "violation type:$marker"
+          break
+        }
+      }
+    }
+  }
+  incr markers $check_markers
+  puts "ECO route: round $round checked in [llength $boxes] boxes over [dict size $crossed] tiles,\
+    $check_markers markers on its nets, [expr {[clock seconds] - $check_start}] s"
   close $report
   if {$markers == 0} {
     break

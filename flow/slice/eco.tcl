@@ -127,36 +127,20 @@ foreach {corner name} {slow SS fast FF} {
 
 # Port registers near the mean clock arrival
 # Sign-off holds every register on a port path to 5% of the period around
-# the mean clock arrival of all registers. One that lies further out than
-# 95% of that goes onto the nearest leaf clock net of its own clock gate
-# whose arrival lies within 10 ps of the mean, at most four to a leaf, so
-# that the leaf's own delay hardly changes. A clock gate sits early in the
-# tree on purpose and stays where it is. Port paths are found in
-# func mode, where the test controls are constant, and the mode's case
+# the mean clock arrival of all registers. Registers that lie later than
+# 95% of that get a leaf buffer of their own, a copy of their leaf's buffer
+# hung on the net above it and placed among them, which takes out the slow
+# last stage of their leaf. Moving them onto another leaf instead gave clock
+# slews of 73 ps against 60 in a trial on slice-drt-3. Port paths are found
+# in func mode, where the test controls are constant, and the mode's case
 # analysis is freed again afterwards, which leaves the flow's constraints.
 # Where the modes can't be read (ECO_MODES empty), the step is left out.
-proc clock_source {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [expr {$driver eq "" ? "port" : [$driver getName]}]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 set moved 0
 if {[llength $setup_modes] > 0} {
   read_mode func
   set period [get_property [get_clocks clk] period]
   set total 0.0
   set count 0
-  set leaves {}
   set registers {}
   foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
     set arrival [get_property $pin arrival_max_rise]
@@ -165,82 +149,67 @@ if {[llength $setup_modes] > 0} {
     }
     set total [expr {$total + $arrival}]
     incr count
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set leaves [[$iterm getNet] getName] $pin
-    dict set registers [[$iterm getInst] getName] 1
+    dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
   }
   set mean [expr {$total / $count}]
-  set candidates {}
-  dict for {name pin} $leaves {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set arrival [get_property $driver arrival_max_rise]
-    if {abs($arrival - $mean) < 10.0} {
-      set net [$block findNet $name]
-      lappend candidates [list $net [clock_source $net] {*}[[[sta::sta_to_db_pin $driver] getInst] getLocation]]
-    }
-  }
+
+  set late {}
   set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]]
-  set seen {}
-  set added {}
-  foreach candidate $candidates {
-    dict set added [[lindex $candidate 0] getName] 0
-  }
   foreach cell $port_registers {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || ![dict exists $registers [$inst getName]]} {
+    if {$inst eq "NULL" || ![dict exists $registers [$inst getName]]} {
       continue
     }
-    dict set seen [$inst getName] 1
-    set gate 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        set gate 1
-      }
-    }
-    if {$gate} {
-      continue
-    }
+    set arrival [dict get $registers [$inst getName]]
     set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL" || $arrival - $mean < 0.95 * 0.05 * $period} {
       continue
     }
-    set clock_pin ""
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        set clock_pin $pin
-      }
-    }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {$arrival eq "INF" || $arrival eq "" || abs($arrival - $mean) < 0.95 * 0.05 * $period} {
-      continue
-    }
-    set source [clock_source [$iterm getNet]]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e12
-    foreach candidate $candidates {
-      lassign $candidate net net_source leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$net_source eq $source && $distance < $best_distance && [dict get $added [$net getName]] < 4} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts [format "Port registers: %s at %.1f ps has no leaf near the mean below %s" [$inst getName] $arrival $source]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    dict incr added [$best getName]
-    incr moved
-    puts [format "Port registers: %s from %.1f ps onto %s" [$inst getName] $arrival [$best getName]]
+    dict set late [[$iterm getNet] getName] [$inst getName] $arrival
   }
-  puts [format "Port registers: mean arrival %.1f ps over %d registers, %d moved" $mean $count $moved]
+
+  set leaf_index 0
+  dict for {leaf_name members} $late {
+    set leaf_net [$block findNet $leaf_name]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} {
+      puts "Port registers: [dict size $members] late on $leaf_name, which no buffer drives, left as they are"
+      continue
+    }
+    set x 0
+    set y 0
+    dict for {name arrival} $members {
+      lassign [[$block findInst $name] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set name eco_clock_leaf_[incr leaf_index]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    $buffer setLocation [expr {$x / [dict size $members]}] [expr {$y / [dict size $members]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    if {[$leaf_net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$leaf_net getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    dict for {register arrival} $members {
+      set iterm [[$block findInst $register] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+      puts [format "Port registers: %s at %.1f ps from %s onto %s" $register $arrival $leaf_name $name]
+    }
+  }
+  puts [format "Port registers: mean arrival %.1f ps over %d registers, %d moved onto %d new leaves" \
+    $mean $count $moved $leaf_index]
   free_cases
 } else {
   puts "Port registers: left alone, since the constraints are read only once"
@@ -253,6 +222,13 @@ if {$moved > 0} {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner [dict get $spef_files $corner]
   }
+  read_mode func
+  for {set index 1} {$index <= $leaf_index} {incr index} {
+    set pin [get_pins eco_clock_leaf_$index/Y]
+    puts [format "Port registers: eco_clock_leaf_%d at %.1f ps, mean %.1f ps" $index \
+      [get_property $pin arrival_max_rise] $mean]
+  }
+  free_cases
 }
 
 # Slew
@@ -262,10 +238,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_modes "Before timing repair"
 
 # Setup in every sign-off mode
-set setup_options {-skip_gate_cloning}
-if {[lindex [array get ::env SKIP_BUFFER_REMOVAL] 1] in {1 true}} {
-  lappend setup_options -skip_buffer_removal
-}
+# Removing a buffer can leave its driver with the whole load, which put 35
+# pins over the slew limit in a trial on slice-drt-3, so the repair only
+# adds and resizes.
+set setup_options {-skip_gate_cloning -skip_buffer_removal}
 if {[llength $setup_modes] == 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
 }
@@ -287,6 +263,10 @@ foreach mode $hold_modes {
   read_mode $mode
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
 }
+
+# Slew once more, for the nets that the timing repair changed
+free_cases
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_modes "After the change"
 
 # Masters with the same layout

@@ -4,7 +4,6 @@
 # count from a reference register that the constraints pick when they are
 # read, and OpenSTA can't replace such a budget, so the constraints are read
 # once and the repair sees every mode at once with the test controls free.
-# The top's settings keep buffer removal out of the setup repair
-# (SKIP_BUFFER_REMOVAL) and bound the hold buffers (HOLD_MAX_BUFFER_PERCENT).
+# The top's settings bound the hold buffers (HOLD_MAX_BUFFER_PERCENT).
 set ::env(ECO_MODES) {}
 source $::env(XCHG_ROOT)/flow/slice/eco.tcl
