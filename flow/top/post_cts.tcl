@@ -2,6 +2,7 @@
 
 source $::env(XCHG_ROOT)/flow/top/clock_stage.tcl
 source $::env(XCHG_ROOT)/flow/top/scan_restitch.tcl
+source $::env(XCHG_ROOT)/flow/top/lockup_leaves.tcl
 source $::env(XCHG_ROOT)/flow/scripts/post_cts.tcl
 
 # Hold buffers by class
