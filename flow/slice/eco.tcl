@@ -134,15 +134,22 @@ foreach {corner name} {slow SS fast FF} {
 # slews of 73 ps against 60 in a trial on slice-drt-3. Port paths are found
 # in func mode, where the test controls are constant, and the mode's case
 # analysis is freed again afterwards, which leaves the flow's constraints.
-# Where the modes can't be read (ECO_MODES empty), the step is left out.
+# Where the modes can't be read (ECO_MODES empty), the flow's constraints
+# are used if ECO_PORTS_FREE is set (the top), and the step is left out
+# otherwise. The test controls then count as no port, since every scan
+# flip-flop lies behind scan_en.
 set moved 0
-if {[llength $setup_modes] > 0} {
-  read_mode func
-  set period [get_property [get_clocks clk] period]
+set port_step [expr {[llength $setup_modes] > 0 || [info exists ::env(ECO_PORTS_FREE)]}]
+if {$port_step} {
+  if {[llength $setup_modes] > 0} {
+    read_mode func
+  }
+  set core_clock [get_clocks clk]
+  set period [get_property $core_clock period]
   set total 0.0
   set count 0
   set registers {}
-  foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+  foreach pin [get_pins [all_registers -clock $core_clock -edge_triggered -clock_pins]] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "INF" || $arrival eq ""} {
       continue
@@ -153,9 +160,26 @@ if {[llength $setup_modes] > 0} {
   }
   set mean [expr {$total / $count}]
 
+  # Latches on port paths (the chains' lockup latches on scan_out) are held to
+  # the same window, though the mean counts flip-flops alone. The top's
+  # latches were 51 ps late at SS in run top-signoff-2, and lay within 15 ps
+  # of the mean in the flow's own estimate.
+  foreach pin [get_pins [all_registers -clock $core_clock -level_sensitive -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival ne ""} {
+      dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+    }
+  }
+
   set late {}
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_property $port name] ni {test_mode scan_en}} {
+      lappend data_inputs $port
+    }
+  }
   set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
-    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]]
+    [get_fanout -from $data_inputs -endpoints_only -only_cells]]
   foreach cell $port_registers {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![dict exists $registers [$inst getName]]} {
@@ -222,7 +246,9 @@ if {$moved > 0} {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner [dict get $spef_files $corner]
   }
-  read_mode func
+  if {[llength $setup_modes] > 0} {
+    read_mode func
+  }
   for {set index 1} {$index <= $leaf_index} {incr index} {
     set pin [get_pins eco_clock_leaf_$index/Y]
     puts [format "Port registers: eco_clock_leaf_%d at %.1f ps, mean %.1f ps" $index \

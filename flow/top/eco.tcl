@@ -5,5 +5,7 @@
 # read, and OpenSTA can't replace such a budget, so the constraints are read
 # once and the repair sees every mode at once with the test controls free.
 # The top's settings bound the hold buffers (HOLD_MAX_BUFFER_PERCENT).
+# Port registers are found with those constraints too (ECO_PORTS_FREE).
 set ::env(ECO_MODES) {}
+set ::env(ECO_PORTS_FREE) 1
 source $::env(XCHG_ROOT)/flow/slice/eco.tcl
