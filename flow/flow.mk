@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SLICE = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 ORFS_TOP   = TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice \
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice \
 	place-gp-slice timing-slice views-slice views-slice-early picture-slice check-floorplan-slice \
 	check-floorplan-bad synth-top clean-slice
 
@@ -52,6 +52,10 @@ place-slice: floorplan-slice
 
 cts-slice: place-slice
 	$(ORFS_SLICE) cts
+
+# global route only, for the early views
+grt-slice: cts-slice
+	$(ORFS_SLICE) $(SLICE_RESULTS)/5_1_grt.odb
 
 route-slice: cts-slice
 	$(ORFS_SLICE) route
@@ -77,8 +81,11 @@ TIMING_STAGE ?= 3_place
 TIMING_MODE  ?= func
 
 # One session per corner, written into $(VIEW_DIR): the slice's views, or
-# with VIEW_STAGE=4_cts its early views, which the top starts from while the
-# slice is routed (views-slice-early)
+# its early views from the global route, which the top is laid out from while
+# the slice's detailed route runs (views-slice-early). Views of the clock
+# tree stage put the slice's insertion 65 ps (SS) and 50 ps (FF) over the
+# routed slice's, with the placement's wire estimate; the global route's
+# parasitics put it 16 and 13 ps over.
 views-slice:
 	for corner in slow fast typical; do \
 	  $(ORFS_SLICE) run RUN_SCRIPT=$(XCHG_ROOT)/flow/scripts/write_views.tcl \
@@ -91,7 +98,7 @@ VIEW_DIR   ?= $(SLICE_VIEWS)
 SLICE_VIEWS_EARLY ?= $(SLICE_WORK)/views_early
 
 views-slice-early:
-	$(MAKE) --no-print-directory views-slice VIEW_STAGE=4_cts VIEW_DIR=$(SLICE_VIEWS_EARLY)
+	$(MAKE) --no-print-directory views-slice VIEW_STAGE=5_1_grt VIEW_DIR=$(SLICE_VIEWS_EARLY)
 VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),$(SLICE_FINAL_VARIANT),base)
 
 PICTURE_STAGE ?= 3_place

@@ -60,11 +60,11 @@ finish() {
   fi
 }
 
-# The slice through its clock tree, and its early views, from which the top
-# is laid out while the slice is routed (the abstract is the routed slice's;
-# the timing views are the tree's, so the top's ECO stage reads the routed
-# slice's views)
-step slice_cts "$threads" make cts-slice FLOW_CORES=$threads
+# The slice through its global route, and its early views, from which the top
+# is laid out while the slice's detailed route runs (the abstract is the
+# routed slice's; the timing views are the global route's, so the top's ECO
+# stage reads the routed slice's views)
+step slice_grt "$threads" make grt-slice FLOW_CORES=$threads
 step slice_views_early 1 make views-slice-early FLOW_CORES=1
 start_step top_route "$top_threads" make route-top FLOW_CORES=$top_threads
 

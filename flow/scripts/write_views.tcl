@@ -23,6 +23,8 @@ if {[string index $stage 0] >= 4} {
 read_sdc $::env(XCHG_SDC)
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5 && [grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -33,10 +35,67 @@ if {[string index $stage 0] >= 4} {
 # The abstract's obstructions cover the whole outline on every layer that
 # they name. The occupied layers are M1 to M6 from the floorplan on (rails
 # and straps), but their extent follows the shapes, which reach the edges
-# only once the block is routed. With the outline, the abstract that the
-# clock tree stage gives (which the top starts from) is the routed block's,
-# and the sign-off's macro check sees the same obstructions.
-proc normalize_obstructions {lef} {
+# only once the block is routed. The routed block also writes each supply
+# strap as one port a segment between vias. With the outline and the straps
+# merged into one port, the abstract of an early stage (which the top is
+# laid out from) is the routed block's, and sign-off's macro check sees the
+# same pins and obstructions.
+proc merge_runs {rects axis} {
+  set lo [expr {$axis eq "x" ? 0 : 1}]
+  set hi [expr {$lo + 2}]
+  set keys {}
+  foreach rect $rects {
+    set other [lmap index [expr {$axis eq "x" ? "1 3" : "0 2"}] {lindex $rect $index}]
+    dict lappend keys $other $rect
+  }
+  set merged {}
+  dict for {other group} $keys {
+    set group [lsort -real -index $lo $group]
+    set current [lindex $group 0]
+    foreach rect [lrange $group 1 end] {
+      if {[lindex $rect $lo] <= [lindex $current $hi]} {
+        if {[lindex $rect $hi] > [lindex $current $hi]} {
+          lset current $hi [lindex $rect $hi]
+        }
+      } else {
+        lappend merged $current
+        set current $rect
+      }
+    }
+    lappend merged $current
+  }
+  return $merged
+}
+
+proc supply_pin {lines} {
+  set header {}
+  set shapes {}
+  set layer ""
+  foreach line $lines {
+    set words [string trim $line " \t;"]
+    if {[regexp {^LAYER\s+(\S+)} $words -> layer]} {
+      continue
+    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $words -> x1 y1 x2 y2]} {
+      dict lappend shapes $layer [list $x1 $y1 $x2 $y2]
+    } elseif {$words ni {PORT END} && ![string match "END *" $words]} {
+      lappend header $line
+    }
+  }
+  set out $header
+  lappend out "    PORT"
+  foreach layer [lsort [dict keys $shapes]] {
+    lappend out "      LAYER $layer ;"
+    set rects [merge_runs [merge_runs [dict get $shapes $layer] x] y]
+    foreach rect [lsort -real -index 0 [lsort -real -index 1 $rects]] {
+      lappend out "        RECT  [join $rect { }] ;"
+    }
+  }
+  lappend out "    END"
+  lappend out [lindex $lines end]
+  return $out
+}
+
+proc normalize_abstract {lef} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -48,11 +107,29 @@ proc normalize_obstructions {lef} {
   close $file
   set inside 0
   set changed 0
+  set pin ""
   set out {}
   foreach line $lines {
-    if {[string trim $line] eq "OBS"} {
+    set words [string trim $line]
+    if {$pin ne ""} {
+      lappend pin_lines $line
+      if {$words eq "END $pin"} {
+        if {[regexp {USE (POWER|GROUND)} [join $pin_lines]]} {
+          lappend out {*}[supply_pin $pin_lines]
+        } else {
+          lappend out {*}$pin_lines
+        }
+        set pin ""
+      }
+      continue
+    }
+    if {[regexp {^PIN\s+(\S+)$} $words -> pin]} {
+      set pin_lines [list $line]
+      continue
+    }
+    if {$words eq "OBS"} {
       set inside 1
-    } elseif {$inside && [string trim $line] eq "END"} {
+    } elseif {$inside && $words eq "END"} {
       set inside 0
     } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
       set line "$indent$outline"
@@ -66,7 +143,7 @@ proc normalize_obstructions {lef} {
   set file [open $lef w]
   puts -nonewline $file [join $out "\n"]
   close $file
-  puts "Abstract: $changed obstruction rectangles set to the outline"
+  puts "Abstract: $changed obstruction rectangles set to the outline, supply straps merged"
 }
 
 # The model holds the block's own insertion delay, not the source latency
@@ -74,5 +151,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_${corner} -cell_name $design $views/${design}_${corner}.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  normalize_obstructions $views/$design.lef
+  normalize_abstract $views/$design.lef
 }

@@ -14,9 +14,9 @@ export XCHG_SDC        = $(SDC_FILE)
 # Slice and ping-pong macros
 # The slice enters as its abstract and its timing views, one per corner. The kit gives the
 # ping-pong macro a typical view only, so both corners read it.
-# The top is laid out from the slice's early views, written after the slice's clock tree
-# (make views-slice-early), so that it runs while the slice is routed. The abstract is the
-# routed slice's (its obstructions cover the outline on every layer from the floorplan on).
+# The top is laid out from the slice's early views, written from its global route (make
+# views-slice-early), so that it runs while the slice's detailed route does. The abstract is
+# the routed slice's (obstructions over the outline, supply straps merged).
 # The top's ECO stage reads the routed slice's views (SLICE_VIEWS on its command line), and
 # so does sign-off.
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views_early
