@@ -1,6 +1,6 @@
 # Proofs for mutants that no port shows
 
-.PHONY: mutant-proofs bist-start-proof fill-context-proof
+.PHONY: mutant-proofs bist-start-proof fill-context-proof lane-mask-proof
 
 FORMAL_DIR := $(BUILD)/formal
 
@@ -13,7 +13,7 @@ FORMAL_DIR := $(BUILD)/formal
 # controller.
 BIST_START_DIR := $(FORMAL_DIR)/bist_start
 
-mutant-proofs: bist-start-proof fill-context-proof
+mutant-proofs: bist-start-proof fill-context-proof lane-mask-proof
 
 bist-start-proof:
 	rm -rf $(BIST_START_DIR)
@@ -58,3 +58,48 @@ fill-context-proof:
 	  grep -q "\[fill_context_inside\] DONE (FAIL" $(FILL_CONTEXT_DIR)/sby.log && \
 	  echo "PASS fill-context-proof: the changed fill, heap write and seal queue match the original at every signal that leaves them, and differ inside" || \
 	  { echo "FAIL fill-context-proof (see $(FILL_CONTEXT_DIR)/sby.log)"; exit 1; }
+
+# Slice mutant: bit 56 of the write mask at the pin of lane memory 7, slot 0, stuck at 1,
+# so a write of a word's low half also writes bit 56 of its high half. The drain uses
+# that bit only for a row of the chunk it drains, and such a row fills the high half
+# after the row that fills the low half. The proof has two parts, each far smaller than
+# the slice. The write part runs the fill, the lane write and the seal queue with the
+# original and the changed wrapper of that macro, watches one word of any address in
+# both and shows by k-induction that bit 56 is equal in both copies whenever the chunk
+# in the drain holds the row of the word's high half. It assumes what the read part
+# proves about pops and releases, a row limit of 1 to 32 that changes only while the fill
+# is idle (the top's configuration unit rejects other limits and loads them only after a
+# barrier), and a BIST end only while the slice is idle (the top's barrier grants BIST
+# only then and holds the ingress). The read part runs two drains, one reading bit 56 with
+# a difference wherever the write part allows one, and shows equal outputs in every step
+# and the pop and release behaviour. Its control task proves the invariants that its data
+# task assumes. Each part's assumptions about the other concern inputs before the step
+# that it checks, so the two close together by induction over time. The inside task
+# compares the watched bit in every step and must fail, which shows that the changed mask
+# does change the macro. The free task drops the protection from any state with equal
+# copies and must fail, which shows that the drain passes the bit to its outputs. In
+# BIST the wrapper forces the whole mask on before the mutated pin, and in test mode the
+# scan bypass takes the mask before it.
+LANE_MASK_DIR := $(FORMAL_DIR)/lane_mask
+
+lane-mask-proof:
+	rm -rf $(LANE_MASK_DIR)
+	mkdir -p $(LANE_MASK_DIR)/rtl
+	cp rtl/slice_fill.sv rtl/slice_lane_write.sv rtl/slice_seal_queue.sv rtl/slice_drain.sv \
+	  rtl/xchg_clock_gate.sv rtl/xchg_mem_rf128x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv $(LANE_MASK_DIR)/rtl/
+	cp tests/formal/lane_mask_write.sby tests/formal/lane_mask_write.sv tests/formal/lane_mask_read.sby \
+	  tests/formal/lane_mask_read.sv $(LANE_MASK_DIR)/
+	patch -s -p2 -o $(LANE_MASK_DIR)/changed.sv rtl/xchg_mem_rf128x64.sv < tests/formal/lane_mask.patch
+	sed 's/^module xchg_mem_rf128x64 (/module xchg_mem_rf128x64_changed (/' $(LANE_MASK_DIR)/changed.sv \
+	  > $(LANE_MASK_DIR)/rtl/xchg_mem_rf128x64_changed.sv
+	! cmp -s rtl/xchg_mem_rf128x64.sv $(LANE_MASK_DIR)/changed.sv
+	cd $(LANE_MASK_DIR) && sby -j 1 -f lane_mask_write.sby outputs inside > sby.log 2>&1 && \
+	  sby -j 1 -f lane_mask_read.sby control data free >> sby.log 2>&1 || \
+	  { grep -E "summary|DONE|ERROR" $(LANE_MASK_DIR)/sby.log | tail -n 20; echo "FAIL lane-mask-proof (see $(LANE_MASK_DIR)/sby.log)"; exit 1; }
+	@grep -q "\[lane_mask_write_outputs\] DONE (PASS" $(LANE_MASK_DIR)/sby.log && \
+	  grep -q "\[lane_mask_write_inside\] DONE (FAIL" $(LANE_MASK_DIR)/sby.log && \
+	  grep -q "\[lane_mask_read_control\] DONE (PASS" $(LANE_MASK_DIR)/sby.log && \
+	  grep -q "\[lane_mask_read_data\] DONE (PASS" $(LANE_MASK_DIR)/sby.log && \
+	  grep -q "\[lane_mask_read_free\] DONE (FAIL" $(LANE_MASK_DIR)/sby.log && \
+	  echo "PASS lane-mask-proof: the changed lane memory 7, slot 0 differs only in words whose high half the drain does not use, and the drain outputs stay equal" || \
+	  { echo "FAIL lane-mask-proof (see $(LANE_MASK_DIR)/sby.log)"; exit 1; }
