@@ -140,7 +140,10 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 5
 ECO_SLEW_MARGIN  ?= 10
 ECO_ROUTE_ROUNDS ?= 3
-ECO_ROUTE_SCRIPT = $(XCHG_ROOT)/flow/scripts/eco_route_held.tcl
+# The route of the changed nets on the whole database. The held route
+# (eco_route_held.tcl), which fixes every other wire, left markers against
+# held wires in run slice-eco-2.
+ECO_ROUTE_SCRIPT ?= $(XCHG_ROOT)/flow/scripts/eco_route_plain.tcl
 
 # Sign-off's own extraction of the base database is read where it is newer
 # than the database, and the flow's SPEF otherwise.
@@ -180,7 +183,7 @@ eco-route-slice:
 	$(call eco_route,$(ORFS_SLICE),$(SLICE_ECO))
 	$(call select_final,$(SLICE_WORK)/results/asap7/xchg_slice)
 
-# The held route must reject a small change on the routed slice with one pin
+# The ECO route must reject a small change on the routed slice with one pin
 # buried under a patch of another net, and for its markers.
 ECO_BAD = $(SLICE_WORK)/results/asap7/xchg_slice/eco_bad
 ECO_BAD_LOG = $(SLICE_WORK)/logs/asap7/xchg_slice/eco_bad/6_0_eco_route.log
@@ -192,11 +195,11 @@ eco-route-bad-slice:
 	  RUN_SCRIPT=$(XCHG_ROOT)/tests/cases/eco_route_blocked_pin.tcl RUN_LOG_NAME_STEM=6_0_eco_bad_input
 	@if $(ORFS_SLICE) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
 	    RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null; then \
-	  echo "the held ECO route accepted a blocked pin"; exit 1; \
+	  echo "the ECO route accepted a blocked pin"; exit 1; \
 	elif ! grep -q "FLW-0980.*routing markers" $(ECO_BAD_LOG); then \
-	  echo "the held ECO route failed on the blocked pin, but not for its markers (see $(ECO_BAD_LOG))"; exit 1; \
+	  echo "the ECO route failed on the blocked pin, but not for its markers (see $(ECO_BAD_LOG))"; exit 1; \
 	else \
-	  echo "the held ECO route rejected the blocked pin as expected"; \
+	  echo "the ECO route rejected the blocked pin as expected"; \
 	fi
 
 # Change on the routed top, by the same steps

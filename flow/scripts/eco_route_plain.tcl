@@ -1,0 +1,70 @@
+# ECO detailed route on the whole database
+
+# The held route (eco_route_held.tcl) left 35 markers between the new wires
+# and held ones on the slice of slice-drt-4, since a held wire can't move.
+# Here the router starts from the database's own wires and guides and
+# routes the changed nets, and it may move a neighbour's wire to clear a
+# marker. Sign-off extracts the result afresh.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_grt.odb 6_0_eco_in.sdc
+set block [ord::get_db_block]
+file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+set start [clock seconds]
+
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set before [unrouted_nets $block]
+puts "ECO route: [llength $before] nets without wires"
+if {[llength $before] == 0} {
+  utl::error FLW 979 "ECO route: no net to route"
+}
+
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $report
+set arguments {-verbose 1}
+if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
+  set arguments $::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route -output_drc $report {*}$arguments
+
+# Markers and opens
+set failures {}
+set markers 0
+if {[file exists $report]} {
+  set file [open $report]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+} else {
+  lappend failures "no marker report $report"
+}
+if {$markers > 0} {
+  lappend failures "$markers routing markers (see $report)"
+}
+set after [unrouted_nets $block]
+if {[llength $after] > 0} {
+  lappend failures "[llength $after] nets without wires: [join [lrange $after 0 9] {, }]"
+}
+if {[llength $failures] > 0} {
+  utl::error FLW 980 "ECO route failed: [join $failures {; }]"
+}
+puts "ECO route: [llength $before] nets routed, no marker, [expr {[clock seconds] - $start}] s"
+
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

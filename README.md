@@ -146,8 +146,9 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make sim` | builds the bench in Verilator and runs every run of the design description |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make occ-test`, `make fourstate`, `make drain-credit-bad` | the clock controller check, the four-state simulation and the drain buffer's assertion, each with its bad inputs (`fourstate-bad`) |
-| `make place-slice`, `make final-slice`, `make views-slice` | the slice flow to placement or GDS, and its abstract and timing views, one corner per session |
-| `make eco-slice` | the change on the routed slice (sizing, scan enable drivers, lockup latches), written as the flow's eco variant; `SLICE_FINAL_VARIANT=eco` then makes views, checks, gate tests and the top read it |
+| `make place-slice`, `make grt-slice`, `make final-slice`, `make views-slice` | the slice flow to placement, global route or GDS, and its abstract and timing views, one corner per session |
+| `make views-slice-early` | the slice's views from its global route into `build/slice/views_early`, which the top is laid out from while the slice's detailed route runs; the abstract equals the routed slice's (obstructions over the outline, supply straps merged) |
+| `make eco-slice`, `make eco-top` | the change on a routed level for its last misses (setup, hold, slew, late port registers and lockup latches on a leaf buffer of their own), routed again on the whole database and written as the flow's eco variant |
 | `make place-top`, `make final-top`, `make picture-top-routed` | the top flow and the picture of the routed top |
 | `make bump-sources-top` | writes `signoff/xchg_top_bumps.toml`, the bump feed points that the top's IR check uses |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-netlist-top` | scan shift and BIST through the TAP on layout netlists (`NETLIST=3_place` picks the stage) |
@@ -157,6 +158,9 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make mutant-proofs` | the committed proofs behind the slice's survivors 0 and 14, which reach no port |
 | `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
 | `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 32 min 10 s at commit 45be6c6 beside other jobs (40 min 32 s at 72142d4) |
-| `make signoff` | both levels to GDS, sign-off of each with both workloads and every own check (hours); the top's layout runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
+| `make signoff` | both levels to GDS with their ECO stages, sign-off of each with both workloads and every own check (hours); the top is laid out from the slice's early views while the slice's detailed route runs, the top's ECO stage runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
 
-`build/` holds every result and is rebuilt by make from the committed files.
+`build/` holds every result and is rebuilt by make from the committed files. Each level's
+routed database is read through the link `results/asap7/LEVEL/final`, which names the base
+variant after `make final-LEVEL` and the eco variant once `make eco-LEVEL` has finished; the
+views, checks, gate-level tests, hand-off and both sign-off configurations read it.
