@@ -145,9 +145,10 @@ ECO_ROUTE_ROUNDS ?= 3
 # held wires in run slice-eco-2.
 ECO_ROUTE_SCRIPT ?= $(XCHG_ROOT)/flow/scripts/eco_route_plain.tcl
 
-# Sign-off's own extraction of the base database is read where it is newer
-# than the database, and the flow's SPEF otherwise.
-eco_parasitics = $(shell test -f $(1)/FF.spef && test -f $(2)/6_final.odb && test $(1)/SS.spef -nt $(2)/6_final.odb && echo $(1))
+# The change reads the base database's own extraction from the flow. A
+# sign-off folder may hold the extraction of the eco variant by then, so it
+# is read only where ECO_PARASITICS names it.
+ECO_PARASITICS ?=
 
 # Arguments: the level's flow command, base results, ECO results, edit
 # script and sign-off folder
@@ -158,7 +159,7 @@ define eco_edit
 	cp $(2)/6_final.spef $(3)/6_0_eco_in.spef
 	cp $(2)/scan_chains.tsv $(3)/scan_chains.tsv
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	ECO_PARASITICS=$(call eco_parasitics,$(5)/parasitics,$(2)) \
+	ECO_PARASITICS=$(ECO_PARASITICS) \
 	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_0_eco
 endef
 

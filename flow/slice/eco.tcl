@@ -217,7 +217,9 @@ if {$port_step} {
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     $buffer setLocation [expr {$x / [dict size $members]}] [expr {$y / [dict size $members]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # The net is named apart from its buffer, since a netlist reader takes a
+    # cell and a wire of one name for a clash.
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     if {[$leaf_net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule [$leaf_net getNonDefaultRule]
