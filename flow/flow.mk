@@ -185,7 +185,8 @@ eco-route-slice:
 	$(call select_final,$(SLICE_WORK)/results/asap7/xchg_slice)
 
 # The ECO route must reject a small change on the routed slice with one pin
-# buried under a patch of another net, and for its markers.
+# buried under a patch of another net, and for its markers. The router stops
+# after its third pass here, since the buried pin never clears.
 ECO_BAD = $(SLICE_WORK)/results/asap7/xchg_slice/eco_bad
 ECO_BAD_LOG = $(SLICE_WORK)/logs/asap7/xchg_slice/eco_bad/6_0_eco_route.log
 
@@ -194,8 +195,8 @@ eco-route-bad-slice:
 	cp $(SLICE_BASE)/6_final.sdc $(ECO_BAD)/6_0_eco_in.sdc
 	XCHG_ECO_BASE=$(SLICE_BASE)/6_final.odb $(ORFS_SLICE) FLOW_VARIANT=eco_bad run \
 	  RUN_SCRIPT=$(XCHG_ROOT)/tests/cases/eco_route_blocked_pin.tcl RUN_LOG_NAME_STEM=6_0_eco_bad_input
-	@if $(ORFS_SLICE) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null; then \
+	@if DETAILED_ROUTE_ARGS='-droute_end_iter 2 -verbose 1' $(ORFS_SLICE) FLOW_VARIANT=eco_bad run \
+	    RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null; then \
 	  echo "the ECO route accepted a blocked pin"; exit 1; \
 	elif ! grep -q "FLW-0980.*routing markers" $(ECO_BAD_LOG); then \
 	  echo "the ECO route failed on the blocked pin, but not for its markers (see $(ECO_BAD_LOG))"; exit 1; \
