@@ -6,6 +6,20 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set start [clock seconds]
 
+# Nets that share a cell's name
+# The netlist readers in sign-off take a net and a cell of one name for a
+# clash (the top's clock stage nets in run top-signoff-3), so such a net
+# takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Names: $renamed nets renamed apart from their cells"
+
 # Modes
 # Each mode's constraints are read over the last ones, so every pin that
 # any mode holds by case analysis is freed before the next mode is read.

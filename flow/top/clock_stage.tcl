@@ -345,7 +345,8 @@ proc build_stage {count length} {
       [expr {round(([lindex $origin 1] + [lindex $direction 1] * $offset) * $::dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [clock_net clock_stage_$k]
+    # The net is named apart from its buffer for the netlist readers
+    set net [clock_net clock_stage_${k}_clk]
     [$inst findITerm Y] connect $net
     lappend ::stage_buffers $inst
   }
