@@ -39,3 +39,14 @@ slice-drt-3,xchg_slice,a630a47,5_2_route,,,,,0,,0 violations after 7 passes; fir
 slice-signoff-4,xchg_slice,0e70495,sign-off,-23.1,,10.9,,0,,hold and IR pass; setup on the BIST sequencer's active net; port skew 50.4 ps; one slew pin
 top-drt-2,xchg_top,a630a47,5_2_route,,,,,1,,one M6 short between net3189 and u_slice2 after 64 passes; 3 h 4 min on 4 threads
 top-signoff-2,xchg_top,8018016,sign-off,-41.0,,-29.2,,,,IR 1.13% VDD passes; hold at FF from slice views of the earlier slice; port skew 51.1 ps; 5 slew pins
+slice-drt-4,xchg_slice,9a37891,5_2_route,,,,,0,,0 violations after 7 passes (first 15485); 39 min 16 s on 8 threads alone; the flow repeats slice-drt-3 exactly
+slice-signoff-5,xchg_slice,e4025a1,sign-off,-23.1,,10.9,,0,,same figures as slice-signoff-4 on the rebuilt database
+top-cts-6,xchg_top,d74e1e6,4_1_cts,,,,,,,stopped in detailed route: the slice's clock tree stage views put its insertion 70 ps over the routed slice's
+top-grt-6,xchg_top,d74e1e6,5_1_grt,,,,231,,,GRT-0116 after 15 extra iterations on M6 and M7 over S1 (1 region left in 2D)
+top-grt-7,xchg_top,8a83aff,5_1_grt,-19.0,-609.4,,0,,,cleared after 17 extra iterations; 22 min 50 s; 960 hold buffers
+slice-eco-2,xchg_slice,d74e1e6,ECO,,,,,35,,held route of 45 nets left 35 markers against held wires
+slice-eco-3,xchg_slice,e3b5dfe,ECO,11.3,0,5.9,,0,,whole-database route of the 45 changed nets; 22 min 43 s on 8 threads
+slice-signoff-6,xchg_slice,b208177,sign-off,19.4,,6.0,,0,,readers stopped on eco_clock_leaf_1 (cell and net); slack and electrical passed
+top-drt-3,xchg_top,8a83aff,5_2_route,,,,,0,,0 violations after 7 passes (first 18350); 41 min 22 s on 6 threads
+top-signoff-3,xchg_top,8a83aff,sign-off,-13.2,,-11.8,,,,stopped after 14 min: readers stopped on clock_stage_0/1 (cell and net); macros passes; slew 366.1 ps on 10 pins
+slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks on the ECO variant; port skew 43.5 ps; IR 0.62%
