@@ -9,24 +9,25 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/pictures/xchg_top_routed.png)
 
-The picture is the routed top (run `top-drt-2`, commit a630a47): the L outline with the
+The picture is the routed top (run `top-drt-3`, commit 8a83aff): the L outline with the
 DMA notch empty in the northeast, the four slices, the top region between the south row and
 the west arm, the ingress from the west edge and S0's links crossing S1 on M7. The routed
-slice (`slice-drt-3`) is in `runs/pictures/xchg_slice_routed.png`.
+slice (`slice-drt-4`, the same layout as `slice-drt-3`) is in
+`runs/pictures/xchg_slice_routed.png`.
 
-**Status: not signed off.** RTL is frozen (below), with the interface fixes that the
-first top sign-off asked for. Both levels were laid out again in this revision with
-their fixes in the base flow. The slice's sign-off (`slice-signoff-4`) passes 25 checks,
-hold and IR among them, and leaves three small misses open: setup on the BIST
-sequencer's active net (-5.6 ps in func, -23.1 ps in capture), port skew on the BIST
-recorder's leaf (50.4 ps against 47.15) and one scan input at 326.9 ps of slew. The top's
-sign-off on its new layout (`top-signoff-2`, without the drc check) passes IR (1.13%
-against 1.6%), LVS, equivalence, crossings and gatesim, and leaves slack, port skew (51.1
-ps), slew on 5 pins and the slice LEF check open. Its hold misses at FF (-29.2 ps) come
-from placing the top against the views of the earlier slice, which the slice's new run
-made about 25 ps slower than the new slice. The figures in this file come from the runs
-that each row names, at the commits named there. What is open is listed below and in
-`signoff/pending`.
+**Status: the slice is signed off, the top is not, so the block is not signed off.** RTL
+is frozen (below). Both levels were built again from a clean checkout in this revision.
+The slice's sign-off (`slice-signoff-7`, on the ECO variant of the routed slice) gives
+SIGNOFF PASS with 28 checks: setup +19.4 ps, hold +6.0 ps at FF, port skew 43.5 ps and
+IR 0.62% (0.60% with the BIST run). The top was laid out again from the routed slice's
+views and routes clean (`top-drt-3`, no marker). Its sign-off (`top-signoff-3`) was
+stopped once the netlist readers failed on two clock stage nets that carried their
+buffers' names. The checks that read the layout itself showed setup -13.2 ps on two
+ingress port paths, hold -11.8 ps at FF on 18 scan inputs, slew up to 366 ps on 10 of
+S0's link pins, and the slice abstract equal to the one the top was laid out with. The
+top's ECO stage, which also renames those nets, is the next step. The figures in this
+file come from the runs that each row names, at the commits named there. What is open
+is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,28 +40,28 @@ that each row names, at the commits named there. What is open is listed below an
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20 (survivor 12 now caught by `barrier`, a new survivor 27 in test-mode bypass data); slice 26 of 30 and 19 of 20 | mutants checks on the new bench, 962044f; slice again in `slice-signoff-3` |
 | Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6%, no exclusions; in CI | sign-off coverage check |
 | Control outputs known after reset | no X or Z | none in 2,772 cycles | `make fourstate`, d32df7a |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them hold, LVS, DRC, routing, equivalence, crossings, IR, power, bench, gatesim, mutants and coverage; slack, clocks and electrical are open, and record fails because the cell area and hold slack moved from the recorded figures | `slice-signoff-4`, 0e70495 on the a630a47 database |
-| Slice timing after routing | setup and hold met in every mode at SS and FF | hold met everywhere (+10.9 ps at FF); setup -5.6 ps (func) and -23.1 ps (capture) on the BIST sequencer's active net, +11.3 ps in bist | `slice-signoff-4` |
-| Slice ECO on the routed database | setup met | +15.4 ps on the earlier database by sizing 204 cells; its detailed route runs at the pace of a full route and was stopped; a faster route of the changed nets alone is being built | `slice-eco-1`, 2f9729f |
-| Slice static IR drop | 0.8% share | 0.62% VDD, 0.58% VSS on the workload (`slice-signoff-4`); 0.64% and 0.58% with the BIST run (`slice-signoff-3`); M5 straps over each macro stop short of its pin edge | `slice-signoff-4`, `xchg_slice_bist` |
-| Slice power on the workload | none given | 171.4 mW (168.3 mW with the BIST run in `slice-signoff-3`) | `slice-signoff-4` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the ECO variant of the routed slice; the BIST run's power and IR pass too | `slice-signoff-7`, 95e5dc7 on the database of e3b5dfe |
+| Slice timing after routing | setup and hold met in every mode at SS and FF | setup +19.4 ps (worst of func, capture and bist at SS), hold +6.0 ps at FF; port skew 43.5 ps against 47.15 ps, clock slew 45.4 ps at TT | `slice-signoff-7` |
+| Slice ECO on the routed database | the last misses, scripted, inside `make signoff` | `make eco-slice` ran to completion in 34 min 28 s on 8 threads: 30 cells to a faster threshold and 3 sized up (setup -23.1 to +19.4 ps), the seven late recorder registers on a leaf buffer of their own (port skew 50.4 to 43.5 ps), 11 slew buffers, 3 hold buffers, 45 nets routed on the whole database with no marker | `slice-eco-3`, e3b5dfe |
+| Slice static IR drop | 0.8% share | 0.62% on the workload, 0.60% with the BIST run; M5 straps over each macro stop short of its pin edge | `slice-signoff-7`, `xchg_slice_bist` on the same database |
+| Slice power on the workload | none given | 171.4 mW (168.2 mW with the BIST run) | `slice-signoff-7` |
 | Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die (27,083 um2 against the 28,181 maximum); 3.5% of the cells are hold buffers after the tree (1,561, was 6,013) | `slice-place-4`, `slice-cts-3` |
-| Slice detailed route | about 1.5 h at a pinned thread count | 1 h 30 min on 8 threads alone (`slice-drt-2`, 18b4c26); 2 h 1 min beside the top's route (`slice-drt-3`, a630a47, 12 h 19 min of processor time against 10 h 50 min), no violation after 7 passes, first pass 15,485 markers | `slice-drt-2`, `slice-drt-3` |
+| Slice detailed route | about 1.5 h at a pinned thread count | 39 min 16 s on 8 threads alone, no violation after 7 passes (first pass 15,485 markers, as in `slice-drt-3`); synthesis to GDS in 63 min | `slice-drt-4`, 9a37891 |
 | Flat timing, both levels | met at SS and FF in every mode | setup -30.8 ps (func, SS, scan_in to a slice scan input), -69.0 ps (capture); hold -17.3 ps (SS), -10.9 ps (FF); no failing path between a slice and the top | `make flat-timing` on top-signoff-1 and slice-signoff-2 (run flat-timing-1) |
-| Hold buffers by class | about 10% of the cells at each level | slice 1,095 on the routed slice (2.5% of 43,981 cells: 726 shift, 369 functional); top 6,466 on the routed top (13.4% of 48,300 cells: 3,598 shift, 2,013 functional, 855 interface; 32.3% on the routed top of top-signoff-1) | `make hold-buffers-slice` and `make hold-buffers-top` on the routed databases of `slice-drt-3` and `top-drt-2` |
+| Hold buffers by class | about 10% of the cells at each level | slice 1,095 on the routed slice (2.5% of 43,996 cells: 726 shift, 369 functional); top 6,135 on the routed top (12.6% of 48,781 cells: 4,057 shift, 1,817 functional, 261 interface; 13.4% in `top-drt-2`, 32.3% in `top-signoff-1`) | `make hold-buffers-slice` on `slice-eco-3`, `make hold-buffers-top` on `top-drt-3` |
 | Top crossings | every group listed with its scheme | 13 of 13 items pass on the netlist of top-signoff-1 | crossings check, 962044f |
 | Outline at RTL freeze | slice at 53%, L with a quarter notch, channels at most 12 um | slice 236.14 x 119.34 um (28,181 um2), Q = 254.14 um, 508.28 um square bounding box, L of 193,761 um2; built with Q = 249.66 um (186,990 um2) | specification, from `slice-final-1` |
-| Top global route | no overflow (DR-9) | 0 after 9 extra iterations, 27 min | `top-grt-5`, a630a47 |
-| Top timing after global route | setup and hold met at SS and FF | setup 0.0 ps in the flow's mode; top registers at 708.9 ps at SS (aim about 650); hold buffers after the chain restitch 13.4% of cells (was 25.9%) | `top-cts-5`, `top-grt-5`, a630a47 |
+| Top global route | no overflow (DR-9) | 0 after 17 extra iterations, 22 min 50 s (thirty allowed; 1 region was left after fifteen in `top-grt-6`) | `top-grt-7`, 8a83aff |
+| Top timing after global route | setup and hold met at SS and FF | setup -19.0 ps on 230 endpoints in the flow's mode, hold met; top and slice registers 5 ps apart at SS (689.4 and 694.5 ps) after the clock stage | `top-grt-7`, 8a83aff |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice | `make scan-shift-top NETLIST=6_final`, 45be6c6 |
 | BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/` |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 
-| Top routing | no violation | 1 M6 short between net3189 and S2's abstract after 64 passes, 3 h 4 min on 4 threads; LVS passes | `top-drt-2`, `top-signoff-2` |
-| Top sign-off | SIGNOFF PASS | not signed off: every check but drc, mutants and coverage ran; IR, LVS, equivalence, rtl, bench, gatesim, crossings, sdc, structure, power and constraints pass; slack, clocks, electrical and macros (the slice LEF changed under the layout) are open | `top-signoff-2`, 8018016 |
-| Top timing after routing | setup and hold met in every mode at SS and FF | setup -41.0 ps (capture, BIST sequencer net), -3.6 ps (func, one ingress port path); hold -29.2 ps at FF on the slices' BIST result outputs, from the earlier slice's views | `top-signoff-2` |
+| Top routing | no violation | 0 after 7 passes, 41 min 22 s on 6 threads (the M6 short of `top-drt-2` is gone) | `top-drt-3`, 8a83aff |
+| Top sign-off | SIGNOFF PASS | not signed off: the run was stopped when the netlist readers failed on the clock stage's two nets named like their buffers (rtl, structure, crossings, equivalence, power, IR and gatesim errored); macros, LVS, bench, coverage, placement, design and grid passed | `top-signoff-3`, 8a83aff |
+| Top timing after routing | setup and hold met in every mode at SS and FF | setup -13.2 ps (s_axis_tdata[74] to the ingress head, 2 endpoints; 3 in capture), hold -11.8 ps at FF on 18 scan inputs of the merge buffers; slew 366.1 ps on 10 of S0's link pins; no miss on the slices' outputs (-29.2 ps in `top-signoff-2`) | `top-signoff-3` |
 | Top static IR drop | 1.6% share | VDD 1.13%, VSS 0.61% on the workload at 735.4 mW, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`); 0.69% and 0.55% with the BIST run at 721.6 mW; with the slice's 0.62% the sum is 1.75% against 2.4% | `top-signoff-2`, `xchg_top_bist` on the same layout |
 | Targets on the routed top | see the specification | all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
@@ -69,60 +70,67 @@ that each row names, at the commits named there. What is open is listed below an
 Closed: specification and interface (`doc/`), design review table (DR-1 to DR-16, each
 with the run or test that covers it), RTL of both levels (frozen, with recorded interface
 fixes), reference model and generated cases, the self-checking bench (12 runs), mutants and
-coverage at both levels with committed proofs for two slice survivors, the four-state
-simulation, the OCC check, both levels to GDS with their fixes in the base flow and a
-recorded sign-off run each, IR at both levels within the shares (slice 0.62%, top 1.13%),
-the top's crossing entries, hold buffers counted by class, scan shift and BIST through the
-TAP on layout netlists, the project's own checks (targets, flat timing, scan shift,
-netlist BIST, clock gate enables, the reset gate on the handshake ports, the drain
-buffer's assertion, hold buffer classes, the hand-off views' read-back), each with the bad
-input that it must reject, and `make handoff` with the TAP guide, the scan description and
-the integration notes in `doc/`.
+coverage at both levels with committed proofs for three slice survivors, the four-state
+simulation, the OCC check, the slice signed off (`slice-signoff-7`) with its ECO stage in
+the flow, the top routed without a marker, IR at both levels within the shares (slice
+0.62%, top 1.13% in `top-signoff-2`), the top's crossing entries, hold buffers counted by
+class, scan shift and BIST through the TAP on layout netlists (`top-drt-2`), the
+project's own checks (targets, flat timing, scan shift, netlist BIST, clock gate enables,
+the reset gate on the handshake ports, the drain buffer's assertion, hold buffer classes,
+the hand-off views' read-back), each with the bad input that it must reject, and
+`make handoff` with the TAP guide, the scan description and the integration notes in
+`doc/`.
 
 Open:
-- the slice's three small misses (`slice-signoff-4`): setup on the BIST sequencer's
-  active net, port skew on the BIST recorder's leaf and one slew pin;
-- the top (`top-signoff-2`): hold at TT and FF on the slices' outputs and the slice LEF
-  check, both because the top was placed against the views of the earlier slice and needs
-  placing again from the new ones; setup in capture on the BIST sequencer's net; port skew
-  of 51.1 ps on the scan lockup latches at SS; slew on 5 link pins; one M6 short at S2's
-  edge; the drc check, which was left out of this run;
-- the ECO stage on the routed databases: a route of the changed nets alone, with every
-  other wire held, is being built; it ran to completion once on a copy of the slice of
-  `slice-drt-3` in 48 minutes on 3 threads, its sign-off was not read in this revision,
-  and it is not part of `make signoff` yet;
-- flat timing across both levels on these layouts, and a whole `make signoff` from a
-  clean checkout with each stage's time (the script records them; it has not run whole);
-- the aims of about 650 ps of top register insertion (708.9 ps in the flow's estimate,
-  678.8 ps at sign-off) and about 10% hold buffers at the top (13.4%);
+- the top's sign-off on its new layout: the ECO stage (setup on two ingress port paths,
+  hold on 18 scan inputs, slew on 10 of S0's link pins, and the two clock stage nets'
+  names) and a whole sign-off run with drc after it; its first route stopped on a pin
+  without access point and runs again with the neighbouring nets taken off;
+- the ECO route's bad input (`make eco-route-bad-slice`) has not been run against the
+  whole-database route that replaced the held one;
+- flat timing across both levels, `make handoff`, and scan shift and BIST on the new
+  layouts' netlists (the top's netlist of `top-drt-3` does not build in Verilator for the
+  same two names);
+- a whole `make signoff` from a clean checkout with each stage's time (the script records
+  them; it has not run whole), and release 1.0, which rests on it;
+- the aims of about 650 ps of top register insertion (689.4 ps at SS in the flow's
+  estimate) and about 10% hold buffers at the top (12.6% on the routed top);
 - the slice's cell count and outline, about twice the estimates; the built slice is
   within the frozen outline's area.
 
 Known weaknesses: the slice's mutants pass at exactly the bar (26 of 30). The sign-off
 check still counts all four slice survivors, because its own proofs work on the slice's
-ports while the bench sees only the top's. Survivor 0 (a BIST restart) and survivor 14
-(the reset value of the row context's destination, which every accepted row loads before
-anything reads it) have committed proofs in `make mutant-proofs` that they change nothing
-that leaves the logic around them in functional and BIST use. Survivor 32 (bit 56 of the
-write mask of lane memory 7, slot 0, stuck at 1) could only show if the low half of a word
-were written after its high half within one chunk, and rows are always written in order.
-A proof of that order over the fill, lane write, seal queue and drain did not finish in
-40 minutes, so survivor 32 rests on reasoning. Survivor 13 changes only the heap macro's
-scan bypass in test mode, where every output but the two reset-gated handshakes follows
-the scan chains, so no check at the RTL's ports can read it. Control survivor 106 shows at
-the slice's `cfg_idle`, but the top's barrier reads that flag two cycles late beside the
-merge's empty flag, and a drain engine that waits inside a chunk always has that chunk's
-packet open in the merge. This also rests on reasoning, because the merge's half of the
-proof did not finish. At the top, survivor 27 (bypass data of a ping-pong macro) is of the
-same kind as 13, and survivors 14 (a BIST end one cycle later) and 107 (a drain start that
-the heap grant already holds back) change only timing that the specification leaves free.
-The bench has reached its limit of 12 runs. The seal is not visible at the ports, so the
-bench counts the seal figure from the accept of the completing beat less the fill's fixed
-5-cycle row path. The bench checks the design's assertions only once the first core reset
-has acted, because before it both ends of a credit link hold power-up values;
-`make drain-credit-bad` shows that the drain buffer's assertion still stops a drain engine
-with one credit too many. The kit's model of the asynchronously reset flip-flop acts only
-on an edge of its reset pin, so gate-level benches drop `trst_n` just after time 0.
+ports while the bench sees only the top's. Survivor 0 (a BIST restart), survivor 14 (the
+reset value of the row context's destination, which every accepted row loads before
+anything reads it) and survivor 32 (bit 56 of the write mask of lane memory 7, slot 0,
+stuck at 1) have committed proofs in `make mutant-proofs`. The proof for 32 shows by
+k-induction that the bit is equal in both copies whenever the drain reads the row that
+fills that word's high half, and that the drain's outputs stay equal. It rests on two
+assumptions that the top provides and that it does not prove: a row limit of 1 to 32,
+changed only while the fill is idle (the configuration unit rejects other limits), and a
+BIST end only while the slice is idle (the barrier). With a limit of 0 or above 32 the
+mutant would show. Survivor 13 inverts bit 84 of heap macro 1's scan bypass data. It does
+reach the slice's outputs at the RTL when `test_mode` is high and `scan_en` low (a drain
+of a slot-1 chunk carries it), so it is not unobservable as first thought, but the bench
+runs no traffic in test mode, and with the bench at its limit of 12 runs no run was added
+for it. Control survivor 106 shows at the slice's `cfg_idle`, but the top's barrier reads
+that flag two cycles late beside the merge's empty flag, and a drain engine that waits
+inside a chunk always has that chunk's packet open in the merge. This rests on
+reasoning, because the merge's half of the proof did not finish. At the top, survivor 27
+(bypass data of a ping-pong macro) is of the same kind as 13, and survivors 14 (a BIST
+end one cycle later) and 107 (a drain start that the heap grant already holds back)
+change only timing that the specification leaves free. The proof for 32 takes about 180 s
+on one core, which is most of the CI simulation lane's margin. The seal is not visible at
+the ports, so the bench counts the seal figure from the accept of the completing beat less
+the fill's fixed 5-cycle row path. The bench checks the design's assertions only once the
+first core reset has acted, because before it both ends of a credit link hold power-up
+values; `make drain-credit-bad` shows that the drain buffer's assertion still stops a
+drain engine with one credit too many. The kit's model of the asynchronously reset
+flip-flop acts only on an edge of its reset pin, so gate-level benches drop `trst_n` just
+after time 0. The top's layout in this revision was laid out from the routed slice's
+views given on the command line; `make signoff` lays it out from the slice's global route
+views, which put the slice's insertion about 15 ps over the routed slice's, so its ECO
+stage carries that difference.
 
 ## RTL freeze
 
@@ -155,9 +163,9 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make check-targets-slice`, `make check-targets-top`, `make flat-timing` | the targets that sign-off does not measure, and timing across both levels |
 | `make hold-buffers-slice`, `make hold-buffers-top` | hold buffers by class (shift, capture, functional, interface) on a database (`HOLD_DB`); `hold-buffers-bad` shows the count failing where it cannot classify |
 | `make check-gate-enables`, `make reset-ports-gate` | no clock gate enable taken from a port, and both handshake ports low from power-up with `rst_n` low on the gate-level netlist; each has a `-bad` twin |
-| `make mutant-proofs` | the committed proofs behind the slice's survivors 0 and 14, which reach no port |
+| `make mutant-proofs` | the committed proofs behind the slice's survivors 0, 14 and 32 |
 | `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
-| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 32 min 10 s at commit 45be6c6 beside other jobs (40 min 32 s at 72142d4) |
+| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 16 min 17 s at commit 369364b, run at the lowest priority beside two sign-off runs and a route (32 min 10 s at 45be6c6 on the earlier machine) |
 | `make signoff` | both levels to GDS with their ECO stages, sign-off of each with both workloads and every own check (hours); the top is laid out from the slice's early views while the slice's detailed route runs, the top's ECO stage runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
 
 `build/` holds every result and is rebuilt by make from the committed files. Each level's
