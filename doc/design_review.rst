@@ -146,7 +146,7 @@ DR-12  serious   The best figures add    Top grid strengthened   sign-off ir at
                  workload's power (top   over the crossbar and   both workloads on
                  2.26% routed, slice     link registers, slice   routed databases
                  0.60% on an unrouted    straps over the macros  (slice: slice-
-                 copy of its grid),      kept clear of their     signoff-4; top:
+                 copy of its grid),      kept clear of their     signoff-7; top:
                  3.6% at 1.25 times      pin edges and judged    top-signoff-2)
                  that power against 3%.  in a full route, both
                  The top passes with     levels checked with
@@ -192,9 +192,10 @@ DR-16  serious   The recorded stage      The slice's ECO fixes   make signoff fr
                  route 70 min, top       once, the first-pass    in its stage table
                  sign-off 75 min, slice  pin-access markers are  (not yet run
                  ECO route about 2 h)    cut at their cause,     whole); slice
-                 pass six hours before   and each stage's time   route 1 h 30 min
-                 synthesis, placement    is recorded.            in slice-drt-2
-                 and clock trees.
+                 pass six hours before   and each stage's time   route 39 min in
+                 synthesis, placement    is recorded.            slice-drt-4, top
+                 and clock trees.                                route 41 min in
+                                                                 top-drt-3
 =====  ========  ======================  ======================  ==================
 
 DR-9 and DR-11 rest on estimates of area and power that the first placed trial
