@@ -55,7 +55,7 @@ is listed below and in `signoff/pending`.
 | Top timing after global route | setup and hold met at SS and FF | setup -19.0 ps on 230 endpoints in the flow's mode, hold met; top and slice registers 5 ps apart at SS (689.4 and 694.5 ps) after the clock stage | `top-grt-7`, 8a83aff |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice ; the slice's ten chains shift through on the routed netlist of `slice-eco-3` (5,922 flip-flops, 1,781 shift cycles, no sample differs), while the top's netlist of `top-drt-3` does not build in Verilator (two clock stage nets named like their buffers) | `make scan-shift-top NETLIST=6_final`, 45be6c6; `make scan-shift-slice NETLIST=6_final`, 14d76cc |
-| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/` |
+| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 
