@@ -50,3 +50,4 @@ slice-signoff-6,xchg_slice,b208177,sign-off,19.4,,6.0,,0,,readers stopped on eco
 top-drt-3,xchg_top,8a83aff,5_2_route,,,,,0,,0 violations after 7 passes (first 18350); 41 min 22 s on 6 threads
 top-signoff-3,xchg_top,8a83aff,sign-off,-13.2,,-11.8,,,,stopped after 14 min: readers stopped on clock_stage_0/1 (cell and net); macros passes; slew 366.1 ps on 10 pins
 slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks on the ECO variant; port skew 43.5 ps; IR 0.62%
+top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off
