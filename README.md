@@ -25,7 +25,9 @@ stopped once the netlist readers failed on two clock stage nets that carried the
 buffers' names. The checks that read the layout itself showed setup -13.2 ps on two
 ingress port paths, hold -11.8 ps at FF on 18 scan inputs, slew up to 366 ps on 10 of
 S0's link pins, and the slice abstract equal to the one the top was laid out with. The
-top's ECO stage, which also renames those nets, is the next step. The figures in this
+top's ECO stage (`top-eco-1`) renamed those nets and met setup and hold in its own
+timing, but its route stopped twice on a pin without access point in the merge buffers,
+so the top's sign-off on a changed layout is still to run. The figures in this
 file come from the runs that each row names, at the commits named there. What is open
 is listed below and in `signoff/pending`.
 
@@ -82,10 +84,10 @@ the hand-off views' read-back), each with the bad input that it must reject, and
 `doc/`.
 
 Open:
-- the top's sign-off on its new layout: the ECO stage (setup on two ingress port paths,
-  hold on 18 scan inputs, slew on 10 of S0's link pins, and the two clock stage nets'
-  names) and a whole sign-off run with drc after it; its first route stopped on a pin
-  without access point and runs again with the neighbouring nets taken off;
+- the top's sign-off on its new layout: the ECO stage for setup on two ingress port
+  paths, hold on 18 scan inputs, slew on 10 of S0's link pins and the two clock stage
+  nets' names, whose route stopped on pins without access point in the merge buffers
+  (`top-eco-1`), and a whole sign-off run with drc after it;
 - the ECO route's bad input (`make eco-route-bad-slice`) has not been run against the
   whole-database route that replaced the held one;
 - flat timing across both levels, `make handoff`, and scan shift and BIST on the new
