@@ -60,12 +60,11 @@ is listed below and in `signoff/pending`.
 | BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
-
 | Top routing | no violation | 0 after 7 passes, 41 min 22 s on 6 threads (the M6 short of `top-drt-2` is gone) | `top-drt-3`, 8a83aff |
 | Top sign-off | SIGNOFF PASS | not signed off: the run was stopped when the netlist readers failed on the clock stage's two nets named like their buffers (rtl, structure, crossings, equivalence, power, IR and gatesim errored); macros, LVS, bench, coverage, placement, design and grid passed | `top-signoff-3`, 8a83aff |
 | Top timing after routing | setup and hold met in every mode at SS and FF | setup -13.2 ps (s_axis_tdata[74] to the ingress head, 2 endpoints; 3 in capture), hold -11.8 ps at FF on 18 scan inputs of the merge buffers; slew 366.1 ps on 10 of S0's link pins; no miss on the slices' outputs (-29.2 ps in `top-signoff-2`) | `top-signoff-3` |
-| Top static IR drop | 1.6% share | VDD 1.13%, VSS 0.61% on the workload at 735.4 mW, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`); 0.69% and 0.55% with the BIST run at 721.6 mW; with the slice's 0.62% the sum is 1.75% against 2.4% | `top-signoff-2`, `xchg_top_bist` on the same layout |
-| Targets on the routed top | see the specification | all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
+| Top static IR drop | 1.6% share | on the layout of `top-drt-2` (not yet measured on `top-drt-3`): VDD 1.13%, VSS 0.61% on the workload at 735.4 mW, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`); 0.69% and 0.55% with the BIST run at 721.6 mW; with the slice's 0.62% the sum is 1.75% against 2.4% | `top-signoff-2`, `xchg_top_bist` on the same layout |
+| Targets on the routed top | see the specification | on the layout of `top-drt-2`, all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
 ## Closed and open
 
