@@ -51,3 +51,4 @@ top-drt-3,xchg_top,8a83aff,5_2_route,,,,,0,,0 violations after 7 passes (first 1
 top-signoff-3,xchg_top,8a83aff,sign-off,-13.2,,-11.8,,,,stopped after 14 min: readers stopped on clock_stage_0/1 (cell and net); macros passes; slew 366.1 ps on 10 pins
 slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks on the ECO variant; port skew 43.5 ps; IR 0.62%
 top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off
+eco-route-bad-1,xchg_slice,369364b,ECO,,,,,262,,the whole-database ECO route rejects a pin buried under a patch for its markers (FLW-0980); 49 min 41 s on 3 threads

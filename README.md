@@ -87,8 +87,6 @@ Open:
   paths, hold on 18 scan inputs, slew on 10 of S0's link pins and the two clock stage
   nets' names, whose route stopped on pins without access point in the merge buffers
   (`top-eco-1`), and a whole sign-off run with drc after it;
-- the ECO route's bad input (`make eco-route-bad-slice`) has not been run against the
-  whole-database route that replaced the held one;
 - flat timing across both levels, `make handoff`, and scan shift and BIST on the new
   layouts' netlists (the top's netlist of `top-drt-3` does not build in Verilator for the
   same two names);
