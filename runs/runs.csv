@@ -52,3 +52,4 @@ top-signoff-3,xchg_top,8a83aff,sign-off,-13.2,,-11.8,,,,stopped after 14 min: re
 slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks on the ECO variant; port skew 43.5 ps; IR 0.62%
 top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off
 eco-route-bad-1,xchg_slice,369364b,ECO,,,,,262,,the whole-database ECO route rejects a pin buried under a patch for its markers (FLW-0980); 49 min 41 s on 3 threads
+top-eco-2,xchg_top,6f84239,ECO,11.2,0,5.0,,,,new cells padded by a site; the route stopped on the same two DRT-1231 pins as top-eco-1; the padding was taken out again

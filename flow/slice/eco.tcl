@@ -361,23 +361,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-
-# New cells a site apart from their neighbours
-# On the top the router found no access point on flip-flop pins beside the
-# change's new hold buffers in the merge buffers (run top-eco-1). Where
-# ECO_NEW_CELL_PADDING is set, new cells keep one site free on each side.
-if {[info exists ::env(ECO_NEW_CELL_PADDING)]} {
-  set new_names {}
-  foreach name [dict keys $changed] {
-    if {![dict exists $before $name]} {
-      lappend new_names $name
-    }
-  }
-  if {[llength $new_names]} {
-    set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
-    puts "Placement: [llength $new_names] new cells padded by a site on each side"
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -8,5 +8,4 @@
 # Port registers are found with those constraints too (ECO_PORTS_FREE).
 set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
-set ::env(ECO_NEW_CELL_PADDING) 1
 source $::env(XCHG_ROOT)/flow/slice/eco.tcl
