@@ -85,8 +85,9 @@ the hand-off views' read-back), each with the bad input that it must reject, and
 Open:
 - the top's sign-off on its new layout: the ECO stage for setup on two ingress port
   paths, hold on 18 scan inputs, slew on 10 of S0's link pins and the two clock stage
-  nets' names, whose route stopped on pins without access point in the merge buffers
-  (`top-eco-1`), and a whole sign-off run with drc after it;
+  nets' names, whose route stopped on the same two pins without access point in the
+  merge buffers with and without the neighbouring nets' wires and with new cells padded
+  (`top-eco-1`, `top-eco-2`), and a whole sign-off run with drc after it;
 - flat timing across both levels, `make handoff`, and scan shift and BIST on the new
   layouts' netlists (the top's netlist of `top-drt-3` does not build in Verilator for the
   same two names);
