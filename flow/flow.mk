@@ -163,9 +163,10 @@ define eco_edit
 	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_0_eco
 endef
 
-# Arguments: the level's flow command and ECO results
+# Arguments: the level's flow command, ECO results and ECO_ROUTE_FRESH
+# (1: every signal wire off and routed again from the guides)
 define eco_route
-	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(3) $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(2)/6_0_eco_in.sdc $(2)/6_1_fill.sdc
 	cp $(2)/6_0_eco_in.sdc $(2)/6_final.sdc
@@ -209,14 +210,19 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
 .PHONY: eco-top eco-route-top
 
+# The top's ECO route runs from the guides with every wire taken off: its
+# incremental route stopped on DRT-1231 at untouched flip-flop pins in
+# top-eco-1 and top-eco-2.
+ECO_ROUTE_FRESH_TOP ?= 1
+
 # The top's change reads the routed slice's views; its layout read the early ones.
 eco-top: final-top
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
-	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO))
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 eco-route-top:
-	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO))
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # Top

@@ -31,49 +31,25 @@ if {[llength $before] == 0} {
   utl::error FLW 979 "ECO route: no net to route"
 }
 
-# Neighbours of the changed cells
+# Where the router stops for a pin without access point (DRT-1231)
 # On the top of top-drt-3 the router stopped in its first pass with DRT-1231
 # on a flip-flop's SE pin beside a new hold buffer, a pin whose net the
-# change never touched: the wires around it left it no access point. Where
-# the router stops so, the wires of every net with a pin on a cell within
-# 1.5 um of a changed cell are taken off too, up to 64 pins a net, and the
-# router runs again.
-proc free_neighbours {block before} {
-  set unit [$block getDbUnitsPerMicron]
-  set reach [expr {round(1.5 * $unit)}]
-  set changed_boxes {}
-  foreach name $before {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+# change never touched (top-eco-1). Taking off the wires of every net on a
+# cell within 1.5 um of a changed cell (11,201 nets) moved the stop to the
+# SI pin of another flip-flop two passes later (top-eco-1, top-eco-2). So
+# where the router stops so, every signal wire is taken off, the global
+# route's guides are kept, and the router routes the whole block again from
+# them, with pin access computed afresh for every cell.
+proc free_all {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
-  }
-  set neighbour_nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $changed_boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" \
-              && [llength [$net getITerms]] <= 64} {
-            dict set neighbour_nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  dict for {name net} $neighbour_nets {
-    odb::dbWire_destroy [$net getWire]
   }
   set ::before [unrouted_nets $block]
-  puts "ECO route: [dict size $neighbour_nets] neighbouring nets taken off, [llength $::before] nets to route"
+  puts "ECO route: the wires of all $count routed signal nets taken off, [llength $::before] nets to route from the guides"
 }
 
 set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
@@ -82,9 +58,16 @@ set arguments {-verbose 1}
 if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
   set arguments $::env(DETAILED_ROUTE_ARGS)
 }
-if {[catch {detailed_route -output_drc $report {*}$arguments} message]} {
+# With ECO_ROUTE_FRESH = 1 (the top) the wires come off before the first
+# route: the top stopped so twice (top-eco-1, top-eco-2), and a route from
+# the guides costs less than a stopped incremental one and then that route.
+if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) eq "1"} {
+  free_all $block
+  set message "fresh route"
+  detailed_route -output_drc $report {*}$arguments
+} elseif {[catch {detailed_route -output_drc $report {*}$arguments} message]} {
   puts "ECO route: the router stopped ($message)"
-  free_neighbours $block $before
+  free_all $block
   file delete -force $report
   detailed_route -output_drc $report {*}$arguments
 }
