@@ -11,7 +11,7 @@ BENCH  := tb/xchg_tb.sv
 # the runs and their plusargs are those of the design description
 RUNS   := python3 -c 'import json; [print(a) for a in json.load(open("designs/xchg_top.json"))["bench"]["plusargs"]]'
 
-.PHONY: all cases sim sim-build occ-test bench ci signoff clean
+.PHONY: all cases sim sim-build occ-test bench ci signoff restamp clean
 
 all: sim
 
@@ -66,6 +66,11 @@ include tests/tests.mk
 include tests/formal/formal.mk
 include flow/gate.mk
 include flow/handoff.mk
+
+# on a kept build folder after a fresh checkout: tracked files take the time
+# of their last commit, so that only stages whose inputs changed run again
+restamp:
+	bash scripts/restamp.sh
 
 # the checks of every landing
 ci:
