@@ -273,6 +273,12 @@ if {$moved > 0} {
   free_cases
 }
 
+# A level's own step ahead of the repair, where ECO_PRE_REPAIR_TCL names
+# one (the top's repeaters on nets round a block)
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # Slew
 # The flow's constraints leave the scan enable free, so that its nets are
 # checked too.

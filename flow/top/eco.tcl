@@ -8,4 +8,10 @@
 # Port registers are found with those constraints too (ECO_PORTS_FREE).
 set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
+# Nets that go round a slice get a repeater first (eco_round_blocks.tcl).
+# The limit is the kit's max_transition on every pin (320 ps).
+set ::env(ECO_PRE_REPAIR_TCL) $::env(XCHG_ROOT)/flow/top/eco_round_blocks.tcl
+if {![info exists ::env(ECO_SLEW_LIMIT)]} {
+  set ::env(ECO_SLEW_LIMIT) 320
+}
 source $::env(XCHG_ROOT)/flow/slice/eco.tcl
