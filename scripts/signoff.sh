@@ -9,12 +9,30 @@ threads=${THREADS:-8}
 top_threads=${TOP_THREADS:-6}
 signoff_threads=${SIGNOFF_THREADS:-6}
 out=build/signoff_run
-rm -rf "$out"
-mkdir -p "$out"
 stages=$out/stages.tsv
-printf "stage\tstatus\tseconds\tthreads\n" > "$stages"
+# SIGNOFF_SKIP names stages (commas between) that an earlier run of this
+# script passed in the same build folder: they are left out, the earlier
+# run's stage table is kept, and the new rows are added below it. Every
+# other stage runs again, and make redoes only what is not up to date.
+skip=",${SIGNOFF_SKIP:-},"
+if [ "$skip" = ",," ]; then
+  rm -rf "$out"
+  mkdir -p "$out"
+  printf "stage\tstatus\tseconds\tthreads\n" > "$stages"
+else
+  if [ ! -f "$stages" ]; then
+    echo "SIGNOFF_SKIP given, but no earlier stage table in $stages"
+    exit 1
+  fi
+  printf "# resumed at %s, commit %s, leaving out %s\n" "$(date -u +%FT%TZ)" \
+    "$(git rev-parse --short HEAD)" "$SIGNOFF_SKIP" >> "$stages"
+fi
 passed=0
 failed=0
+
+skipped() {
+  [[ $skip == *",$1,"* ]]
+}
 
 record() {
   local name=$1 status=$2 seconds=$3 count=$4
@@ -32,6 +50,10 @@ record() {
 step() {
   local name=$1 count=$2
   shift 2
+  if skipped "$name"; then
+    echo "SKIP $name (passed in the earlier run)"
+    return
+  fi
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
     record "$name" PASS $((SECONDS - start)) "$count"
@@ -45,6 +67,14 @@ declare -A background_start background_pid background_threads
 start_step() {
   local name=$1 count=$2
   shift 2
+  if skipped "$name"; then
+    echo "SKIP $name (passed in the earlier run)"
+    return
+  fi
+  if skipped "$name"; then
+    echo "SKIP $name (passed in the earlier run)"
+    return
+  fi
   background_start[$name]=$SECONDS
   background_threads[$name]=$count
   "$@" > "$out/$name.log" 2>&1 &
@@ -53,6 +83,9 @@ start_step() {
 
 finish() {
   local name=$1
+  if skipped "$name"; then
+    return
+  fi
   if wait "${background_pid[$name]}"; then
     record "$name" PASS $((SECONDS - background_start[$name])) "${background_threads[$name]}"
   else
