@@ -8,6 +8,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_grt.odb 6_0_eco_in.sdc
+# The level's own settings for the detailed route, as in the flow's route
+# (the top's router stops at M7: 32 nets went up to M8 in top-eco-3 without it)
+source_step_tcl PRE DETAIL_ROUTE
 set block [ord::get_db_block]
 file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
 set start [clock seconds]
