@@ -67,7 +67,59 @@ proc merge_runs {rects axis} {
   return $merged
 }
 
-proc supply_pin {lines} {
+# Cut points of a supply pin: the centres of the net's own straps on the
+# layer below, where the block's vias meet the pin. Sign-off's drop analysis
+# at the top takes one node for each rectangle of a block's supply pin. With
+# each M6 strap written as one rectangle across the whole block, each strap
+# took its share of the block's current at its middle, 115 um from the top's
+# vias, and the drop read 8.1% at S0 (top-signoff-4). The routed block wrote
+# one rectangle a segment between vias, so the pin lists those segments
+# again, at every stage alike. It keeps the whole straps too: a top laid out
+# from an abstract with whole straps keeps them in its master, OpenDB adds
+# shapes to a master but does not take them away, and sign-off compares the
+# master's shapes with the views. The same layout read 1.35% with the
+# segments beside the whole straps.
+proc supply_cuts {net_name layer_name} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set cuts {}
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    return $cuts
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq $layer_name && [$box isVia] == 0 \
+          && [$box getDY] > [$box getDX]} {
+        lappend cuts [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+      }
+    }
+  }
+  return [lsort -real -unique $cuts]
+}
+
+proc cut_runs {rects cuts} {
+  set out {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 - $x1 <= $y2 - $y1} {
+      lappend out $rect
+      continue
+    }
+    set start $x1
+    foreach cut $cuts {
+      if {$cut > $start && $cut < $x2} {
+        lappend out [list $start $y1 [format %.4g $cut] $y2]
+        set start [format %.4g $cut]
+      }
+    }
+    lappend out [list $start $y1 $x2 $y2]
+  }
+  return $out
+}
+
+proc supply_pin {lines {cuts {}}} {
   set header {}
   set shapes {}
   set layer ""
@@ -86,6 +138,9 @@ proc supply_pin {lines} {
   foreach layer [lsort [dict keys $shapes]] {
     lappend out "      LAYER $layer ;"
     set rects [merge_runs [merge_runs [dict get $shapes $layer] x] y]
+    if {[dict exists $cuts $layer]} {
+      set rects [lsort -unique [concat $rects [cut_runs $rects [dict get $cuts $layer]]]]
+    }
     foreach rect [lsort -real -index 0 [lsort -real -index 1 $rects]] {
       lappend out "        RECT  [join $rect { }] ;"
     }
@@ -115,7 +170,7 @@ proc normalize_abstract {lef} {
       lappend pin_lines $line
       if {$words eq "END $pin"} {
         if {[regexp {USE (POWER|GROUND)} [join $pin_lines]]} {
-          lappend out {*}[supply_pin $pin_lines]
+          lappend out {*}[supply_pin $pin_lines [dict create M6 [supply_cuts $pin M5]]]
         } else {
           lappend out {*}$pin_lines
         }

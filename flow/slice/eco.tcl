@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set start [clock seconds]
 
+# A level's own step on load, where ECO_POST_LOAD_TCL names one (the top's
+# slice master, eco_slice_pins.tcl)
+if {[info exists ::env(ECO_POST_LOAD_TCL)] && $::env(ECO_POST_LOAD_TCL) ne ""} {
+  source $::env(ECO_POST_LOAD_TCL)
+}
+
 # Nets that share a cell's name
 # The netlist readers in sign-off take a net and a cell of one name for a
 # clash (the top's clock stage nets in run top-signoff-3), so such a net

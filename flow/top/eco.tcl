@@ -10,6 +10,9 @@ set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
 # Nets that go round a slice get a repeater first (eco_round_blocks.tcl).
 # The limit is the kit's max_transition on every pin (320 ps).
+# The slice master's supply pins from the slice's final views first
+# (eco_slice_pins.tcl).
+set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl
 set ::env(ECO_PRE_REPAIR_TCL) $::env(XCHG_ROOT)/flow/top/eco_round_blocks.tcl
 if {![info exists ::env(ECO_SLEW_LIMIT)]} {
   set ::env(ECO_SLEW_LIMIT) 320
