@@ -208,7 +208,7 @@ eco-route-bad-slice:
 # Change on the routed top, by the same steps
 TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
-.PHONY: eco-top eco-route-top
+.PHONY: eco-top eco-route-top eco-slice-pins-bad
 
 # The top's ECO route runs from the guides with every wire taken off: its
 # incremental route stopped on DRT-1231 at untouched flip-flop pins in
@@ -220,6 +220,15 @@ eco-top: final-top
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
+
+# The top's slice pin step (flow/top/eco_slice_pins.tcl) must stop on views
+# whose supply pins no longer cover what the top was laid out with.
+eco-slice-pins-bad:
+	@mkdir -p $(BUILD_DIR)/checks/eco_slice_pins_bad
+	@XCHG_ROOT=$(XCHG_ROOT) XCHG_BAD_DB=$(TOP_RESULTS)/6_final.odb XCHG_BAD_LEF=$(SLICE_VIEWS)/xchg_slice.lef \
+	  XCHG_BAD_DIR=$(BUILD_DIR)/checks/eco_slice_pins_bad openroad -no_init -no_splash -exit -threads 1 \
+	  $(XCHG_ROOT)/tests/cases/eco_slice_pins_bad.tcl > $(BUILD_DIR)/checks/eco_slice_pins_bad/run.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)  " $(BUILD_DIR)/checks/eco_slice_pins_bad/run.log; exit $$status
 
 eco-route-top:
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
