@@ -184,8 +184,25 @@ if {$port_step} {
   # the same window, though the mean counts flip-flops alone. The top's
   # latches were 51 ps late at SS in run top-signoff-2, and lay within 15 ps
   # of the mean in the flow's own estimate.
+  #
+  # A latch's time is that of the edge that opens it, as sign-off counts it:
+  # the falling edge for the low-enable DLL latches. Where ECO_LATCH_EDGE is
+  # "active" (the top), that edge is read. The rising edge, read before,
+  # put the top's lockup latches within the window in the change of
+  # top-eco-3, while sign-off found scan_lockup_36 60.7 ps after the mean.
+  set latch_edge_active [expr {[info exists ::env(ECO_LATCH_EDGE)] && $::env(ECO_LATCH_EDGE) eq "active"}]
   foreach pin [get_pins [all_registers -clock $core_clock -level_sensitive -clock_pins]] {
-    set arrival [get_property $pin arrival_max_rise]
+    set latch_master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {$latch_edge_active && [string match DLL* [$latch_master getName]]} {
+      # less the falling edge's own time: clk has the default waveform, which
+      # falls at half the period
+      set arrival [get_property $pin arrival_max_fall]
+      if {$arrival ne "INF" && $arrival ne ""} {
+        set arrival [expr {$arrival - $period / 2.0}]
+      }
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+    }
     if {$arrival ne "INF" && $arrival ne ""} {
       dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
     }
@@ -214,6 +231,7 @@ if {$port_step} {
   }
 
   set leaf_index 0
+  set ::moved_registers {}
   dict for {leaf_name members} $late {
     set leaf_net [$block findNet $leaf_name]
     set leaf_buffer ""
@@ -244,13 +262,34 @@ if {$port_step} {
     if {[$leaf_net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule [$leaf_net getNonDefaultRule]
     }
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    # Where ECO_LEAF_UP is set (the top), the new buffer hangs that many
+    # levels further up the tree, over buffers only, which skips their
+    # delay: the top's lockup latches open on the falling edge, which came
+    # 65 ps after the registers' mean in the change of top-eco-3, and a copy
+    # of their leaf buffer on the same net would have taken nothing off.
+    set source_net [[$leaf_buffer findITerm A] getNet]
+    set leaf_up [expr {[info exists ::env(ECO_LEAF_UP)] ? $::env(ECO_LEAF_UP) : 0}]
+    for {set level 0} {$level < $leaf_up} {incr level} {
+      set parent ""
+      foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        break
+      }
+      set source_net [[$parent findITerm A] getNet]
+    }
+    puts "Port registers: $name hangs on [$source_net getName]"
+    [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
     dict for {register arrival} $members {
       set iterm [[$block findInst $register] findITerm CLK]
       $iterm disconnect
       $iterm connect $net
       incr moved
+      lappend ::moved_registers $register
       puts [format "Port registers: %s at %.1f ps from %s onto %s" $register $arrival $leaf_name $name]
     }
   }
@@ -276,6 +315,22 @@ if {$moved > 0} {
     puts [format "Port registers: eco_clock_leaf_%d at %.1f ps, mean %.1f ps" $index \
       [get_property $pin arrival_max_rise] $mean]
   }
+  # Each moved register's time afterwards, at the edge that the move read
+  set latest ""
+  foreach register $::moved_registers {
+    set inst [$block findInst $register]
+    set pin [get_pins [$inst getName]/CLK]
+    if {$latch_edge_active && [string match DLL* [[$inst getMaster] getName]]} {
+      set arrival [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  puts [format "Port registers: the latest moved register at %.1f ps afterwards, %.1f ps after the mean" \
+    $latest [expr {$latest - $mean}]]
   free_cases
 }
 

@@ -8,6 +8,8 @@
 # Port registers are found with those constraints too (ECO_PORTS_FREE).
 set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
+set ::env(ECO_LATCH_EDGE) active
+set ::env(ECO_LEAF_UP) 1
 # Nets that go round a slice get a repeater first (eco_round_blocks.tcl).
 # The limit is the kit's max_transition on every pin (320 ps).
 # The slice master's supply pins from the slice's final views first
