@@ -53,3 +53,5 @@ slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 c
 top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off
 eco-route-bad-1,xchg_slice,369364b,ECO,,,,,262,,the whole-database ECO route rejects a pin buried under a patch for its markers (FLW-0980); 49 min 41 s on 3 threads
 top-eco-2,xchg_top,6f84239,ECO,11.2,0,5.0,,,,new cells padded by a site; the route stopped on the same two DRT-1231 pins as top-eco-1; the padding was taken out again
+top-eco-3,xchg_top,6884ac4,ECO,11.2,0,5.0,,0,,fresh ECO route from the guides: 0 markers after 7 passes in 36 min 19 s on 6 threads; the stops of top-eco-1 and top-eco-2 are gone
+top-signoff-4,xchg_top,6884ac4,sign-off,2.9,,1.2,,,,partial (no drc or function checks): slack passes; 32 nets on M8; slew 361 ps on 10 link pins; IR 8.06% from whole-strap slice pins (1.35% with cut pins); port skew 60.7 ps on lockup latches
