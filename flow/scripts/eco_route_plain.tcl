@@ -75,6 +75,54 @@ if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) eq "1"} {
   detailed_route -output_drc $report {*}$arguments
 }
 
+# Rounds on the last markers
+# The fresh route of the top in the release run stalled on one M6 spacing
+# marker between a net and S2's corner for its last 40 passes. Where markers
+# are left, the wires of the nets that they name come off and the router
+# routes those nets again, up to ECO_ROUTE_ROUNDS times.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set names [marker_nets $report]
+  if {[llength $names] == 0} {
+    break
+  }
+  set freed {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed $name
+    }
+  }
+  if {[llength $freed] == 0} {
+    break
+  }
+  puts "ECO route: round $round, wires of [llength $freed] marked nets taken off: [join [lrange $freed 0 9] {, }]"
+  file copy -force $report $report-before-round-$round
+  if {[catch {detailed_route -output_drc $report {*}$arguments} message]} {
+    puts "ECO route: round $round stopped ($message)"
+    break
+  }
+}
+
 # Markers and opens
 set failures {}
 set markers 0
@@ -93,6 +141,8 @@ if {[llength $after] > 0} {
   lappend failures "[llength $after] nets without wires: [join [lrange $after 0 9] {, }]"
 }
 if {[llength $failures] > 0} {
+  # The routed database is kept for a look or a later round
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
   utl::error FLW 980 "ECO route failed: [join $failures {; }]"
 }
 puts "ECO route: [llength $before] nets routed, no marker, [expr {[clock seconds] - $start}] s"

@@ -155,8 +155,8 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make occ-test`, `make fourstate`, `make drain-credit-bad` | the clock controller check, the four-state simulation and the drain buffer's assertion, each with its bad inputs (`fourstate-bad`) |
 | `make place-slice`, `make grt-slice`, `make final-slice`, `make views-slice` | the slice flow to placement, global route or GDS, and its abstract and timing views, one corner per session |
-| `make views-slice-early` | the slice's views from its global route into `build/slice/views_early`, which the top is laid out from while the slice's detailed route runs; the abstract equals the routed slice's (obstructions over the outline, supply straps merged) |
-| `make eco-slice`, `make eco-top` | the change on a routed level for its last misses (setup, hold, slew, late port registers and lockup latches on a leaf buffer of their own), routed again on the whole database and written as the flow's eco variant |
+| `make views-slice-early` | the slice's views from its global route into `build/slice/views_early`, which the top is laid out from while the slice's detailed route runs; the abstract equals the routed slice's (obstructions over the outline; each supply strap listed whole and cut at the slice's M5 straps, so that the top's drop analysis spreads the slice's current along it) |
+| `make eco-slice`, `make eco-top` | the change on a routed level for its last misses (setup, hold, slew, late port registers and lockup latches on a leaf buffer of their own; at the top also a repeater on each net that goes round a slice over the slew limit, and the slice master's supply pins from its final views), routed again on the whole database (the top from the global route's guides with every wire taken off) and written as the flow's eco variant; `make eco-slice-pins-bad` shows the pin step stopping on views that no longer cover the top's master |
 | `make place-top`, `make final-top`, `make picture-top-routed` | the top flow and the picture of the routed top |
 | `make bump-sources-top` | writes `signoff/xchg_top_bumps.toml`, the bump feed points that the top's IR check uses |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-netlist-top` | scan shift and BIST through the TAP on layout netlists (`NETLIST=3_place` picks the stage) |
@@ -166,7 +166,8 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make mutant-proofs` | the committed proofs behind the slice's survivors 0, 14 and 32 |
 | `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
 | `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 17 min 22 s at commit 1477a1b and 16 min 17 s at 369364b, each run at the lowest priority beside a route and a sign-off run (32 min 10 s at 45be6c6 on the earlier machine) |
-| `make signoff` | both levels to GDS with their ECO stages, sign-off of each with both workloads and every own check (hours); the top is laid out from the slice's early views while the slice's detailed route runs, the top's ECO stage runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv` |
+| `make signoff` | both levels to GDS with their ECO stages, sign-off of each with both workloads and every own check (hours); the top is laid out from the slice's early views while the slice's detailed route runs, the top's ECO stage runs beside the slice's sign-off, and each stage's time goes to `build/signoff_run/stages.tsv`; `SIGNOFF_SKIP=a,b` leaves out stages that an earlier run passed in the same build folder and adds the new rows to its table |
+| `make restamp` | on a kept build folder after a fresh checkout: each tracked file takes the time of its last commit, so that make runs again only the stages whose inputs changed |
 
 `build/` holds every result and is rebuilt by make from the committed files. Each level's
 routed database is read through the link `results/asap7/LEVEL/final`, which names the base
