@@ -166,7 +166,7 @@ endef
 # Arguments: the level's flow command, ECO results and ECO_ROUTE_FRESH
 # (1: every signal wire off and routed again from the guides)
 define eco_route
-	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(3) $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(3) ECO_ROUTE_END_ITER=$(4) $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(2)/6_0_eco_in.sdc $(2)/6_1_fill.sdc
 	cp $(2)/6_0_eco_in.sdc $(2)/6_final.sdc
@@ -214,11 +214,13 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 # incremental route stopped on DRT-1231 at untouched flip-flop pins in
 # top-eco-1 and top-eco-2.
 ECO_ROUTE_FRESH_TOP ?= 1
+# and its passes are bounded (see eco_route_plain.tcl)
+ECO_ROUTE_END_ITER_TOP ?= 20
 
 # The top's change reads the routed slice's views; its layout read the early ones.
 eco-top: final-top
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
-	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # The top's slice pin step (flow/top/eco_slice_pins.tcl) must stop on views
@@ -231,7 +233,7 @@ eco-slice-pins-bad:
 	  status=$$?; grep -E "^(PASS|FAIL)  " $(BUILD_DIR)/checks/eco_slice_pins_bad/run.log; exit $$status
 
 eco-route-top:
-	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP))
+	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # Top
