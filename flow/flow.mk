@@ -208,7 +208,7 @@ eco-route-bad-slice:
 # Change on the routed top, by the same steps
 TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
-.PHONY: eco-top eco-route-top eco-slice-pins-bad
+.PHONY: eco-top eco-route-top eco-route-top-continue eco-slice-pins-bad
 
 # The top's ECO route runs from the guides with every wire taken off: its
 # incremental route stopped on DRT-1231 at untouched flip-flop pins in
@@ -222,6 +222,11 @@ eco-top: final-top
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
+
+# A top ECO route that ended with markers goes on from its kept database,
+# with the marked spots' nets taken off and the router's own pass count
+eco-route-top-continue:
+	ECO_ROUTE_FROM=6_0_eco_route_failed.odb $(MAKE) --no-print-directory eco-route-top ECO_ROUTE_END_ITER_TOP= ECO_ROUTE_FRESH_TOP=0
 
 # The top's slice pin step (flow/top/eco_slice_pins.tcl) must stop on views
 # whose supply pins no longer cover what the top was laid out with.

@@ -7,7 +7,14 @@
 # marker. Sign-off extracts the result afresh.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_grt.odb 6_0_eco_in.sdc
+# ECO_ROUTE_FROM = 6_0_eco_route_failed.odb continues a route that ended
+# with markers (make eco-route-top-continue)
+set route_from 6_0_eco_grt.odb
+set continuing [expr {[info exists ::env(ECO_ROUTE_FROM)] && $::env(ECO_ROUTE_FROM) ne ""}]
+if {$continuing} {
+  set route_from $::env(ECO_ROUTE_FROM)
+}
+load_design $route_from 6_0_eco_in.sdc
 # The level's own settings for the detailed route, as in the flow's route
 # (the top's router stops at M7: 32 nets went up to M8 in top-eco-3 without it)
 source_step_tcl PRE DETAIL_ROUTE
@@ -30,7 +37,7 @@ proc unrouted_nets {block} {
 
 set before [unrouted_nets $block]
 puts "ECO route: [llength $before] nets without wires"
-if {[llength $before] == 0} {
+if {[llength $before] == 0 && !$continuing} {
   utl::error FLW 979 "ECO route: no net to route"
 }
 
@@ -56,6 +63,61 @@ proc free_all {block} {
 }
 
 set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+
+# Continuing: the last markers' nets, and every net on a cell within
+# ECO_ROUTE_REACH um (default 3) of a marker, lose their wires, so that the
+# router has room round the spot. The release run's top ended its rounds
+# with 14 shorts against S2's outline in the 12 um channel between S2 and S3,
+# on three nets between repeaters there.
+set continued {}
+if {$continuing} {
+  set unit [$block getDbUnitsPerMicron]
+  set reach [expr {round([expr {[info exists ::env(ECO_ROUTE_REACH)] ? $::env(ECO_ROUTE_REACH) : 3}] * $unit)}]
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set continued $name 1
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $unit) - $reach}] [expr {round($y1 * $unit) - $reach}] \
+        [expr {round($x2 * $unit) + $reach}] [expr {round($y2 * $unit) + $reach}]]
+    }
+  }
+  close $file
+  file copy -force $report $report-before-continuing
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set continued [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  set freed 0
+  foreach name [dict keys $continued] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "ECO route: continuing from $route_from, [llength $boxes] markers, wires of $freed nets taken off"
+  set before [unrouted_nets $block]
+}
 file delete -force $report
 set arguments {-verbose 1}
 if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
@@ -71,7 +133,10 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""}
 # With ECO_ROUTE_FRESH = 1 (the top) the wires come off before the first
 # route: the top stopped so twice (top-eco-1, top-eco-2), and a route from
 # the guides costs less than a stopped incremental one and then that route.
-if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) eq "1"} {
+if {$continuing} {
+  set message "continued route"
+  detailed_route -output_drc $report {*}$arguments
+} elseif {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) eq "1"} {
   free_all $block
   set message "fresh route"
   detailed_route -output_drc $report {*}$arguments
