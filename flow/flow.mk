@@ -210,12 +210,16 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
 .PHONY: eco-top eco-route-top eco-route-top-continue eco-slice-pins-bad
 
-# The top's ECO route runs from the guides with every wire taken off: its
-# incremental route stopped on DRT-1231 at untouched flip-flop pins in
-# top-eco-1 and top-eco-2.
-ECO_ROUTE_FRESH_TOP ?= 1
-# and its passes are bounded (see eco_route_plain.tcl)
-ECO_ROUTE_END_ITER_TOP ?= 20
+# The top's ECO route is incremental: the wires of the unchanged nets stay.
+# Where the router stops for a pin without access point (DRT-1231, top-eco-1
+# and top-eco-2 on the layout of top-drt-3), eco_route_plain.tcl takes every
+# wire off and routes from the guides. Set ECO_ROUTE_FRESH_TOP = 1 to start
+# so, and ECO_ROUTE_END_ITER_TOP to bound the passes. On the release run's
+# top the fresh route stalled on S2's outline in the S2-S3 channel (one
+# marker for 40 passes; 7 after 20 passes and 33 after three rounds), while
+# the incremental route of the same change ended clean in 19 min 35 s.
+ECO_ROUTE_FRESH_TOP ?= 0
+ECO_ROUTE_END_ITER_TOP ?=
 
 # The top's change reads the routed slice's views; its layout read the early ones.
 eco-top: final-top

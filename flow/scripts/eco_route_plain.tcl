@@ -123,16 +123,17 @@ set arguments {-verbose 1}
 if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
   set arguments $::env(DETAILED_ROUTE_ARGS)
 }
-# ECO_ROUTE_END_ITER bounds the router's passes (the top: 20). The top's
+# ECO_ROUTE_END_ITER bounds the router's passes where it is set. The top's
 # routes reached their last few markers within 15 passes, and a route that
 # stalls on a marker spends its remaining passes (up to 64, about 40 s each
 # at the top) on it; the rounds below take such markers instead.
 if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
   lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 }
-# With ECO_ROUTE_FRESH = 1 (the top) the wires come off before the first
-# route: the top stopped so twice (top-eco-1, top-eco-2), and a route from
-# the guides costs less than a stopped incremental one and then that route.
+# With ECO_ROUTE_FRESH = 1 the wires come off before the first route (the
+# top stopped on DRT-1231 twice in top-eco-1 and top-eco-2, and its fresh
+# route was clean in top-eco-3, but the release run's fresh route stalled on
+# markers where the incremental one was clean; see flow.mk).
 if {$continuing} {
   set message "continued route"
   detailed_route -output_drc $report {*}$arguments
