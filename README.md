@@ -9,10 +9,11 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/pictures/xchg_top_routed.png)
 
-The picture is the routed top (run `top-drt-3`, commit 8a83aff): the L outline with the
-DMA notch empty in the northeast, the four slices, the top region between the south row and
-the west arm, the ingress from the west edge and S0's links crossing S1 on M7. The routed
-slice (`slice-drt-4`, the same layout as `slice-drt-3`) is in
+The picture is the routed top of `signoff-run-1` (its ECO variant, `top-eco-4`; the
+checkout at commit 00ae856): the L outline with the DMA notch empty in the northeast, the
+four slices, the top region between the south row and the west arm, the ingress from the
+west edge and S0's links crossing S1 on M7. The routed slice (`slice-drt-4`, the same
+layout as `slice-drt-3` and as the slice of `signoff-run-1`) is in
 `runs/pictures/xchg_slice_routed.png`.
 
 **Status: the slice is signed off, the top is not, so the block is not signed off.** RTL
