@@ -9,8 +9,8 @@ needs the top's views only. The slice's views are handed over as well, because
 the top's own timing views are built on them and a chip team may want to time
 the block flat.
 
-Nothing is signed off yet. The last section lists where each level stands, and
-every figure in this document names the run that gave it.
+The slice is signed off and the top is not yet. The last section lists where
+each level stands, and every figure in this document names the run that gave it.
 
 
 Outline and the DMA notch
@@ -279,24 +279,25 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-Nothing is signed off. Every level will be signed off by one complete run with
-every mode at the slow and fast corners.
+The slice is signed off; the top is not yet. Both levels were laid out by
+``make signoff`` from a clean checkout (``signoff-run-1``, with the resumes
+that its record lists), every mode at the slow and fast corners.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-3      top-signoff-1
-verdict                                     FAIL                 FAIL, 10 checks
+last sign-off run                           slice-signoff-8      top-signoff-5
+verdict                                     SIGNOFF PASS         FAIL, slack only
 die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               −27.3 ps             −38.8 ps
-worst hold slack, every mode                −14.9 ps             −10.9 ps
-static IR drop, workload, VDD               0.65% (0.8%)         2.26% (1.6%)
-BIST on the final netlist, all 80 macros    pass                 pass, global route
-scan shift through every chain              pass                 pass, global route
+worst setup slack, every mode               +19.4 ps             −40.1 ps
+worst hold slack, every mode                +6.0 ps              met
+static IR drop, workload, VDD               0.62% (0.8%)         0.97% (1.6%)
+BIST on the final netlist, all 80 macros    pass                 see README
+scan shift through every chain              pass                 see README
 ==========================================  ===================  =================
 
-The top of top-signoff-1 is an older revision whose RTL predates the current
-one. Its views are built and checked by ``make handoff`` as a trial of the
-hand-off. They must be built again from the next routed top after its
-sign-off run, because the parasitics are taken only from a sign-off run on the
-same database.
+The top of top-signoff-5 is the ECO variant top-eco-4. Its setup miss lies on
+the MBIST sequencer's pattern to the write data of ping-pong macro 1; a second
+ECO round (top-eco-5) is the next layout. The hand-off views must be built
+again from the top that signs off, because the parasitics are taken only from
+a sign-off run on the same database.

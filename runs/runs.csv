@@ -55,3 +55,8 @@ eco-route-bad-1,xchg_slice,369364b,ECO,,,,,262,,the whole-database ECO route rej
 top-eco-2,xchg_top,6f84239,ECO,11.2,0,5.0,,,,new cells padded by a site; the route stopped on the same two DRT-1231 pins as top-eco-1; the padding was taken out again
 top-eco-3,xchg_top,6884ac4,ECO,11.2,0,5.0,,0,,fresh ECO route from the guides: 0 markers after 7 passes in 36 min 19 s on 6 threads; the stops of top-eco-1 and top-eco-2 are gone
 top-signoff-4,xchg_top,6884ac4,sign-off,2.9,,1.2,,,,partial (no drc or function checks): slack passes; 32 nets on M8; slew 361 ps on 10 link pins; IR 8.06% from whole-strap slice pins (1.35% with cut pins); port skew 60.7 ps on lockup latches
+signoff-run-1,both,6884ac4,make signoff,,,,,,,from a clean checkout; resumed at ae2440d (slice ECO killed for memory) and bdbf064; the top's ECO route done incrementally by hand; resumed at 00ae856 for the top's sign-off
+slice-signoff-8,xchg_slice,ae2440d,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks in signoff-run-1; the figures of slice-signoff-7
+top-eco-4,xchg_top,bdbf064,ECO,10.2,0,5.0,,0,,48 lockup latches moved (latest 19.3 ps after the mean); 43 repeaters round slices; 2684 supply pin rectangles added to the slice master; incremental route 1175 s
+top-signoff-5,xchg_top,00ae856,sign-off,-40.1,,,,,,every check passed but slack: setup -40.1 ps on 47 MBIST pattern to ping-pong macro 1 write data endpoints; IR 0.97%/0.62%; drc still running at the record
+top-eco-5,xchg_top,00ae856,ECO,10.5,0,5.2,,,,second round on the eco variant with the sign-off's extraction: reads -40.1 ps and meets +10.5 ps; 14 nets to route

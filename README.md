@@ -16,21 +16,23 @@ west edge and S0's links crossing S1 on M7. The routed slice (`slice-drt-4`, the
 layout as `slice-drt-3` and as the slice of `signoff-run-1`) is in
 `runs/pictures/xchg_slice_routed.png`.
 
-**Status: the slice is signed off, the top is not, so the block is not signed off.** RTL
-is frozen (below). Both levels were built again from a clean checkout in this revision.
-The slice's sign-off (`slice-signoff-7`, on the ECO variant of the routed slice) gives
-SIGNOFF PASS with 28 checks: setup +19.4 ps, hold +6.0 ps at FF, port skew 43.5 ps and
-IR 0.62% (0.60% with the BIST run). The top was laid out again from the routed slice's
-views and routes clean (`top-drt-3`, no marker). Its sign-off (`top-signoff-3`) was
-stopped once the netlist readers failed on two clock stage nets that carried their
-buffers' names. The checks that read the layout itself showed setup -13.2 ps on two
-ingress port paths, hold -11.8 ps at FF on 18 scan inputs, slew up to 366 ps on 10 of
-S0's link pins, and the slice abstract equal to the one the top was laid out with. The
-top's ECO stage (`top-eco-1`) renamed those nets and met setup and hold in its own
-timing, but its route stopped twice on a pin without access point in the merge buffers,
-so the top's sign-off on a changed layout is still to run. The figures in this
-file come from the runs that each row names, at the commits named there. What is open
-is listed below and in `signoff/pending`.
+**Status: the slice is signed off, the top is not yet, so the block is not signed off.**
+RTL is frozen (below). `make signoff` ran from a clean checkout in this revision
+(`signoff-run-1`, runs/index.rst), with stops and resumes that the record lists. Its
+slice sign-off (`slice-signoff-8`) gives SIGNOFF PASS with 28 checks, the figures of
+`slice-signoff-7`: setup +19.4 ps, hold +6.0 ps at FF, port skew 43.5 ps, IR 0.62%
+(0.60% with the BIST run). Its top sign-off (`top-signoff-5`, on the ECO variant
+`top-eco-4`) passed every check that had failed before: port skew (48 lockup latches
+moved), slew (43 repeaters on nets round a slice), IR (0.97% VDD, 0.62% VSS at 735 mW,
+with the slice's supply pins cut at its M5 straps), routing, clocks, electrical, lvs and
+the function checks. It failed on slack alone: setup -40.1 ps at SS in func, capture and
+bist on 47 endpoints, the MBIST sequencer's pattern to the write data of ping-pong macro
+1, which the ECO's own timing (the flow's extraction of the base layout) had put at
++10.2 ps. A second ECO round on that variant with the sign-off's own extraction
+(`top-eco-5`) reads the same -40.1 ps and meets +10.5 ps; its route and sign-off are
+running at the time of this commit. The figures in this file come from the runs that
+each row names, at the commits named there. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
