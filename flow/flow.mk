@@ -68,7 +68,9 @@ final-slice: route-slice
 # variant where its final database is newer than the base variant's, and
 # the base variant otherwise.
 define select_final
-	@if [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then \
+	@if [ -f $(1)/eco2/6_final.odb ] && [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco2/6_final.odb -nt $(1)/eco/6_final.odb ] \
+	    && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then ln -sfn eco2 $(1)/final; \
+	elif [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then \
 	  ln -sfn eco $(1)/final; else ln -sfn base $(1)/final; fi
 	@echo "final results: $(1)/final -> $$(readlink $(1)/final)"
 endef
@@ -208,7 +210,7 @@ eco-route-bad-slice:
 # Change on the routed top, by the same steps
 TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
-.PHONY: eco-top eco-route-top eco-route-top-continue eco-slice-pins-bad
+.PHONY: eco-top eco2-top eco-route-top eco-route-top-continue eco-slice-pins-bad
 
 # The top's ECO route is incremental: the wires of the unchanged nets stay.
 # Where the router stops for a pin without access point (DRT-1231, top-eco-1
@@ -225,6 +227,32 @@ ECO_ROUTE_END_ITER_TOP ?=
 eco-top: final-top
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
+	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
+
+# Second round on the top's eco variant, read with that variant's own
+# sign-off extraction (build/signoff/xchg_top/parasitics), in the variant
+# eco2: the flow's extraction of the base layout had put the MBIST pattern's
+# path to ping-pong macro 1 at +10.2 ps, the sign-off of the change found
+# -40.1 ps (top-signoff-5), and the round read -40.1 ps and met +10.5 ps
+# (top-eco-5). Run it after a top sign-off of the eco variant that fails.
+TOP_ECO2 = $(TOP_WORK)/results/asap7/xchg_top/eco2
+ECO2_PARASITICS ?= $(BUILD_DIR)/signoff/xchg_top/parasitics
+eco2-top:
+	test -f $(ECO2_PARASITICS)/SS.spef -a -f $(ECO2_PARASITICS)/FF.spef
+	rm -rf $(TOP_ECO2)
+	mkdir -p $(TOP_ECO2)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_0_eco_in.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_0_eco_in.sdc
+	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_0_eco_in.spef
+	cp $(TOP_ECO)/scan_chains.tsv $(TOP_ECO2)/scan_chains.tsv
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco2 run \
+	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=0 ECO_ROUTE_END_ITER= $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  FLOW_VARIANT=eco2 run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route
+	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_1_fill.sdc
+	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_final.sdc
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco2 do-6_report do-gds
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # A top ECO route that ended with markers goes on from its kept database,
