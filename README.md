@@ -45,7 +45,7 @@ each row names, at the commits named there. What is open is listed below and in
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20 (survivor 12 now caught by `barrier`, a new survivor 27 in test-mode bypass data); slice 26 of 30 and 19 of 20 | mutants checks on the new bench, 962044f; slice again in `slice-signoff-3` |
 | Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6%, no exclusions; in CI | sign-off coverage check |
 | Control outputs known after reset | no X or Z | none in 2,772 cycles | `make fourstate`, d32df7a |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the ECO variant of the routed slice; the BIST run's power and IR pass too | `slice-signoff-7`, 95e5dc7 on the database of e3b5dfe |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the ECO variant of the routed slice; the BIST run's power and IR pass too; the same figures from the clean checkout of `signoff-run-1` | `slice-signoff-8` in `signoff-run-1` (ae2440d), `slice-signoff-7` (95e5dc7) |
 | Slice timing after routing | setup and hold met in every mode at SS and FF | setup +19.4 ps (worst of func, capture and bist at SS), hold +6.0 ps at FF; port skew 43.5 ps against 47.15 ps, clock slew 45.4 ps at TT | `slice-signoff-7` |
 | Slice ECO on the routed database | the last misses, scripted, inside `make signoff` | `make eco-slice` ran to completion in 34 min 28 s on 8 threads: 30 cells to a faster threshold and 3 sized up (setup -23.1 to +19.4 ps), the seven late recorder registers on a leaf buffer of their own (port skew 50.4 to 43.5 ps), 11 slew buffers, 3 hold buffers, 45 nets routed on the whole database with no marker | `slice-eco-3`, e3b5dfe |
 | Slice static IR drop | 0.8% share | 0.62% on the workload, 0.60% with the BIST run; M5 straps over each macro stop short of its pin edge | `slice-signoff-7`, `xchg_slice_bist` on the same database |
@@ -63,10 +63,10 @@ each row names, at the commits named there. What is open is listed below and in
 | BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
-| Top routing | no violation | 0 after 7 passes, 41 min 22 s on 6 threads (the M6 short of `top-drt-2` is gone) | `top-drt-3`, 8a83aff |
-| Top sign-off | SIGNOFF PASS | not signed off: the run was stopped when the netlist readers failed on the clock stage's two nets named like their buffers (rtl, structure, crossings, equivalence, power, IR and gatesim errored); macros, LVS, bench, coverage, placement, design and grid passed | `top-signoff-3`, 8a83aff |
-| Top timing after routing | setup and hold met in every mode at SS and FF | setup -13.2 ps (s_axis_tdata[74] to the ingress head, 2 endpoints; 3 in capture), hold -11.8 ps at FF on 18 scan inputs of the merge buffers; slew 366.1 ps on 10 of S0's link pins; no miss on the slices' outputs (-29.2 ps in `top-signoff-2`) | `top-signoff-3` |
-| Top static IR drop | 1.6% share | on the layout of `top-drt-2` (not yet measured on `top-drt-3`): VDD 1.13%, VSS 0.61% on the workload at 735.4 mW, with the grid's M5 pairs every 2.7 um (2.26% in `top-signoff-1`); 0.69% and 0.55% with the BIST run at 721.6 mW; with the slice's 0.62% the sum is 1.75% against 2.4% | `top-signoff-2`, `xchg_top_bist` on the same layout |
+| Top routing | no violation | base: 0 after 15 passes (6 threads, in `signoff-run-1`); ECO change: 202 nets routed incrementally with no marker in 1175 s, second round 14 nets in 1155 s; the fresh route from the guides stalled on shorts against S2's outline | `signoff-run-1`, `top-eco-4`, `top-eco-5` |
+| Top sign-off | SIGNOFF PASS | not yet: `top-signoff-5` on the ECO variant `top-eco-4` passed 29 checks (among them clocks, electrical, ir, routing, drc, lvs, crossings, equiv, bench, gatesim, mutants, goals) and failed on slack alone; the sign-off of the second round `top-eco-5` is running at this commit | `top-signoff-5` in `signoff-run-1` (00ae856) |
+| Top timing after routing | setup and hold met in every mode at SS and FF | setup -40.1 ps at SS in func, capture and bist (47 endpoints, MBIST pattern to ping-pong macro 1's write data), hold +3.1 ps; port skew within 47.15 ps and slew within 320 ps in every mode (both failed in `top-signoff-4`); `top-eco-5` reads the same -40.1 ps with the sign-off's extraction and meets +10.5 ps in its own timing | `top-signoff-5`, `top-eco-5` |
+| Top static IR drop | 1.6% share | VDD 0.97%, VSS 0.62% on the workload at 735.2 mW; with the slice's 0.62% the sum is 1.59% against 2.4% (8.06% in `top-signoff-4` while the slice abstract wrote each supply strap as one rectangle) | `top-signoff-5` |
 | Targets on the routed top | see the specification | on the layout of `top-drt-2`, all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
 ## Closed and open
@@ -86,16 +86,14 @@ the hand-off views' read-back), each with the bad input that it must reject, and
 `doc/`.
 
 Open:
-- the top's sign-off on its new layout: the ECO stage for setup on two ingress port
-  paths, hold on 18 scan inputs, slew on 10 of S0's link pins and the two clock stage
-  nets' names, whose route stopped on the same two pins without access point in the
-  merge buffers with and without the neighbouring nets' wires and with new cells padded
-  (`top-eco-1`, `top-eco-2`), and a whole sign-off run with drc after it;
-- flat timing across both levels, `make handoff`, and scan shift and BIST on the new
-  layouts' netlists (the top's netlist of `top-drt-3` does not build in Verilator for the
-  same two names);
-- a whole `make signoff` from a clean checkout with each stage's time (the script records
-  them; it has not run whole), and release 1.0, which rests on it;
+- the top's sign-off: `top-signoff-5` failed on setup alone (-40.1 ps), and the second ECO
+  round `top-eco-5` that meets it in its own timing is being signed off; `make signoff`
+  (scripts/signoff.sh) does not yet run that second round (`make eco2-top`) itself;
+- flat timing across both levels, `make handoff`, and scan shift and BIST on the final
+  netlists of this revision's layouts;
+- `signoff-run-1` was resumed three times and its top ECO route was done by hand, so no
+  single uninterrupted `make signoff` has signed off both levels, and release 1.0, which
+  rests on one, is not made (`doc/release_notes.rst`);
 - the aims of about 650 ps of top register insertion (689.4 ps at SS in the flow's
   estimate) and about 10% hold buffers at the top (12.6% on the routed top);
 - the slice's cell count and outline, about twice the estimates; the built slice is
