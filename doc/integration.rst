@@ -286,18 +286,19 @@ that its record lists), every mode at the slow and fast corners.
 ==========================================  ===================  =================
 Item                                        Slice                Top
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-8      top-signoff-5
+last sign-off run                           slice-signoff-8      top-signoff-6
 verdict                                     SIGNOFF PASS         FAIL, slack only
 die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               +19.4 ps             −40.1 ps
-worst hold slack, every mode                +6.0 ps              met
+worst setup slack, every mode               +19.4 ps             −32.8 ps
+worst hold slack, every mode                +6.0 ps              +3.1 ps (top-signoff-5)
 static IR drop, workload, VDD               0.62% (0.8%)         0.97% (1.6%)
 BIST on the final netlist, all 80 macros    pass                 see README
 scan shift through every chain              pass                 see README
 ==========================================  ===================  =================
 
-The top of top-signoff-5 is the ECO variant top-eco-4. Its setup miss lies on
-the MBIST sequencer's pattern to the write data of ping-pong macro 1; a second
-ECO round (top-eco-5) is the next layout. The hand-off views must be built
+The top of top-signoff-6 is the second ECO round top-eco-5. Its setup miss lies
+on the MBIST sequencer's pattern to the write data of ping-pong macro 1, whose
+clock comes 198 ps before the pattern register's; the fix needs the top's
+layout again. The hand-off views must be built
 again from the top that signs off, because the parasitics are taken only from
 a sign-off run on the same database.

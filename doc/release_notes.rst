@@ -47,9 +47,16 @@ endpoints, from the MBIST sequencer's pattern register through a buffer
 tree of up to 81 loads to the write data of ping-pong macro 1. The ECO
 change had timed that path at +10.2 ps with the flow's extraction of the
 base layout; the sign-off's extraction of the routed change gives -40.1 ps.
-Every other check that ran passed, among them clocks (port skew), electrical
-(slew), ir (0.97% VDD, 0.62% VSS at 735 mW), routing, lvs, crossings,
-equivalence, bench, gate-level simulation, coverage and mutants.
+Every other check passed, among them clocks (port skew), electrical (slew),
+ir (0.97% VDD, 0.62% VSS at 735 mW), routing, drc, lvs, crossings,
+equivalence, bench, gate-level simulation, coverage, mutants and goals. A
+second ECO round with the sign-off's own extraction (``top-eco-5``) took the
+miss to -32.8 ps only (``top-signoff-6``). The cause is in the layout: the
+ping-pong macros hang on the register tree next to its root and are clocked
+198 ps before the pattern register, and the pattern reaches every macro's
+write data through a buffer tree of up to 81 loads. The fix (the macros'
+clock lower in the tree, or the pattern register duplicated beside the
+macros) needs the top's layout again.
 
 
 Views

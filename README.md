@@ -29,9 +29,11 @@ the function checks. It failed on slack alone: setup -40.1 ps at SS in func, cap
 bist on 47 endpoints, the MBIST sequencer's pattern to the write data of ping-pong macro
 1, which the ECO's own timing (the flow's extraction of the base layout) had put at
 +10.2 ps. A second ECO round on that variant with the sign-off's own extraction
-(`top-eco-5`) reads the same -40.1 ps and meets +10.5 ps; its route and sign-off are
-running at the time of this commit. The figures in this file come from the runs that
-each row names, at the commits named there. What is open is listed below and in
+(`top-eco-5`, `make eco2-top`) took it to -32.8 ps only (`top-signoff-6`): the ping-pong
+macros are clocked 198 ps before the pattern register, and the pattern reaches their write
+data through an 81-load buffer tree, which the ECO can resize but not restructure. The fix
+belongs in the layout and is open. The figures in this file come from the runs that each
+row names, at the commits named there. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -64,8 +66,8 @@ each row names, at the commits named there. What is open is listed below and in
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 | Top routing | no violation | base: 0 after 15 passes (6 threads, in `signoff-run-1`); ECO change: 202 nets routed incrementally with no marker in 1175 s, second round 14 nets in 1155 s; the fresh route from the guides stalled on shorts against S2's outline | `signoff-run-1`, `top-eco-4`, `top-eco-5` |
-| Top sign-off | SIGNOFF PASS | not yet: `top-signoff-5` on the ECO variant `top-eco-4` passed 29 checks (among them clocks, electrical, ir, routing, drc, lvs, crossings, equiv, bench, gatesim, mutants, goals) and failed on slack alone; the sign-off of the second round `top-eco-5` is running at this commit | `top-signoff-5` in `signoff-run-1` (00ae856) |
-| Top timing after routing | setup and hold met in every mode at SS and FF | setup -40.1 ps at SS in func, capture and bist (47 endpoints, MBIST pattern to ping-pong macro 1's write data), hold +3.1 ps; port skew within 47.15 ps and slew within 320 ps in every mode (both failed in `top-signoff-4`); `top-eco-5` reads the same -40.1 ps with the sign-off's extraction and meets +10.5 ps in its own timing | `top-signoff-5`, `top-eco-5` |
+| Top sign-off | SIGNOFF PASS | not yet: `top-signoff-5` on the ECO variant `top-eco-4` passed 29 checks (among them clocks, electrical, ir, routing, drc, lvs, crossings, equiv, bench, gatesim, mutants, goals) and failed on slack alone (-40.1 ps); on the second round `top-eco-5` slack alone again (-32.8 ps), every other finished check passing | `top-signoff-5` in `signoff-run-1` (00ae856), `top-signoff-6` (afebfaf) |
+| Top timing after routing | setup and hold met in every mode at SS and FF | setup -40.1 ps at SS in func, capture and bist (47 endpoints, MBIST pattern to ping-pong macro 1's write data), hold +3.1 ps; port skew within 47.15 ps and slew within 320 ps in every mode (both failed in `top-signoff-4`); `top-eco-5` read the same -40.1 ps with the sign-off's extraction and met +10.5 ps in its own timing, but -32.8 ps once routed | `top-signoff-5`, `top-eco-5`, `top-signoff-6` |
 | Top static IR drop | 1.6% share | VDD 0.97%, VSS 0.62% on the workload at 735.2 mW; with the slice's 0.62% the sum is 1.59% against 2.4% (8.06% in `top-signoff-4` while the slice abstract wrote each supply strap as one rectangle) | `top-signoff-5` |
 | Targets on the routed top | see the specification | on the layout of `top-drt-2`, all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
 
@@ -77,7 +79,7 @@ fixes), reference model and generated cases, the self-checking bench (12 runs), 
 coverage at both levels with committed proofs for three slice survivors, the four-state
 simulation, the OCC check, the slice signed off (`slice-signoff-7`) with its ECO stage in
 the flow, the top routed without a marker, IR at both levels within the shares (slice
-0.62%, top 1.13% in `top-signoff-2`), the top's crossing entries, hold buffers counted by
+0.62%, top 0.97% in `top-signoff-5`), the top's port skew and slew (`top-signoff-5`), the top's crossing entries, hold buffers counted by
 class, scan shift and BIST through the TAP on layout netlists (`top-drt-2`), the
 project's own checks (targets, flat timing, scan shift, netlist BIST, clock gate enables,
 the reset gate on the handshake ports, the drain buffer's assertion, hold buffer classes,
@@ -86,9 +88,10 @@ the hand-off views' read-back), each with the bad input that it must reject, and
 `doc/`.
 
 Open:
-- the top's sign-off: `top-signoff-5` failed on setup alone (-40.1 ps), and the second ECO
-  round `top-eco-5` that meets it in its own timing is being signed off; `make signoff`
-  (scripts/signoff.sh) does not yet run that second round (`make eco2-top`) itself;
+- the top's sign-off: setup -32.8 ps at SS on 47 MBIST pattern to ping-pong macro write
+  data endpoints (`top-signoff-6`), every other check passing; the cause lies in the layout
+  (the macros clocked 198 ps early, the pattern's 81-load tree), and two ECO rounds took off
+  7.3 ps; `make signoff` does not run the second round (`make eco2-top`) itself;
 - flat timing across both levels, `make handoff`, and scan shift and BIST on the final
   netlists of this revision's layouts;
 - `signoff-run-1` was resumed three times and its top ECO route was done by hand, so no
