@@ -54,15 +54,15 @@ row names, at the commits named there. What is open is listed below and in
 | Slice power on the workload | none given | 171.4 mW (168.2 mW with the BIST run) | `slice-signoff-7` |
 | Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die (27,083 um2 against the 28,181 maximum); 3.5% of the cells are hold buffers after the tree (1,561, was 6,013) | `slice-place-4`, `slice-cts-3` |
 | Slice detailed route | about 1.5 h at a pinned thread count | 39 min 16 s on 8 threads alone, no violation after 7 passes (first pass 15,485 markers, as in `slice-drt-3`); synthesis to GDS in 63 min | `slice-drt-4`, 9a37891 |
-| Flat timing, both levels | met at SS and FF in every mode | setup -30.8 ps (func, SS, scan_in to a slice scan input), -69.0 ps (capture); hold -17.3 ps (SS), -10.9 ps (FF); no failing path between a slice and the top | `make flat-timing` on top-signoff-1 and slice-signoff-2 (run flat-timing-1) |
-| Hold buffers by class | about 10% of the cells at each level | slice 1,095 on the routed slice (2.5% of 43,996 cells: 726 shift, 369 functional); top 6,135 on the routed top (12.6% of 48,781 cells: 4,057 shift, 1,817 functional, 261 interface; 13.4% in `top-drt-2`, 32.3% in `top-signoff-1`) | `make hold-buffers-slice` on `slice-eco-3`, `make hold-buffers-top` on `top-drt-3` |
+| Flat timing, both levels | met at SS and FF in every mode | not met on the final netlists: setup -32.8 ps at SS (the top's MBIST pattern miss), hold -4.7 ps at FF in every mode on 36 endpoints from S2's drain outputs to the merge buffers, which the top's sign-off through the slice views did not show | `make flat-timing` in `signoff-run-1` (flat-timing-2), afebfaf |
+| Hold buffers by class | about 10% of the cells at each level | slice 1,095 (2.5% of 43,996 cells: 726 shift, 369 functional); top 5,901 (12.1% of 48,760 cells: 3,859 shift, 1,918 functional, 124 interface) | `make hold-buffers-slice`, `make hold-buffers-top` in `signoff-run-1` |
 | Top crossings | every group listed with its scheme | 13 of 13 items pass on the netlist of top-signoff-1 | crossings check, 962044f |
 | Outline at RTL freeze | slice at 53%, L with a quarter notch, channels at most 12 um | slice 236.14 x 119.34 um (28,181 um2), Q = 254.14 um, 508.28 um square bounding box, L of 193,761 um2; built with Q = 249.66 um (186,990 um2) | specification, from `slice-final-1` |
 | Top global route | no overflow (DR-9) | 0 after 17 extra iterations, 22 min 50 s (thirty allowed; 1 region was left after fifteen in `top-grt-6`) | `top-grt-7`, 8a83aff |
 | Top timing after global route | setup and hold met at SS and FF | setup -19.0 ps on 230 endpoints in the flow's mode, hold met; top and slice registers 5 ps apart at SS (689.4 and 694.5 ps) after the clock stage | `top-grt-7`, 8a83aff |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
-| Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice ; the slice's ten chains shift through on the routed netlist of `slice-eco-3` (5,922 flip-flops, 1,781 shift cycles, no sample differs), while the top's netlist of `top-drt-3` does not build in Verilator (two clock stage nets named like their buffers) | `make scan-shift-top NETLIST=6_final`, 45be6c6; `make scan-shift-slice NETLIST=6_final`, 14d76cc |
-| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
+| Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the final netlists of `signoff-run-1` (top `top-eco-5` with the slice's ECO variant in all four slices, 2,018 shift cycles, no sample differs); earlier on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice ; the slice's ten chains shift through on the routed netlist of `slice-eco-3` (5,922 flip-flops, 1,781 shift cycles, no sample differs), while the top's netlist of `top-drt-3` does not build in Verilator (two clock stage nets named like their buffers) | `make scan-shift-top NETLIST=6_final`, 45be6c6; `make scan-shift-slice NETLIST=6_final`, 14d76cc |
+| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the final netlists of `signoff-run-1` (top `top-eco-5`, the slice's ECO variant in all four slices): pass after 9,077 cycles, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros report their stuck cell; earlier on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
 | SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 | Top routing | no violation | base: 0 after 15 passes (6 threads, in `signoff-run-1`); ECO change: 202 nets routed incrementally with no marker in 1175 s, second round 14 nets in 1155 s; the fresh route from the guides stalled on shorts against S2's outline | `signoff-run-1`, `top-eco-4`, `top-eco-5` |
@@ -92,8 +92,8 @@ Open:
   data endpoints (`top-signoff-6`), every other check passing; the cause lies in the layout
   (the macros clocked 198 ps early, the pattern's 81-load tree), and two ECO rounds took off
   7.3 ps; `make signoff` does not run the second round (`make eco2-top`) itself;
-- flat timing across both levels, `make handoff`, and scan shift and BIST on the final
-  netlists of this revision's layouts;
+- flat timing across both levels: hold -4.7 ps at FF on 36 paths from S2's drain outputs
+  to the merge buffers, besides the setup miss;
 - `signoff-run-1` was resumed three times and its top ECO route was done by hand, so no
   single uninterrupted `make signoff` has signed off both levels, and release 1.0, which
   rests on one, is not made (`doc/release_notes.rst`);
