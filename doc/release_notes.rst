@@ -59,6 +59,19 @@ clock lower in the tree, or the pattern register duplicated beside the
 macros) needs the top's layout again.
 
 
+Production test on the final netlists
+=====================================
+
+In ``signoff-run-1``, on the routed top netlist of ``top-eco-5`` with the
+routed slice netlist in all four slices: every one of the 48 chains shifts
+through (32,146 flip-flops, 667 to 672 a chain, 2,018 shift cycles, no sample
+differs), and BIST through the TAP passes, reports the fault case in S2 as
+engine 2, macro 7, address 90, and reports a stuck cell in each of the 80
+macros. Flat timing across both levels fails: setup -32.8 ps as above, and
+hold -4.7 ps at FF on 36 paths from S2's drain outputs to the merge buffers,
+which the top's sign-off through the slice's views does not show.
+
+
 Views
 =====
 
