@@ -29,9 +29,15 @@ if {$design eq "xchg_top"} {
   if {[$die dy] != $side || [$die xMin] != 0 || [$die yMin] != 0} {
     fail "die is not a square at the origin"
   }
+  # A notch obstruction is snapped to its layer's grid and may start a few
+  # nanometres short of Q (9 nm on M1 in signoff-run-1); it still covers the
+  # whole notch up to the die's corner. One that starts more than 0.1 um
+  # short of Q, or stops short of the corner, is the block's own and fails.
+  set tolerance [expr {round(0.1 * $dbu)}]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] >= $q && [$box yMin] >= $q} {
+    if {[$box xMin] >= $q - $tolerance && [$box yMin] >= $q - $tolerance \
+        && [$box xMax] == $side && [$box yMax] == $side} {
       odb::dbObstruction_destroy $obstruction
     } elseif {[in_notch $box]} {
       fail "obstruction on [[$box getTechLayer] getName] reaches into the notch from outside it"
