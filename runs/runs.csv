@@ -62,3 +62,4 @@ top-signoff-5,xchg_top,00ae856,sign-off,-40.1,,,,,,every check passed but slack:
 top-eco-5,xchg_top,00ae856,ECO,10.5,0,5.2,,,,second round on the eco variant with the sign-off's extraction: reads -40.1 ps and meets +10.5 ps; 14 nets to route
 top-signoff-6,xchg_top,afebfaf,sign-off,-32.8,,3.0,,,,on top-eco-5: setup -32.8 ps on the same 47 endpoints; 29 checks passed, slack failed; 1922 s on 12 threads
 flat-timing-2,both,afebfaf,flat timing,-32.8,,-4.7,,,,final netlists of signoff-run-1: setup -32.8 ps (the top's miss), hold -4.7 ps at FF on 36 S2 drain to merge buffer endpoints; scan shift and BIST on the final netlists pass
+handoff-2,both,2a769d0,handoff,,,,,,,stopped in signoff-run-1 on the notch obstruction 9 nm short of Q; passed when run again after the fix: 106 files; handoff-bad rejects each damaged view
