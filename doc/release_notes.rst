@@ -80,5 +80,9 @@ the four slices merged and the slice's GDS, the LEF of the L-shaped top (the
 notch written as an obstruction and checked by reading the LEF back) and of
 the slice, Liberty per level, corner (SS, TT, FF) and mode, Verilog netlists,
 SPEF per corner, SDC per mode, power tables, chain lists and a manifest with
-checksums. It was not run on the layouts of this revision; the hand-off of an
-earlier top (``top-signoff-1``) is the last one made.
+checksums. In ``signoff-run-1`` it stopped on its own check of the top's
+abstract (the notch obstruction on M1, snapped to its grid, starts 9 nm short
+of Q); after the fix (2a769d0) it was run again in the same folder and passed,
+with 106 files in the manifest, no shape in the notch and 297 pins on the
+notch's edges, all of them egress pins (``handoff-2``). These views come from
+a top that is not signed off.

@@ -96,7 +96,9 @@ Open:
   to the merge buffers, besides the setup miss;
 - `signoff-run-1` was resumed three times and its top ECO route was done by hand, so no
   single uninterrupted `make signoff` has signed off both levels, and release 1.0, which
-  rests on one, is not made (`doc/release_notes.rst`);
+  rests on one, is not made (`doc/release_notes.rst`); `make handoff` passed on the final
+  databases of that run after a fix to its abstract script (`handoff-2`), from a top that
+  is not signed off;
 - the aims of about 650 ps of top register insertion (689.4 ps at SS in the flow's
   estimate) and about 10% hold buffers at the top (12.6% on the routed top);
 - the slice's cell count and outline, about twice the estimates; the built slice is
