@@ -133,10 +133,12 @@ first core reset has acted, because before it both ends of a credit link hold po
 values; `make drain-credit-bad` shows that the drain buffer's assertion still stops a
 drain engine with one credit too many. The kit's model of the asynchronously reset
 flip-flop acts only on an edge of its reset pin, so gate-level benches drop `trst_n` just
-after time 0. The top's layout in this revision was laid out from the routed slice's
-views given on the command line; `make signoff` lays it out from the slice's global route
-views, which put the slice's insertion about 15 ps over the routed slice's, so its ECO
-stage carries that difference.
+after time 0. The top of `signoff-run-1` was laid out from the slice's global route views, as `make
+signoff` does, and its ECO stage read the routed slice's views. The top's hold at FF is
++3.0 ps in its sign-off, and flat timing finds -4.7 ps on 36 slice-to-top paths, so the
+top's hold margin at the slices' outputs is thin. The ECO times the nets that it changes
+by placement, and in both of this revision's rounds that overstated its setup gain by
+about 40 ps.
 
 ## RTL freeze
 
