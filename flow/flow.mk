@@ -224,7 +224,19 @@ ECO_ROUTE_FRESH_TOP ?= 0
 ECO_ROUTE_END_ITER_TOP ?=
 
 # The top's change reads the routed slice's views; its layout read the early ones.
+# It reads sign-off's own extraction of the base layout, made first by
+# 'signoff run --only parasitics' into a folder of its own with the final
+# link on the base variant: the flow's extraction had put the MBIST
+# pattern's path to ping-pong macro 1 50 ps better than sign-off did
+# (top-eco-4 against top-signoff-5), and the macro clock step
+# (flow/top/eco_macro_clocks.tcl) aims by it.
+TOP_ECO_IN_SIGNOFF = $(BUILD_DIR)/signoff/xchg_top_eco_in
+ECO_IN_THREADS ?= 6
+eco-top: ECO_PARASITICS = $(TOP_ECO_IN_SIGNOFF)/parasitics
 eco-top: final-top
+	ln -sfn base $(TOP_WORK)/results/asap7/xchg_top/final
+	signoff run signoff/xchg_top.toml --only parasitics -j $(ECO_IN_THREADS) --out $(TOP_ECO_IN_SIGNOFF)
+	test -f $(TOP_ECO_IN_SIGNOFF)/parasitics/SS.spef -a -f $(TOP_ECO_IN_SIGNOFF)/parasitics/FF.spef
 	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)

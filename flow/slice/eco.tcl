@@ -334,10 +334,13 @@ if {$moved > 0} {
   free_cases
 }
 
-# A level's own step ahead of the repair, where ECO_PRE_REPAIR_TCL names
-# one (the top's repeaters on nets round a block)
-if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
-  source $::env(ECO_PRE_REPAIR_TCL)
+# A level's own steps ahead of the repair, where ECO_PRE_REPAIR_TCL names
+# them (the top's macro clocks, slice derate and repeaters on nets round a
+# block), in that order
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  foreach script $::env(ECO_PRE_REPAIR_TCL) {
+    source $script
+  }
 }
 
 # Slew

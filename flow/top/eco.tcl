@@ -10,12 +10,16 @@ set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
 set ::env(ECO_LATCH_EDGE) active
 set ::env(ECO_LEAF_UP) 1
-# Nets that go round a slice get a repeater first (eco_round_blocks.tcl).
-# The limit is the kit's max_transition on every pin (320 ps).
 # The slice master's supply pins from the slice's final views first
 # (eco_slice_pins.tcl).
 set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl
-set ::env(ECO_PRE_REPAIR_TCL) $::env(XCHG_ROOT)/flow/top/eco_round_blocks.tcl
+# Before the repair: the macro clocks to their aim (eco_macro_clocks.tcl),
+# the slices' arcs read early for hold (eco_slice_derate.tcl), and a
+# repeater on each net that goes round a slice (eco_round_blocks.tcl).
+set ::env(ECO_PRE_REPAIR_TCL) [lmap name {eco_macro_clocks eco_slice_derate eco_round_blocks} {
+  file join $::env(XCHG_ROOT) flow top $name.tcl
+}]
+# The slew limit is the kit's max_transition on every pin (320 ps).
 if {![info exists ::env(ECO_SLEW_LIMIT)]} {
   set ::env(ECO_SLEW_LIMIT) 320
 }
