@@ -25,7 +25,7 @@ GATE_VERILATOR = verilator --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-
 	-Wno-SPECIFYIGN --timescale 1ns/1ps
 
 .PHONY: netlist-slice netlist-top scan-shift-slice scan-shift-top scan-shift-slice-bad \
-	bist-netlist bist-netlist-top bist-netlist-bad bist-sweep bist-sweep-top gate-sim
+	bist-netlist bist-netlist-top bist-netlist-bad bist-sweep bist-sweep-top bist-faults-top gate-sim
 
 .SECONDEXPANSION:
 
@@ -190,3 +190,11 @@ bist-sweep: $(BIST_SLICE_SIM)/obj/Vxchg_tb
 
 bist-sweep-top: $(BIST_TOP_SIM)/obj/Vxchg_tb
 	bash $(GATE_SCRIPTS)/bist_sweep.sh $(BIST_TOP_SIM) "top $(TOP_NETLIST), slice $(NETLIST)" $(GATE_THREADS)
+
+# The fault case of the sign-off run: a stuck cell in one macro of each
+# slice and in one ping-pong macro of the top, each run on its own, each
+# reported with its macro and address through the TAP
+BIST_FAULT_SET ?= u_slice0.u_lane_mem_0_0 u_slice1.u_null_mem u_slice2.u_lane_mem_3_1 u_slice3.u_heap_mem_1 u_pp_mem_1
+bist-faults-top: $(BIST_TOP_SIM)/obj/Vxchg_tb
+	BIST_SWEEP_PATTERNS="$(BIST_FAULT_SET)" bash $(GATE_SCRIPTS)/bist_sweep.sh $(BIST_TOP_SIM) \
+	  "top $(TOP_NETLIST), slice $(NETLIST)" $(GATE_THREADS)

@@ -117,6 +117,18 @@ step slice_signoff_bist "$signoff_threads" signoff run signoff/xchg_slice_bist.t
 finish top_eco
 
 step top_signoff "$signoff_threads" signoff run signoff/xchg_top.toml -j $signoff_threads
+# A second ECO round for the last misses, where the first one's sign-off
+# fails: it reads that sign-off's own extraction of the eco variant
+# (make eco2-top), and the top is signed off again. The run's verdict on the
+# top is then the second sign-off's; the first stays in the table as FAIL.
+if ! skipped top_eco2 && [ "$(tail -1 "$stages" | cut -f1,2)" = "$(printf 'top_signoff\tFAIL')" ]; then
+  step top_eco2 "$top_threads" make eco2-top FLOW_CORES=$top_threads
+  step top_signoff_eco2 "$signoff_threads" signoff run signoff/xchg_top.toml -j $signoff_threads
+  if [ "$(tail -1 "$stages" | cut -f1,2)" = "$(printf 'top_signoff_eco2\tPASS')" ]; then
+    echo "the top passed after the second ECO round: its first sign-off is not counted as failed"
+    failed=$((failed - 1))
+  fi
+fi
 step top_signoff_bist "$signoff_threads" signoff run signoff/xchg_top_bist.toml --only power,ir \
   -j $signoff_threads --out build/signoff/xchg_top_bist
 
@@ -124,6 +136,7 @@ step top_signoff_bist "$signoff_threads" signoff run signoff/xchg_top_bist.toml 
 step scan_shift_slice 1 make scan-shift-slice NETLIST=6_final
 step scan_shift_top 1 make scan-shift-top NETLIST=6_final
 step bist_netlist_top 1 make bist-netlist-top NETLIST=6_final
+step bist_faults_top 5 make bist-faults-top NETLIST=6_final GATE_THREADS=5
 step fourstate 1 make fourstate
 step mutant_proofs 1 make mutant-proofs
 step targets_slice 1 make check-targets-slice

@@ -26,6 +26,21 @@ done
 for bank in 0 1 2 3; do
   patterns+=("u_pp_mem_$bank")
 done
+expected=80
+# BIST_SWEEP_PATTERNS (spaces between) names a subset: one macro in each
+# slice and one of the top's in the sign-off run. Each must be one of the 80.
+if [ -n "${BIST_SWEEP_PATTERNS:-}" ]; then
+  subset=()
+  for pattern in $BIST_SWEEP_PATTERNS; do
+    if ! printf '%s\n' "${patterns[@]}" | grep -qx "$pattern"; then
+      echo "FAIL: $pattern is no macro of the BIST engines"
+      exit 1
+    fi
+    subset+=("$pattern")
+  done
+  patterns=("${subset[@]}")
+  expected=${#patterns[@]}
+fi
 
 run_one() {
   local bench=$1 folder=$2 pattern=$3
@@ -48,4 +63,4 @@ printf '%s\n' "${patterns[@]}" \
 passed=$(grep -c "^PASS" "$sim_dir/sweep/results.txt")
 grep "^FAIL" "$sim_dir/sweep/results.txt"
 echo "bist sweep ($label): $passed of ${#patterns[@]} macros report their own stuck cell"
-[ "$passed" -eq 80 ] && [ "${#patterns[@]}" -eq 80 ]
+[ "$passed" -eq "$expected" ] && [ "${#patterns[@]}" -eq "$expected" ] && [ "$expected" -gt 0 ]
