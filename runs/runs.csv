@@ -63,3 +63,7 @@ top-eco-5,xchg_top,00ae856,ECO,10.5,0,5.2,,,,second round on the eco variant wit
 top-signoff-6,xchg_top,afebfaf,sign-off,-32.8,,3.0,,,,on top-eco-5: setup -32.8 ps on the same 47 endpoints; 29 checks passed, slack failed; 1922 s on 12 threads
 flat-timing-2,both,afebfaf,flat timing,-32.8,,-4.7,,,,final netlists of signoff-run-1: setup -32.8 ps (the top's miss), hold -4.7 ps at FF on 36 S2 drain to merge buffer endpoints; scan shift and BIST on the final netlists pass
 handoff-2,both,2a769d0,handoff,,,,,,,stopped in signoff-run-1 on the notch obstruction 9 nm short of Q; passed when run again after the fix: 106 files; handoff-bad rejects each damaged view
+top-eco-6,xchg_top,ab50a8e,ECO,10.2,,5.0,,0,,make eco-top on signoff-run-1's base with sign-off's extraction; macro clocks padded (pp_mem_1 590.9 to 662.5 ps); 206 nets routed incrementally with no marker; 2462 s on 4 threads
+top-signoff-7,xchg_top,ab50a8e,sign-off (timing),-5.4,,3.1,,,,on top-eco-6: write data paths pass; capture at SS -5.4 ps on 3 endpoints (pattern broadcast through pp_mem_1's bypass compare to the BIST recorder)
+top-eco-7,xchg_top,ab50a8e,ECO,10.5,,5.0,,0,,eco2 round on top-eco-6 with top-signoff-7's extraction; 14 nets; 2063 s on 4 threads
+top-signoff-8,xchg_top,ab50a8e,sign-off (timing),-3.8,,3.0,,,,on top-eco-7: capture at SS -3.8 ps on 1 endpoint (the same broadcast into the egress); ECO rounds read 14 to 16 ps optimistic after the change
