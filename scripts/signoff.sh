@@ -118,13 +118,15 @@ finish top_eco
 
 step top_signoff "$signoff_threads" signoff run signoff/xchg_top.toml -j $signoff_threads
 # A second ECO round for the last misses, where the first one's sign-off
-# fails: it reads that sign-off's own extraction of the eco variant
-# (make eco2-top), and the top is signed off again. The run's verdict on the
-# top is then the second sign-off's; the first stays in the table as FAIL.
-if ! skipped top_eco2 && [ "$(tail -1 "$stages" | cut -f1,2)" = "$(printf 'top_signoff\tFAIL')" ]; then
+# does not end in SIGNOFF PASS (FAIL, or OPEN on a pending row, which exits
+# 0 and so reads as a passed stage): it reads that sign-off's own extraction
+# of the eco variant (make eco2-top), and the top is signed off again. The
+# run's verdict on the top is then the second sign-off's; the first stays in
+# the table.
+if ! skipped top_eco2 && ! skipped top_signoff && ! grep -q "^SIGNOFF PASS" "$out/top_signoff.log"; then
   step top_eco2 "$top_threads" make eco2-top FLOW_CORES=$top_threads
   step top_signoff_eco2 "$signoff_threads" signoff run signoff/xchg_top.toml -j $signoff_threads
-  if [ "$(tail -1 "$stages" | cut -f1,2)" = "$(printf 'top_signoff_eco2\tPASS')" ]; then
+  if grep -q "^SIGNOFF PASS" "$out/top_signoff_eco2.log" && [ "$(grep -c "^top_signoff	FAIL" "$stages")" -gt 0 ]; then
     echo "the top passed after the second ECO round: its first sign-off is not counted as failed"
     failed=$((failed - 1))
   fi
