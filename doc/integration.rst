@@ -170,28 +170,28 @@ those feed points and no other, so the chip's bump map must put a bump of the
 right rail at every one of them. ``make handoff`` lists them in
 ``power/feed_points_VDD.csv`` and ``power/feed_points_VSS.csv``.
 
-Currents and drops come from the sign-off runs slice-signoff-3 (slice) and
-top-signoff-1 (top), each with the workload run and with the BIST run in which
-every macro runs. Power is at the typical corner and 0.70 V. Each rail carries
-the whole current, power over supply. The macros' power is the customer's
-estimate per macro, so every figure here is an estimate.
+Currents and drops come from the sign-off runs of ``signoff-run-2``:
+slice-signoff-9 (slice) and top-signoff-11 (top), each with the workload run,
+and the power and IR runs with the BIST run in which every macro runs. Power is
+at the typical corner and 0.70 V. Each rail carries the whole current, power
+over supply. The macros' power is the customer's estimate per macro, so every
+figure here is an estimate.
 
 ======================  =========  =============  ========  ========
 Run                     Power      Rail current   VDD drop  VSS drop
 ======================  =========  =============  ========  ========
-slice, workload         171.6 mW   245 mA         0.65%     0.58%
-slice, BIST             168.3 mW   240 mA         0.64%     0.58%
-top, workload           735.1 mW   1,050 mA       2.26%     1.84%
-top, BIST               721.6 mW   1,031 mA       1.67%     1.22%
+slice, workload         171.4 mW   245 mA         0.62%     0.58%
+slice, BIST             168.2 mW   240 mA         0.60%     0.57%
+top, workload           735.2 mW   1,050 mA       0.97%     0.62%
+top, BIST               721.6 mW   1,031 mA       0.44%     0.45%
 ======================  =========  =============  ========  ========
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at
 the workload's own power, since static drop is linear in current. The slice's
 drop adds to the top's, so the 2.4% is shared as 0.8% in the slice and 1.6% in
-the top. The slice meets its share. The top misses it on both rails with the
-workload and on VDD with BIST, so the block as handed over drops 2.91% at the
-workload's power, 3.6% at 1.25 times that power, against 3%. The top's grid was
-strengthened after top-signoff-1, and the next routed top is judged again.
+the top. Both levels meet their shares on both rails with both workloads; the
+block as handed over drops at most 1.59% (VDD, workload) at the workload's
+power, 1.99% at 1.25 times that power, against 3%.
 ``make handoff`` writes the table afresh from the sign-off runs into
 ``power/power.rst``, and a run that is missing is shown as missing.
 
@@ -279,26 +279,27 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-The slice is signed off; the top is not yet. Both levels were laid out by
-``make signoff`` from a clean checkout (``signoff-run-1``, with the resumes
-that its record lists), every mode at the slow and fast corners.
+Both levels are signed off. They were laid out and signed off by one ``make
+signoff`` run from a clean clone (``signoff-run-2``, with the files brought
+forward that its record lists), every mode at the slow and fast corners.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-8      top-signoff-6
-verdict                                     SIGNOFF PASS         FAIL, slack only
+last sign-off run                           slice-signoff-9      top-signoff-11
+verdict                                     SIGNOFF PASS         SIGNOFF PASS
 die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               +19.4 ps             −32.8 ps
-worst hold slack, every mode                +6.0 ps              +3.1 ps (top-signoff-5)
+worst setup slack, every mode               +19.4 ps             +5.1 ps
+worst hold slack, every mode                +6.0 ps              +5.2 ps
 static IR drop, workload, VDD               0.62% (0.8%)         0.97% (1.6%)
-BIST on the final netlist, all 80 macros    pass                 see README
-scan shift through every chain              pass                 see README
+static IR drop, BIST run, VDD               0.60%                0.45%
+power, workload                             171.4 mW             735.2 mW
 ==========================================  ===================  =================
 
-The top of top-signoff-6 is the second ECO round top-eco-5. Its setup miss lies
-on the MBIST sequencer's pattern to the write data of ping-pong macro 1, whose
-clock comes 198 ps before the pattern register's; the fix needs the top's
-layout again. The hand-off views must be built
-again from the top that signs off, because the parasitics are taken only from
-a sign-off run on the same database.
+The top of top-signoff-11 is the run's second ECO round top-eco-9. Its
+thinnest setup path is the MBIST pattern's broadcast through ping-pong macro
+1's bypass compare in capture mode (+5.1 ps at SS). The production-test
+results on the final netlists (scan shift, BIST with its fault cases) and the
+hand-off run are listed in the README with their runs. The hand-off views
+are built from these databases, because the parasitics are taken only from a
+sign-off run on the same database.

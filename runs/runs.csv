@@ -67,3 +67,9 @@ top-eco-6,xchg_top,ab50a8e,ECO,10.2,,5.0,,0,,make eco-top on signoff-run-1's bas
 top-signoff-7,xchg_top,ab50a8e,sign-off (timing),-5.4,,3.1,,,,on top-eco-6: write data paths pass; capture at SS -5.4 ps on 3 endpoints (pattern broadcast through pp_mem_1's bypass compare to the BIST recorder)
 top-eco-7,xchg_top,ab50a8e,ECO,10.5,,5.0,,0,,eco2 round on top-eco-6 with top-signoff-7's extraction; 14 nets; 2063 s on 4 threads
 top-signoff-8,xchg_top,ab50a8e,sign-off (timing),-3.8,,3.0,,,,on top-eco-7: capture at SS -3.8 ps on 1 endpoint (the same broadcast into the egress); ECO rounds read 14 to 16 ps optimistic after the change
+slice-signoff-9,xchg_slice,1244f37,sign-off,19.4,,6.0,,0,27083,signoff-run-2: SIGNOFF PASS 29 checks; 171.42 mW; BIST run 168.22 mW
+top-eco-8,xchg_top,efe6c8d,ECO,25.3,,5.0,,0,,signoff-run-2 first round with sign-off's extraction of the base: 5 macro clock pads; slices at early derate 0.90; 607 nets routed incrementally with no marker; 2148 s
+top-signoff-9,xchg_top,efe6c8d,sign-off,-5.4,,5.2,,0,249320,signoff-run-2 first top sign-off: capture SS -5.4 ps on 2 endpoints (slack OPEN on the pending row); record failed on the old setup figure; 28 passed
+top-eco-9,xchg_top,efe6c8d,ECO,25.2,,5.2,,0,,signoff-run-2 second round with top-signoff-9's extraction: 23 nets; 1606 s (1597 s ahead in a copy)
+top-signoff-10,xchg_top,efe6c8d,sign-off,5.1,,5.2,,0,249320,sign-off of top-eco-9 in the copy: slack met; failed only on the stale pending row, levels and record (copy lacked the slice's sign-off)
+top-signoff-11,xchg_top,12c73d9,sign-off,5.1,,5.2,,0,249320,signoff-run-2 second top sign-off: SIGNOFF PASS 30 checks; IR 0.97%/0.62% at 735.24 mW; BIST run 721.58 mW 0.45%
