@@ -50,22 +50,22 @@ What is open is listed below.
 | Slice power on the workload | none given | 171.4 mW (168.2 mW with the BIST run) | `slice-signoff-7` |
 | Slice utilization | 53% | 53% placed, 231.66 x 116.91 um die (27,083 um2 against the 28,181 maximum); 3.5% of the cells are hold buffers after the tree (1,561, was 6,013) | `slice-place-4`, `slice-cts-3` |
 | Slice detailed route | about 1.5 h at a pinned thread count | 39 min 16 s on 8 threads alone, no violation after 7 passes (first pass 15,485 markers, as in `slice-drt-3`); synthesis to GDS in 63 min | `slice-drt-4`, 9a37891 |
-| Flat timing, both levels | met at SS and FF in every mode | not met on the final netlists: setup -32.8 ps at SS (the top's MBIST pattern miss), hold -4.7 ps at FF in every mode on 36 endpoints from S2's drain outputs to the merge buffers, which the top's sign-off through the slice views did not show | `make flat-timing` in `signoff-run-1` (flat-timing-2), afebfaf |
-| Hold buffers by class | about 10% of the cells at each level | slice 1,095 (2.5% of 43,996 cells: 726 shift, 369 functional); top 5,901 (12.1% of 48,760 cells: 3,859 shift, 1,918 functional, 124 interface) | `make hold-buffers-slice`, `make hold-buffers-top` in `signoff-run-1` |
+| Flat timing, both levels | met at SS and FF in every mode | met on the final netlists with each level's sign-off parasitics: setup +5.1 ps (capture at SS, the top's thinnest path), +21.1 ps in func and bist at SS; hold +5.2 ps at FF and +28.8 ps at SS in every mode (in `signoff-run-1`: setup -32.8 ps, hold -4.7 ps at FF on 36 S2 drain to merge paths, now covered by the top ECO's slice derate) | `make flat-timing` in `signoff-run-2` |
+| Hold buffers by class | about 10% of the cells at each level | slice 1,095 (2.5%: 726 shift, 369 functional); top 5,901 named hold buffers of the flow (12.05% of 48,979 cells: 3,859 shift, 1,955 functional, 87 interface), the aim of about 10% not met at the top | `make hold-buffers-slice`, `make hold-buffers-top` in `signoff-run-2` |
 | Top crossings | every group listed with its scheme | 13 of 13 items pass on the netlist of top-signoff-1 | crossings check, 962044f |
 | Outline at RTL freeze | slice at 53%, L with a quarter notch, channels at most 12 um | slice 236.14 x 119.34 um (28,181 um2), Q = 254.14 um, 508.28 um square bounding box, L of 193,761 um2; built with Q = 249.66 um (186,990 um2) | specification, from `slice-final-1` |
 | Top global route | no overflow (DR-9) | 0 after 17 extra iterations, 22 min 50 s (thirty allowed; 1 region was left after fifteen in `top-grt-6`) | `top-grt-7`, 8a83aff |
 | Top timing after global route | setup and hold met at SS and FF | setup -19.0 ps on 230 endpoints in the flow's mode, hold met; top and slice registers 5 ps apart at SS (689.4 and 694.5 ps) after the clock stage | `top-grt-7`, 8a83aff |
 | Static IR drop, top grid | 1.6% share at workload power | 1.15% VDD, 0.78% VSS, early grid run with estimated slice power | `top-ir-early-2`, 709db42 |
-| Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the final netlists of `signoff-run-1` (top `top-eco-5` with the slice's ECO variant in all four slices, 2,018 shift cycles, no sample differs); earlier on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices (2,018 shift cycles, no sample differs); the slice part of the top's chain table was renewed from the new slice's table first (`make renew-top-chains`), because the top was restitched against the earlier slice ; the slice's ten chains shift through on the routed netlist of `slice-eco-3` (5,922 flip-flops, 1,781 shift cycles, no sample differs), while the top's netlist of `top-drt-3` does not build in Verilator (two clock stage nets named like their buffers) | `make scan-shift-top NETLIST=6_final`, 45be6c6; `make scan-shift-slice NETLIST=6_final`, 14d76cc |
-| BIST on all 80 macros | pass in final-netlist simulation | pass through the TAP on the final netlists of `signoff-run-1` (top `top-eco-5`, the slice's ECO variant in all four slices): pass after 9,077 cycles, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros report their stuck cell; earlier on the routed top netlist of `top-drt-2` with the routed slice netlist of `slice-drt-3` in all four slices; the fault case in S2 reports engine 2, macro 7, address 90, and all 80 macros report their own stuck cell; with the routed slice netlist of the ECO variant (`slice-eco-3`) in all four slices beside the top RTL: pass, the fault case in S2 reported as engine 2, macro 7, address 90, and all 80 macros armed | `make bist-netlist-top NETLIST=6_final`, 45be6c6; excerpt in `runs/excerpts/`; `make bist-netlist NETLIST=6_final`, 14d76cc |
-| SLVT share | at most 25% | 5.0% of the routed slice's cells, 4.2% over all levels (placed top) | `make check-targets-slice`, `make check-targets-top` at 3_place |
+| Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops (0.75%), 32,146 flip-flops; every chain shifts through on the final netlists of `signoff-run-2` (top `top-eco-9` with the slice's ECO variant in all four slices, 2,018 shift cycles, no sample differs); the slice's ten chains shift through on its own routed netlist (5,922 flip-flops, 1,781 shift cycles) | `make scan-shift-top`, `make scan-shift-slice` with `NETLIST=6_final` in `signoff-run-2`; excerpt `runs/excerpts/production_test_run2.txt` |
+| BIST on all 80 macros | pass in final-netlist simulation, with a fault case in each slice and at the top | pass through the TAP on the final netlists of `signoff-run-2` after 9,077 cycles; the fault case in S2 (bit 37 of word 90) reported as engine 2, macro 7, address 90; one stuck cell in one macro of each slice and in ping-pong macro 1, each run on its own, reported as engine 0 macro 0, engine 1 macro 16, engine 2 macro 7, engine 3 macro 18 and engine 4 macro 1, each at address 37; with a stuck cell in every macro all 80 report | `make bist-netlist-top`, `make bist-faults-top` with `NETLIST=6_final` in `signoff-run-2`; excerpt `runs/excerpts/production_test_run2.txt` |
+| SLVT share | at most 25% | 7.3% of the routed slice's cells, 0.6% of the routed top's, 5.8% over all levels | `make check-targets-slice`, `make check-targets-top` in `signoff-run-2` |
 | Cells at first synthesis | estimates 21,000 (slice), 17,000 (top) | 41,478 and 41,566 | `slice-synth-1`, `top-synth-1` |
 | Top routing | no violation | base: 0 markers (6 threads, in `signoff-run-2`, 4242 s beside the slice's layout); first ECO round: 607 nets routed incrementally, no marker, 16 min 31 s; second round: 23 nets, no marker | `signoff-run-2`: `top-eco-8`, `top-eco-9` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (among them slack, clocks, electrical, ir, routing, drc, lvs, crossings, equiv, rtl, bench, gatesim, coverage, mutants, goals, levels, record), on the second ECO round; the first sign-off of the run missed setup by 5.4 ps on 2 capture-mode endpoints | `top-signoff-11` and `top-signoff-9` in `signoff-run-2` (1244f37) |
 | Top timing after routing | setup and hold met in every mode at SS and FF | setup +5.1 ps (capture at SS), +29.6 ps (func and bist at SS), +81.1 ps (shift at SS); hold +5.2 ps at FF, +32.3 ps at SS; the ping-pong macros clocked at 635.9 to 662.5 ps against the pattern register's 717 ps (590.7 ps for macro 1 in `signoff-run-1`, -32.8 ps there) | `top-signoff-11` |
 | Top static IR drop | 1.6% share | VDD 0.97%, VSS 0.62% on the workload at 735.2 mW; with the slice's 0.62% the sum is 1.59% against 2.4%; the BIST run passes too | `top-signoff-11`, `xchg_top_bist` in `signoff-run-2` |
-| Targets on the routed top | see the specification | on the layout of `top-drt-2`, all pass: SLVT 0.5% (3.9% all levels), channels at most 12 um, notch empty, 48 chains of 667 to 672; flip-flop insertion 1,051 ps mean at SS, macros 55 ps and slices 381 ps ahead | `make check-targets-top` at 6_final |
+| Targets on the routed top | see the specification | all pass on the final top of `signoff-run-2`: channels at most 12.00 um, notch empty over 50,404 routed nets, 664 ports in place, 48 chains of 667 to 672; slice utilization 54.0% against 53% +/- 3 | `make check-targets-top`, `make check-targets-slice` in `signoff-run-2` |
 
 ## Closed and open
 
