@@ -73,3 +73,6 @@ top-signoff-9,xchg_top,efe6c8d,sign-off,-5.4,,5.2,,0,249320,signoff-run-2 first 
 top-eco-9,xchg_top,efe6c8d,ECO,25.2,,5.2,,0,,signoff-run-2 second round with top-signoff-9's extraction: 23 nets; 1606 s (1597 s ahead in a copy)
 top-signoff-10,xchg_top,efe6c8d,sign-off,5.1,,5.2,,0,249320,sign-off of top-eco-9 in the copy: slack met; failed only on the stale pending row, levels and record (copy lacked the slice's sign-off)
 top-signoff-11,xchg_top,12c73d9,sign-off,5.1,,5.2,,0,249320,signoff-run-2 second top sign-off: SIGNOFF PASS 30 checks; IR 0.97%/0.62% at 735.24 mW; BIST run 721.58 mW 0.45%
+flat-timing-3,both,12c73d9,flat timing,5.1,,5.2,,,,final netlists of signoff-run-2: every mode at SS and FF met; the 36 slice-to-top hold misses of flat-timing-2 gone
+handoff-3,both,12c73d9,handoff,,,,,,,signoff-run-2: PASS, 106 files; notch empty, 297 egress pins on its edges
+signoff-run-2,both,1244f37,make signoff,5.1,,5.2,,0,,clean clone; 25 passed 0 failed; 17977 s; four files brought forward before the stages that read them

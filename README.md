@@ -16,7 +16,8 @@ the south row and the west arm, the ingress from the west edge and S0's links cr
 on M7. The routed slice (`slice-drt-4`, the same layout as the slice of both sign-off
 runs) is in `runs/pictures/xchg_slice_routed.png`.
 
-**Status: both levels are signed off in `signoff-run-2`.** RTL is frozen (below).
+**Version 1.0. Status: both levels are signed off in `signoff-run-2`** (release notes in
+`doc/release_notes.rst`). RTL is frozen (below).
 `make signoff` ran once from a clean clone of commit 1244f37 and was not stopped; four
 files were brought forward from later commits while it ran, each before the stage that
 reads it (runs/index.rst, `signoff-run-2`), and its own `scripts/signoff.sh` stayed at
@@ -81,8 +82,10 @@ slew and crossing entries, hold buffers counted by class, the project's own chec
 handshake ports, the drain buffer's assertion, hold buffer classes, the hand-off views'
 read-back), each with the bad input that it must reject, and `make handoff` with the TAP
 guide, the scan description and the integration notes in `doc/`. The own checks and the
-hand-off of `signoff-run-1` are recorded in runs/index.rst; those of `signoff-run-2` were
-still running when this revision was written.
+hand-off of `signoff-run-2` all pass (runs/index.rst): the run's closing count is 25
+passed, 0 failed, in a wall time of 4 h 59 min 37 s (17,977 s; stage table in
+`runs/excerpts/signoff_run2_stages.txt`), and `make handoff` wrote 106 files with every
+read-back check passing.
 
 Open:
 - `signoff-run-2` did not run at one commit throughout: four files came from later commits
