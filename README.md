@@ -31,7 +31,8 @@ and the top's second sign-off (`top-signoff-11`) gives SIGNOFF PASS with 30 chec
 come 198 ps before the MBIST pattern register in `signoff-run-1`, is now brought to its
 aim on the routed database by the sign-off's own extraction (five pad buffers). The
 figures in this file come from the runs that each row names, at the commits named there.
-What is open is listed below.
+What is open is listed below; `signoff/pending` is empty, since neither level's sign-off
+has an open item.
 
 ## Targets and measured results
 
