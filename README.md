@@ -173,7 +173,7 @@ level (`signoff/xchg_top.toml`, `signoff/xchg_slice.toml`; `xchg_top_bist.toml` 
 | `make check-gate-enables`, `make reset-ports-gate` | no clock gate enable taken from a port, and both handshake ports low from power-up with `rst_n` low on the gate-level netlist; each has a `-bad` twin |
 | `make mutant-proofs` | the committed proofs behind the slice's survivors 0, 14 and 32 |
 | `make handoff` | the views for integration into `build/handoff` (merged GDS, LEFs read back against the notch, Liberty per corner and mode, netlists, SPEF, SDC per mode, power tables, chain lists, manifest); `make handoff-bad` shows each check rejecting a damaged view |
-| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 13 min 54 s at commit 4a269a6 on an idle machine, 20 min 29 s at 7235503 beside the top's sign-off, 17 min 22 s at commit 1477a1b and 16 min 17 s at 369364b, each run at the lowest priority beside a route and a sign-off run (32 min 10 s at 45be6c6 on the earlier machine) |
+| `make ci` | the checks of every landing (test command; `.ci/run` calls it), in three lanes side by side; 19 of 19 in 13 min 22 s at commit 0cd1ffe beside the hand-off stage of `signoff-run-2`, 13 min 54 s at commit 4a269a6 on an idle machine, 20 min 29 s at 7235503 beside the top's sign-off, 17 min 22 s at commit 1477a1b and 16 min 17 s at 369364b, each run at the lowest priority beside a route and a sign-off run (32 min 10 s at 45be6c6 on the earlier machine) |
 | `make signoff` | both levels to GDS with their ECO stages, sign-off of each with both workloads and every own check (hours); the top is laid out from the slice's early views while the slice's detailed route runs, the top's ECO stage runs beside the slice's sign-off, a second top ECO round and sign-off follow where the first top sign-off does not end in SIGNOFF PASS, and each stage's time goes to `build/signoff_run/stages.tsv`; `SIGNOFF_SKIP=a,b` leaves out stages that an earlier run passed in the same build folder and adds the new rows to its table |
 | `make restamp` | on a kept build folder after a fresh checkout: each tracked file takes the time of its last commit, so that make runs again only the stages whose inputs changed |
 
