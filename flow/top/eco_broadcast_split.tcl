@@ -57,8 +57,19 @@ foreach net [$block getNets] {
 }
 
 foreach entry $broadcast_nets {
-  lassign $entry net driver loads
+  lassign $entry net driver
   set net_name [$net getName]
+  # The loads are read again here: a net that feeds a tree end handled
+  # before it now also drives that end's copies, which move with their
+  # group. Taken from the first reading, those copies were left on the
+  # destroyed net, 24 of them undriven (found by sign-off's structure check
+  # in the first release run of 1.0.1).
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
   set placed {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
@@ -136,4 +147,31 @@ foreach entry $broadcast_nets {
   puts [format "Broadcast: %s (%s), %d loads in %d groups" $net_name [[$driver getMaster] getName] \
     [llength $loads] [llength $groups]]
 }
-puts "Broadcast: $broadcast_copies buffer copies on [llength $broadcast_nets] nets into the ping-pong wrappers"
+
+# Every copy's input and every new net must have a driver
+proc broadcast_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+set broadcast_undriven {}
+foreach inst [$block getInsts] {
+  if {[string match eco_broadcast_copy_* [$inst getName]] && ![broadcast_driven [[$inst findITerm A] getNet]]} {
+    lappend broadcast_undriven [$inst getName]/A
+  }
+}
+foreach net [$block getNets] {
+  if {[string match eco_broadcast_net_* [$net getName]] && ![broadcast_driven $net]} {
+    lappend broadcast_undriven [$net getName]
+  }
+}
+if {[llength $broadcast_undriven] > 0} {
+  utl::error FLW 995 "Broadcast: [llength $broadcast_undriven] copies or nets without a driver, first [lrange $broadcast_undriven 0 4]"
+}
+puts "Broadcast: $broadcast_copies buffer copies on [llength $broadcast_nets] nets into the ping-pong wrappers, every copy driven"
