@@ -394,8 +394,10 @@ Both levels are signed off in release 1.0. They were laid out and signed off
 by one ``make signoff`` run from a clean clone (``signoff-run-2``, with the
 files brought forward that its record lists), every mode at the slow and fast
 corners. Release 1.0.1 changes the top's first ECO round and the views'
-settings, and its release run has not been run yet, so the table below is
-that of 1.0.
+settings. Its first release run (``signoff-run-3``) signed off the slice
+again with the same figures and failed the top's first sign-off on 24
+undriven buffers that the ECO's broadcast split had left (fixed since), so
+the table below is that of 1.0 until a release run of 1.0.1 passes.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top

@@ -5,10 +5,14 @@ Hitchhiker-XCHG release notes
 Release 1.0.1
 =============
 
-Status: the changes have landed, and the release run (one ``make signoff``
-from a clean checkout of one commit, not stopped and with no file brought
-forward) has not been run yet. Release 1.0.1 rests on that run once it is
-recorded. Until then the signed-off state is that of 1.0 below.
+Status: not signed off. The first release run (``signoff-run-3``, one
+``make signoff`` from a clean clone of f9f3b08, started with nothing else on
+the machine) signed off the slice with the figures of 1.0 and failed the
+top's first sign-off (``top-signoff-14``) on structure, equivalence,
+gate-level simulation and the RTL comparison: the broadcast split below left
+24 of its 174 copies with an undriven input. The run was stopped there. The
+split is fixed at 65a8108, and release 1.0.1 rests on a new release run once
+it is recorded. Until then the signed-off state is that of 1.0 below.
 
 What changed and why
 --------------------
@@ -24,7 +28,11 @@ What changed and why
   scales the estimate's capacitance to the extraction it measures on the
   same layout (``flow/top/eco_wire_estimate.tcl``), and aims at 35 ps. The
   second round stays in ``make signoff`` as a guard, and the run counts its
-  firing as a miss.
+  firing as a miss. The split as first landed (aacc8e9) read every net's
+  loads before splitting any, so the copies of a net whose feeding net was
+  split after it stayed on the destroyed net, undriven; it now reads the
+  loads at each split and stops (FLW-0995) on any copy or new net without a
+  driver (65a8108).
 - Timing views. The views carry no derate, and a comparison with each
   level's own timing at its ports (``make view-check-slice``,
   ``make view-check-top``) showed them optimistic by up to 25 ps at the
@@ -51,34 +59,42 @@ What changed and why
 Figures before and after
 ------------------------
 
-The 1.0.1 column comes from the build of 2026-12-26 (runs/index.rst), whose
-top was timed by sign-off's timing checks only. The release run will replace
-it.
+The 1.0.1 column comes from the build of 2026-12-26 and from signoff-run-3
+(runs/index.rst). Its top timing figures were read on a layout with 24
+undriven broadcast copies, whose paths sign-off's timing leaves untimed, so
+they do not show the first round's timing. The release run will replace
+them.
 
 ========================================  =====================  ===============================
 Item                                      1.0 (signoff-run-2)    1.0.1 (build of 2026-12-26)
 ========================================  =====================  ===============================
-first top ECO round, capture at SS        -5.4 ps                +28.9 ps (top-signoff-13)
-first top ECO round, func and bist at SS  +29.6 ps               +34.6 ps
-first top ECO round, hold at FF           +5.2 ps                +5.3 ps
+first top ECO round, capture at SS        -5.4 ps                not shown (see above)
+first top ECO round, func and bist at SS  +29.6 ps               not shown
+first top ECO round, hold at FF           +5.2 ps                not shown
 top ECO rounds and top sign-offs          2 and 2                1 and 1 unless the guard fires
 mutants, slice                            26 of 30               27 of 30
 mutants, top                              28 of 30               29 of 30
 hold buffers at the top, counted          5,901 (12.05%)         7,285 (14.88%), every kind
-``make signoff`` wall time                17,977 s               release run
+``make signoff`` wall time                17,977 s               not measured (signoff-run-3 stopped)
 ========================================  =====================  ===============================
 
 The build ran its stages one by one, so it gives no wall time for ``make
 signoff``. On this machine its stages took: slice global route 1,473 s,
 slice to GDS 3,045 s, slice ECO 2,161 s, slice views 378 s, top to detailed
 route 5,880 s (beside the slice), top GDS 629 s, top ECO 2,481 s without its
-extraction step. The second ECO round and the second top sign-off (1,606
-and 2,960 s in signoff-run-2) no longer run when the first round passes.
+extraction step. In signoff-run-3 the stages up to the top's first
+sign-off took 1,528 s (slice global route), 106, 3,109 (slice to GDS), 2,633
+(slice ECO), 384 (slice views), 6,259 (top route, beside the slice), 697
+(top GDS), 1,500 and 557 (slice sign-offs) and 3,118 s (top ECO with its
+extraction), about 3 h 50 min to the top's sign-off. The second ECO round
+and the second top sign-off (1,606 and 2,960 s in signoff-run-2) do not run
+when the first round passes.
 
 What stays open
 ---------------
 
-- The release run itself.
+- The release run itself, and with it the first ECO round's figures on a
+  layout whose broadcast copies are all driven.
 - The top's hold buffers, 14.88% of its cells against the aim of about 10%:
   about 3,130 sit on the merge buffer's shift paths, 1,690 behind
   ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers' mean

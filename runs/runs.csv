@@ -85,3 +85,10 @@ top-signoff-12,xchg_top,aacc8e9,timing,3.5,,5.3,,,,timing only on top-eco-11: 84
 top-eco-12,xchg_top,aacc8e9,ECO,20.3,,5.0,,0,,broadcast buffers copied by place (174 on 78 nets) and the estimate scaled; 2481 s
 top-signoff-13,xchg_top,aacc8e9,timing,28.9,,5.3,,,,timing only on top-eco-12: 84 of 84 slack items; func and bist +34.6 ps
 flat-timing-4,both,aacc8e9,flat timing,21.1,,4.9,,,,top-eco-12 with the final slice: every mode at SS and FF met
+slice-drt-6,xchg_slice,f9f3b08,6_final,,,,0,0,,signoff-run-3: 3109 s on 8 threads beside the top's route
+slice-eco-5,xchg_slice,f9f3b08,ECO,10.3,,5.9,,0,,signoff-run-3: the figures of slice-eco-4; 2633 s
+top-drt-6,xchg_top,f9f3b08,5_2_route,,,,0,0,,signoff-run-3: 6259 s from synthesis on 6 threads beside the slice
+slice-signoff-10,xchg_slice,f9f3b08,sign-off,19.4,,6.0,,0,27083,signoff-run-3: SIGNOFF PASS 28 checks; IR 0.62% at 171.42 mW; BIST run 168.22 mW 0.60%; figures of slice-signoff-9
+top-eco-13,xchg_top,f9f3b08,ECO,20.3,,5.0,,0,,signoff-run-3: the log lines of top-eco-12; 24 of 174 broadcast copies with an undriven input; 3118 s
+top-signoff-14,xchg_top,f9f3b08,sign-off,28.9,,5.3,,,,signoff-run-3: FAIL structure (24 undriven copy inputs) equiv gatesim rtl; slack 84 of 84; stopped 1734 s in with the run
+signoff-run-3,both,f9f3b08,make signoff,,,,,,,clean clone; failed at the top's first sign-off and stopped: not a release run

@@ -7,8 +7,7 @@
 # (BUFx24, 64 loads, 70 fF) took 56 ps and its farthest load, an XOR of the
 # scan bypass, another 134 ps, so the pattern reached ping-pong macro 1's
 # miss register with 3.5 ps to spare after the first ECO round
-# (top-signoff-12), and with 28.9 ps once the copies below were made
-# (top-signoff-13). Each last
+# (top-signoff-12). Each last
 # buffer of such a tree, with more than broadcast_group loads and most of
 # them in the wrappers, is copied once for each further group of loads that
 # lie next to each other along the pin edge. Each copy takes the buffer's

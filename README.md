@@ -9,17 +9,22 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/pictures/xchg_top_routed.png" alt="Routed top level" width="360">
 
-The routed top of `top-eco-12` (build of 2026-12-26): the L outline with the DMA notch in
-the northeast, the four slices, and the top region between the south row and the west arm.
+The routed top of `top-eco-12` (build of 2026-12-26, a layout with 24 undriven broadcast
+copies, see Status): the L outline with the DMA notch in the northeast, the four slices,
+and the top region between the south row and the west arm.
 
 ## Status
 
 Release 1.0 is signed off at both levels by `signoff-run-2` (`make signoff` from a clean
 clone of 1244f37, with four files brought forward while it ran, as the release notes say).
-The changes of release 1.0.1 have landed. Their release run, one `make signoff` from a clean
-checkout of one commit, has not been run yet, so the sign-off figures below are those of
-`signoff-run-2`. The figures of the build of 2026-12-26 come from main at 0d2ee09 to
-aacc8e9, as `runs/index.rst` says for each run. `signoff/pending` is empty.
+Release 1.0.1 is not signed off. Its first release run, `signoff-run-3` from a clean clone
+of f9f3b08, signed off the slice (`slice-signoff-10`, the figures of `slice-signoff-9`) and
+failed the top's first sign-off (`top-signoff-14`: structure, equivalence, gate-level
+simulation and RTL comparison), because the top ECO's broadcast split of aacc8e9 left 24 of
+its copies with an undriven input; the run was stopped there. The split is fixed at
+65a8108, and a new release run is needed. The sign-off figures below are those of
+`signoff-run-2` unless a row names another run; `runs/index.rst` gives each run's commit.
+`signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -30,11 +35,11 @@ aacc8e9, as `runs/index.rst` says for each run. `signoff/pending` is empty.
 | Bench runs, RTL and gate level | all pass | 12 of 12 on the RTL and on both netlists of each level | `slice-signoff-9`, `top-signoff-11` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20 | mutants check at 14dbdb3 |
 | Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6% | coverage check in CI |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-signoff-9` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; again with 28 checks (record not applicable) and the same figures at f9f3b08 | `slice-signoff-9`, `slice-signoff-10` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after a second ECO round | `top-signoff-11` |
-| Top timing after the first ECO round | every mode met at SS and FF | 1.0: capture -5.4 ps; now capture +28.9 ps, func and bist +34.6 ps, hold +5.3 ps | `top-signoff-9`; `top-signoff-13` (timing only) |
+| Top timing after the first ECO round | every mode met at SS and FF | 1.0: capture -5.4 ps; not yet shown for 1.0.1: the +28.9 ps of `top-signoff-13` and `top-signoff-14` were timed on a layout with 24 undriven broadcast copies | `top-signoff-9`; `top-signoff-14` (FAIL) |
 | Setup and hold, every mode at SS and FF | met | slice +19.4 ps and +6.0 ps; top +5.1 ps and +5.2 ps | `slice-signoff-9`, `top-signoff-11` |
-| Flat timing across both levels | met | setup +5.1 ps, hold +5.2 ps; on `top-eco-12` setup +21.1 ps, hold +4.9 ps | `make flat-timing` in `signoff-run-2`, `flat-timing-4` |
+| Flat timing across both levels | met | setup +5.1 ps, hold +5.2 ps | `make flat-timing` in `signoff-run-2` |
 | Timing views against each level's own timing | no port more than 2 ps optimistic with the stated settings | worst port: slice -0.11 ps (SS) and -2.60 ps (FF), top -0.57 ps (SS) and -0.21 ps (FF) | `make view-check-slice` on `slice-eco-4`, `make view-check-top` on `top-eco-11` |
 | Static IR drop | slice 0.8%, top 1.6% | slice 0.62%, top 0.97% VDD and 0.62% VSS; with the BIST run 0.60% and 0.45% | `slice-signoff-9`, `top-signoff-11` |
 | Power on the workload | none given | slice 171.4 mW, top 735.2 mW | `slice-signoff-9`, `top-signoff-11` |
@@ -73,12 +78,13 @@ checks in four lanes. These are the script's defaults (`THREADS`, `TOP_THREADS`,
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review, the RTL of both levels
-(frozen, with the recorded interface fixes), the bench with its test-mode section, both
-levels signed off in `signoff-run-2` with every own check and the hand-off passing, and the
-top's first ECO round meeting every mode in sign-off's timing on this build.
+(frozen, with the recorded interface fixes), the bench with its test-mode section, and both
+levels signed off in `signoff-run-2` with every own check and the hand-off passing.
 
 Open:
-- the release run of 1.0.1, one `make signoff` at one commit, not stopped;
+- the release run of 1.0.1, one `make signoff` at one commit, not stopped: `signoff-run-3`
+  failed at the top's first sign-off on the broadcast split's undriven copies (fixed at
+  65a8108), so the top's first ECO round is not yet shown to meet every mode;
 - the aims of about 650 ps of top insertion (664.8 ps) and about 10% hold buffers at the top
   (14.88%, most of the excess on the merge buffer's shift paths and behind `s_axis_tdata`);
 - slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 14
