@@ -396,8 +396,11 @@ files brought forward that its record lists), every mode at the slow and fast
 corners. Release 1.0.1 changes the top's first ECO round and the views'
 settings. Its first release run (``signoff-run-3``) signed off the slice
 again with the same figures and failed the top's first sign-off on 24
-undriven buffers that the ECO's broadcast split had left (fixed since), so
-the table below is that of 1.0 until a release run of 1.0.1 passes.
+undriven buffers that the ECO's broadcast split had left. With the split
+fixed, a run resumed from the top's ECO signed off the top in its first
+sign-off (``top-signoff-15``: setup +15.3 ps, hold +5.3 ps, IR 0.97%,
+735.3 mW). The table below is that of 1.0 until a release run of 1.0.1
+passes.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top

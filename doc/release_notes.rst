@@ -11,8 +11,11 @@ the machine) signed off the slice with the figures of 1.0 and failed the
 top's first sign-off (``top-signoff-14``) on structure, equivalence,
 gate-level simulation and the RTL comparison: the broadcast split below left
 24 of its 174 copies with an undriven input. The run was stopped there. The
-split is fixed at 65a8108, and release 1.0.1 rests on a new release run once
-it is recorded. Until then the signed-off state is that of 1.0 below.
+split is fixed at 65a8108. With the fix, the run resumed in its folder from
+the top's ECO (``signoff-run-4``, a check of the fix, not a release run)
+gives SIGNOFF PASS in the top's first sign-off (``top-signoff-15``), with
+capture at SS +15.3 ps. Release 1.0.1 rests on a new release run once it is
+recorded. Until then the signed-off state is that of 1.0 below.
 
 What changed and why
 --------------------
@@ -59,18 +62,19 @@ What changed and why
 Figures before and after
 ------------------------
 
-The 1.0.1 column comes from the build of 2026-12-26 and from signoff-run-3
-(runs/index.rst). Its top timing figures were read on a layout with 24
-undriven broadcast copies, whose paths sign-off's timing leaves untimed, so
-they do not show the first round's timing. The release run will replace
-them.
+The 1.0.1 column comes from the build of 2026-12-26 and from
+signoff-run-3 and signoff-run-4 (runs/index.rst); the top's timing from
+top-signoff-15, the first sign-off with the split fixed. The +28.9 ps that
+top-signoff-13 and top-signoff-14 read in capture came from a layout with 24
+undriven broadcast copies, whose paths sign-off's timing leaves untimed. The
+release run will replace the column.
 
 ========================================  =====================  ===============================
 Item                                      1.0 (signoff-run-2)    1.0.1 (build of 2026-12-26)
 ========================================  =====================  ===============================
-first top ECO round, capture at SS        -5.4 ps                not shown (see above)
-first top ECO round, func and bist at SS  +29.6 ps               not shown
-first top ECO round, hold at FF           +5.2 ps                not shown
+first top ECO round, capture at SS        -5.4 ps                +15.3 ps (top-signoff-15)
+first top ECO round, func and bist at SS  +29.6 ps               +34.0 ps
+first top ECO round, hold at FF           +5.2 ps                +5.3 ps
 top ECO rounds and top sign-offs          2 and 2                1 and 1 unless the guard fires
 mutants, slice                            26 of 30               27 of 30
 mutants, top                              28 of 30               29 of 30
@@ -93,8 +97,8 @@ when the first round passes.
 What stays open
 ---------------
 
-- The release run itself, and with it the first ECO round's figures on a
-  layout whose broadcast copies are all driven.
+- The release run itself: signoff-run-4 showed the fix in a resumed run
+  only.
 - The top's hold buffers, 14.88% of its cells against the aim of about 10%:
   about 3,130 sit on the merge buffer's shift paths, 1,690 behind
   ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers' mean

@@ -92,3 +92,5 @@ slice-signoff-10,xchg_slice,f9f3b08,sign-off,19.4,,6.0,,0,27083,signoff-run-3: S
 top-eco-13,xchg_top,f9f3b08,ECO,20.3,,5.0,,0,,signoff-run-3: the log lines of top-eco-12; 24 of 174 broadcast copies with an undriven input; 3118 s
 top-signoff-14,xchg_top,f9f3b08,sign-off,28.9,,5.3,,,,signoff-run-3: FAIL structure (24 undriven copy inputs) equiv gatesim rtl; slack 84 of 84; stopped 1734 s in with the run
 signoff-run-3,both,f9f3b08,make signoff,,,,,,,clean clone; failed at the top's first sign-off and stopped: not a release run
+top-eco-14,xchg_top,65a8108,ECO,20.3,,5.0,,0,,signoff-run-4: first round with the split fixed: 177 copies on 78 nets all driven; 3002 s; 0 markers
+top-signoff-15,xchg_top,65a8108,sign-off,15.3,,5.3,,0,249320,signoff-run-4 first top sign-off: SIGNOFF PASS 29 checks; capture +15.3 func/bist +34.0; IR 0.97% at 735.25 mW

@@ -22,7 +22,10 @@ of f9f3b08, signed off the slice (`slice-signoff-10`, the figures of `slice-sign
 failed the top's first sign-off (`top-signoff-14`: structure, equivalence, gate-level
 simulation and RTL comparison), because the top ECO's broadcast split of aacc8e9 left 24 of
 its copies with an undriven input; the run was stopped there. The split is fixed at
-65a8108, and a new release run is needed. The sign-off figures below are those of
+65a8108. Resumed in the same folder at 65a8108 from the top's ECO (`signoff-run-4`, a check
+of the fix and not a release run), the top's first sign-off gives SIGNOFF PASS with no
+second ECO round (`top-signoff-15`). A new release run, from a clean checkout of one
+commit, is still needed. The sign-off figures below are those of
 `signoff-run-2` unless a row names another run; `runs/index.rst` gives each run's commit.
 `signoff/pending` is empty.
 
@@ -36,13 +39,13 @@ its copies with an undriven input; the run was stopped there. The split is fixed
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20 | mutants check at 14dbdb3 |
 | Coverage of lines and branches | 90% each | top 98.5% and 96.4%, slice 97.7% and 94.6% | coverage check in CI |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; again with 28 checks (record not applicable) and the same figures at f9f3b08 | `slice-signoff-9`, `slice-signoff-10` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after a second ECO round | `top-signoff-11` |
-| Top timing after the first ECO round | every mode met at SS and FF | 1.0: capture -5.4 ps; not yet shown for 1.0.1: the +28.9 ps of `top-signoff-13` and `top-signoff-14` were timed on a layout with 24 undriven broadcast copies | `top-signoff-9`; `top-signoff-14` (FAIL) |
-| Setup and hold, every mode at SS and FF | met | slice +19.4 ps and +6.0 ps; top +5.1 ps and +5.2 ps | `slice-signoff-9`, `top-signoff-11` |
+| Top sign-off | SIGNOFF PASS | 1.0: SIGNOFF PASS, 30 checks, after a second ECO round; 1.0.1 fix: SIGNOFF PASS, 29 checks, in the first sign-off | `top-signoff-11`; `top-signoff-15` |
+| Top timing after the first ECO round | every mode met at SS and FF | 1.0: capture -5.4 ps; 1.0.1 fix: capture +15.3 ps, func and bist +34.0 ps, hold +5.3 ps (the +28.9 ps of `top-signoff-13` and `-14` was read with 24 copies undriven) | `top-signoff-9`; `top-signoff-15` |
+| Setup and hold, every mode at SS and FF | met | slice +19.4 ps and +6.0 ps; top +5.1 ps and +5.2 ps (1.0), +15.3 ps and +5.3 ps (1.0.1 fix) | `slice-signoff-9`, `top-signoff-11`, `top-signoff-15` |
 | Flat timing across both levels | met | setup +5.1 ps, hold +5.2 ps | `make flat-timing` in `signoff-run-2` |
 | Timing views against each level's own timing | no port more than 2 ps optimistic with the stated settings | worst port: slice -0.11 ps (SS) and -2.60 ps (FF), top -0.57 ps (SS) and -0.21 ps (FF) | `make view-check-slice` on `slice-eco-4`, `make view-check-top` on `top-eco-11` |
-| Static IR drop | slice 0.8%, top 1.6% | slice 0.62%, top 0.97% VDD and 0.62% VSS; with the BIST run 0.60% and 0.45% | `slice-signoff-9`, `top-signoff-11` |
-| Power on the workload | none given | slice 171.4 mW, top 735.2 mW | `slice-signoff-9`, `top-signoff-11` |
+| Static IR drop | slice 0.8%, top 1.6% | slice 0.62%, top 0.97% VDD and 0.62% VSS; with the BIST run 0.60% and 0.45%; top 0.97% in `top-signoff-15` | `slice-signoff-9`, `top-signoff-11`, `top-signoff-15` |
+| Power on the workload | none given | slice 171.4 mW, top 735.2 mW (735.3 mW in `top-signoff-15`) | `slice-signoff-9`, `top-signoff-11` |
 | Slice utilization | 53% | 54.0% | `make check-targets-slice` in `signoff-run-2` |
 | SLVT share | at most 25% | 7.3% in the slice, 0.6% at the top | `make check-targets-*` in `signoff-run-2` |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops, every chain shifts through | `make scan-shift-top` in `signoff-run-2` |
@@ -84,7 +87,7 @@ levels signed off in `signoff-run-2` with every own check and the hand-off passi
 Open:
 - the release run of 1.0.1, one `make signoff` at one commit, not stopped: `signoff-run-3`
   failed at the top's first sign-off on the broadcast split's undriven copies (fixed at
-  65a8108), so the top's first ECO round is not yet shown to meet every mode;
+  65a8108; `top-signoff-15` passes with it in a resumed run, not a release run);
 - the aims of about 650 ps of top insertion (664.8 ps) and about 10% hold buffers at the top
   (14.88%, most of the excess on the merge buffer's shift paths and behind `s_axis_tdata`);
 - slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 14
