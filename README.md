@@ -9,9 +9,9 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/pictures/xchg_top_routed.png" alt="Routed top level" width="360">
 
-The routed top of `top-eco-12` (build of 2026-12-26, a layout with 24 undriven broadcast
-copies, see Status): the L outline with the DMA notch in the northeast, the four slices,
-and the top region between the south row and the west arm.
+The routed top of `top-eco-14` (`signoff-run-4`, `make picture-top-routed`): the L outline
+with the DMA notch in the northeast, the four slices, and the top region between the south
+row and the west arm.
 
 ## Status
 
