@@ -99,7 +99,7 @@ What stays open
 
 - The release run itself: signoff-run-4 showed the fix in a resumed run
   only.
-- The top's hold buffers, 14.88% of its cells against the aim of about 10%:
+- The top's hold buffers, 14.83% of its cells in signoff-run-4 (14.88% on top-eco-11) against the aim of about 10%:
   about 3,130 sit on the merge buffer's shift paths, 1,690 behind
   ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers' mean
   clock arrival) and 1,240 on the slice links.

@@ -94,3 +94,6 @@ top-signoff-14,xchg_top,f9f3b08,sign-off,28.9,,5.3,,,,signoff-run-3: FAIL struct
 signoff-run-3,both,f9f3b08,make signoff,,,,,,,clean clone; failed at the top's first sign-off and stopped: not a release run
 top-eco-14,xchg_top,65a8108,ECO,20.3,,5.0,,0,,signoff-run-4: first round with the split fixed: 177 copies on 78 nets all driven; 3002 s; 0 markers
 top-signoff-15,xchg_top,65a8108,sign-off,15.3,,5.3,,0,249320,signoff-run-4 first top sign-off: SIGNOFF PASS 29 checks; capture +15.3 func/bist +34.0; IR 0.97% at 735.25 mW
+flat-timing-5,both,65a8108,flat timing,15.3,,4.8,,,,signoff-run-4: top-eco-14 with slice-eco-5; every mode at SS and FF met
+handoff-4,both,65a8108,handoff,,,,,,,signoff-run-4: PASS, 108 files with the instance settings
+signoff-run-4,both,65a8108,make signoff,15.3,,5.3,,0,,signoff-run-3 resumed from the top's ECO: 26 passed 0 failed; resumed part 8412 s; not a release run

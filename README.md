@@ -42,16 +42,16 @@ commit, is still needed. The sign-off figures below are those of
 | Top sign-off | SIGNOFF PASS | 1.0: SIGNOFF PASS, 30 checks, after a second ECO round; 1.0.1 fix: SIGNOFF PASS, 29 checks, in the first sign-off | `top-signoff-11`; `top-signoff-15` |
 | Top timing after the first ECO round | every mode met at SS and FF | 1.0: capture -5.4 ps; 1.0.1 fix: capture +15.3 ps, func and bist +34.0 ps, hold +5.3 ps (the +28.9 ps of `top-signoff-13` and `-14` was read with 24 copies undriven) | `top-signoff-9`; `top-signoff-15` |
 | Setup and hold, every mode at SS and FF | met | slice +19.4 ps and +6.0 ps; top +5.1 ps and +5.2 ps (1.0), +15.3 ps and +5.3 ps (1.0.1 fix) | `slice-signoff-9`, `top-signoff-11`, `top-signoff-15` |
-| Flat timing across both levels | met | setup +5.1 ps, hold +5.2 ps | `make flat-timing` in `signoff-run-2` |
-| Timing views against each level's own timing | no port more than 2 ps optimistic with the stated settings | worst port: slice -0.11 ps (SS) and -2.60 ps (FF), top -0.57 ps (SS) and -0.21 ps (FF) | `make view-check-slice` on `slice-eco-4`, `make view-check-top` on `top-eco-11` |
+| Flat timing across both levels | met | setup +5.1 ps, hold +5.2 ps (1.0); +15.3 ps, +4.8 ps (1.0.1 fix) | `make flat-timing` in `signoff-run-2`, `flat-timing-5` |
+| Timing views against each level's own timing | no port more than 2 ps optimistic with the stated settings | worst port: slice -0.11 ps (SS) and -2.60 ps (FF), top -0.58 ps (SS) and -0.20 ps (FF) | `make view-check-*` in `signoff-run-4` |
 | Static IR drop | slice 0.8%, top 1.6% | slice 0.62%, top 0.97% VDD and 0.62% VSS; with the BIST run 0.60% and 0.45%; top 0.97% in `top-signoff-15` | `slice-signoff-9`, `top-signoff-11`, `top-signoff-15` |
 | Power on the workload | none given | slice 171.4 mW, top 735.2 mW (735.3 mW in `top-signoff-15`) | `slice-signoff-9`, `top-signoff-11` |
 | Slice utilization | 53% | 54.0% | `make check-targets-slice` in `signoff-run-2` |
 | SLVT share | at most 25% | 7.3% in the slice, 0.6% at the top | `make check-targets-*` in `signoff-run-2` |
 | Scan chains | at most 48, within 5% | 48 chains of 667 to 672 flip-flops, every chain shifts through | `make scan-shift-top` in `signoff-run-2` |
 | BIST on all 80 macros | passes on the final netlists, with a fault case in each slice and at the top | passes in 9,077 cycles, and each fault case reports its engine, macro and address | `make bist-*-top` in `signoff-run-2` |
-| Hold buffers | about 10% of each level's cells | slice 3.10%, top 14.88% (every hold buffer, the ECO's included); aim not met at the top | `make hold-buffers-*` on `slice-eco-4`, `top-eco-11` |
-| Hand-off views | every view read back | 106 files, every check passes | `make handoff` in `signoff-run-2` |
+| Hold buffers | about 10% of each level's cells | slice 3.10%, top 14.83% (every hold buffer, the ECO's included); aim not met at the top | `make hold-buffers-*` in `signoff-run-4` |
+| Hand-off views | every view read back | 106 files (1.0); 108 with the instance settings (1.0.1 fix), every check passes | `handoff-3`, `handoff-4` |
 
 ## Build
 
