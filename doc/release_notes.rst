@@ -78,7 +78,7 @@ first top ECO round, hold at FF           +5.2 ps                +5.3 ps
 top ECO rounds and top sign-offs          2 and 2                1 and 1 unless the guard fires
 mutants, slice                            26 of 30               27 of 30
 mutants, top                              28 of 30               29 of 30
-hold buffers at the top, counted          5,901 (12.05%)         7,285 (14.88%), every kind
+hold buffers at the top, counted          5,901 (12.05%)         7,286 (14.83%), every kind
 ``make signoff`` wall time                17,977 s               not measured (signoff-run-3 stopped)
 ========================================  =====================  ===============================
 
@@ -99,7 +99,8 @@ What stays open
 
 - The release run itself: signoff-run-4 showed the fix in a resumed run
   only.
-- The top's hold buffers, 14.83% of its cells in signoff-run-4 (14.88% on top-eco-11) against the aim of about 10%:
+- The top's hold buffers, 14.83% of its cells in signoff-run-4 (14.88% on
+  top-eco-11) against the aim of about 10%:
   about 3,130 sit on the merge buffer's shift paths, 1,690 behind
   ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers' mean
   clock arrival) and 1,240 on the slice links.

@@ -89,7 +89,7 @@ Open:
   failed at the top's first sign-off on the broadcast split's undriven copies (fixed at
   65a8108; `top-signoff-15` passes with it in a resumed run, not a release run);
 - the aims of about 650 ps of top insertion (664.8 ps) and about 10% hold buffers at the top
-  (14.88%, most of the excess on the merge buffer's shift paths and behind `s_axis_tdata`);
+  (14.83%, most of the excess on the merge buffer's shift paths and behind `s_axis_tdata`);
 - slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 14
   and 107, which have proofs or written reasons and which the sign-off check still counts.
 
