@@ -24,8 +24,10 @@ simulation and RTL comparison), because the top ECO's broadcast split of aacc8e9
 its copies with an undriven input; the run was stopped there. The split is fixed at
 65a8108. Resumed in the same folder at 65a8108 from the top's ECO (`signoff-run-4`, a check
 of the fix and not a release run), the top's first sign-off gives SIGNOFF PASS with no
-second ECO round (`top-signoff-15`). A new release run, from a clean checkout of one
-commit, is still needed. The sign-off figures below are those of
+second ECO round (`top-signoff-15`), and every own check and the hand-off pass after it
+(26 passed, 0 failed). A new release run, from a clean checkout of one commit, is still
+needed; the figures of `signoff-run-4` are from 65a8108, those of `signoff-run-3` from
+f9f3b08. The sign-off figures below are those of
 `signoff-run-2` unless a row names another run; `runs/index.rst` gives each run's commit.
 `signoff/pending` is empty.
 
