@@ -31,16 +31,35 @@ verdict() {
   [ $status -eq 0 ] || return $status
 }
 
-# Three lanes side by side on 14 threads: the slice's flow through placement
-# and the early sign-off of both levels (6), the sign-off's function checks
-# (6), and the long simulations (2). The layout checks read the legalized
-# placement, since the macro keep-outs mean nothing before legalization.
+# Three lanes start side by side on 14 threads: the slice's flow through
+# placement (6), the sign-off's function checks (6), and the long simulations
+# (2). Once the slice is placed, its lane splits in three, which run beside
+# each other: the slice's early sign-off (6), the top's early sign-off from
+# the placed slice's views (6), and the checks that read the legalized
+# placement (1), since the macro keep-outs mean nothing before legalization.
+# By then the function lane has nearly ended. Each lane writes its own count.
 placed=build/slice/results/asap7/xchg_slice/base/3_place.odb
 
 layout_lane() {
   step slice_place make place-slice FLOW_CORES=6
+  lane slice_early_lane &
+  local slice_early_pid=$!
+  lane top_early_lane &
+  local top_early_pid=$!
+  lane placed_lane &
+  local placed_pid=$!
+  wait $slice_early_pid $top_early_pid $placed_pid
+}
+
+slice_early_lane() {
   step slice_early verdict signoff run signoff/xchg_slice.toml --early $placed -j 6
+}
+
+top_early_lane() {
   step top_early bash -c "make views-slice FLOW_CORES=6 VIEW_STAGE=3_place && mkdir -p build/slice/views_early && cp build/slice/views/* build/slice/views_early/ && make synth-top FLOW_CORES=6 && signoff run signoff/xchg_top.toml --early build/top/results/asap7/xchg_top/base/1_2_yosys.v -j 6"
+}
+
+placed_lane() {
   step floorplan make check-floorplan-slice CHECK_DB=$placed
   step floorplan_bad_input make check-floorplan-bad CHECK_DB=$placed
   step targets make check-targets-slice TARGETS_DB=$placed TARGETS_LIST="slvt utilization scan"
@@ -85,7 +104,7 @@ wait $layout_pid $simulation_pid $function_pid
 passed=0
 failed=0
 
-for name in function_lane simulation_lane layout_lane; do
+for name in function_lane simulation_lane layout_lane slice_early_lane top_early_lane placed_lane; do
   cat "$out/lane_$name.txt"
   if [ -f "$out/lane_$name.count" ]; then
     read lane_passed lane_failed < "$out/lane_$name.count"

@@ -65,7 +65,7 @@ from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing in three lanes, the test command that `.ci/run` calls (19 of 19 in 23 min 44 s at 9dd5c72 on this machine; 18 min 55 s at 9b6eb0d) |
+| `make ci` | the checks of every landing, the test command that `.ci/run` calls: three lanes, and the slice's lane splits in three once the slice is placed (19 of 19 in 21 min 6 s at nice 19 beside `signoff-run-5`'s top ECO and slice sign-off; 23 min 44 s unloaded at 9dd5c72 with the layout checks in one lane) |
 | `make sim` | the bench's 12 runs on the RTL in Verilator |
 | `make signoff` | both levels to GDS with their ECO stages, the sign-off of each, the own checks and the hand-off views (hours); stage table in `build/signoff_run/stages.tsv` |
 | `make final-slice`, `make eco-slice`, `make views-slice-final` | the slice to GDS, its ECO stage, and its views on the sign-off's extraction |
