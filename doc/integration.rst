@@ -390,35 +390,31 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-Both levels are signed off in release 1.0. They were laid out and signed off
-by one ``make signoff`` run from a clean clone (``signoff-run-2``, with the
-files brought forward that its record lists), every mode at the slow and fast
-corners. Release 1.0.1 changes the top's first ECO round and the views'
-settings. Its first release run (``signoff-run-3``) signed off the slice
-again with the same figures and failed the top's first sign-off on 24
-undriven buffers that the ECO's broadcast split had left. With the split
-fixed, a run resumed from the top's ECO signed off the top in its first
-sign-off (``top-signoff-15``: setup +15.3 ps, hold +5.3 ps, IR 0.97%,
-735.3 mW). The table below is that of 1.0 until a release run of 1.0.1
-passes.
+Both levels are signed off in release 1.0.1. They were laid out and signed
+off by one ``make signoff`` run from a clean clone of 0378b97
+(``signoff-run-5``), not stopped and with no file brought forward, every mode
+at the slow and fast corners. The top passed its first sign-off after one
+ECO round. Release 1.0 rests on ``signoff-run-2`` (slice-signoff-9 and
+top-signoff-11: top setup +5.1 ps and hold +5.2 ps after a second ECO round,
+735.2 mW).
 
 ==========================================  ===================  =================
 Item                                        Slice                Top
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-9      top-signoff-11
+last sign-off run                           slice-signoff-11     top-signoff-16
 verdict                                     SIGNOFF PASS         SIGNOFF PASS
 die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               +19.4 ps             +5.1 ps
-worst hold slack, every mode                +6.0 ps              +5.2 ps
+worst setup slack, every mode               +19.4 ps             +15.3 ps
+worst hold slack, every mode                +6.0 ps              +5.3 ps
 static IR drop, workload, VDD               0.62% (0.8%)         0.97% (1.6%)
 static IR drop, BIST run, VDD               0.60%                0.45%
-power, workload                             171.4 mW             735.2 mW
+power, workload                             171.4 mW             735.3 mW
 ==========================================  ===================  =================
 
-The top of top-signoff-11 is the run's second ECO round top-eco-9. Its
+The top of top-signoff-16 is the run's first ECO round top-eco-15. Its
 thinnest setup path is the MBIST pattern's broadcast through ping-pong macro
-1's bypass compare in capture mode (+5.1 ps at SS). The production-test
+2's bypass XOR in capture mode (+15.3 ps at SS). The production-test
 results on the final netlists (scan shift, BIST with its fault cases) and the
-hand-off run are listed in the README with their runs. The hand-off views
-are built from these databases, because the parasitics are taken only from a
-sign-off run on the same database.
+hand-off run (``handoff-5``) are listed in the README with their runs. The
+hand-off views are built from these databases, because the parasitics are
+taken only from a sign-off run on the same database.

@@ -5,17 +5,21 @@ Hitchhiker-XCHG release notes
 Release 1.0.1
 =============
 
-Status: not signed off. The first release run (``signoff-run-3``, one
-``make signoff`` from a clean clone of f9f3b08, started with nothing else on
-the machine) signed off the slice with the figures of 1.0 and failed the
-top's first sign-off (``top-signoff-14``) on structure, equivalence,
-gate-level simulation and the RTL comparison: the broadcast split below left
-24 of its 174 copies with an undriven input. The run was stopped there. The
-split is fixed at 65a8108. With the fix, the run resumed in its folder from
-the top's ECO (``signoff-run-4``, a check of the fix, not a release run)
-gives SIGNOFF PASS in the top's first sign-off (``top-signoff-15``), with
-capture at SS +15.3 ps. Release 1.0.1 rests on a new release run once it is
-recorded. Until then the signed-off state is that of 1.0 below.
+Status: signed off at both levels by ``signoff-run-5``, one ``make signoff``
+from a clean clone of 0378b97 with the script's default thread counts, not
+stopped and with no file brought forward. The slice's sign-off
+(``slice-signoff-11``) and the top's first sign-off (``top-signoff-16``) give
+SIGNOFF PASS, the second ECO round did not run, and every own check and the
+hand-off pass (26 passed, 0 failed) in 19,607 s. The commits after
+0378b97 change only the CI script and the documents.
+
+The first release run (``signoff-run-3``, from a clean clone of f9f3b08)
+signed off the slice with the figures of 1.0 and failed the top's first
+sign-off (``top-signoff-14``) on structure, equivalence, gate-level
+simulation and the RTL comparison: the broadcast split below left 24 of its
+174 copies with an undriven input. The run was stopped there. The split is
+fixed at 65a8108, and ``signoff-run-4`` showed the fix in a run resumed from
+the top's ECO before the release run.
 
 What changed and why
 --------------------
@@ -56,56 +60,55 @@ What changed and why
 - ``make signoff`` runs the own checks and the hand-off in four lanes side by
   side, records each level's figures (``--record``), and takes the thread
   counts of the release run as its defaults.
+- CI: once the slice is placed, its lane splits in three (the slice's early
+  sign-off, the top's early sign-off from the placed slice's views, and the
+  placement checks side by side), which takes the longest lane from 1,420 s
+  to about 1,115 s of the 1,262 s that it took beside signoff-run-5.
 - The README is short and keeps the targets table; the history and the known
   weaknesses are here and in runs/.
 
 Figures before and after
 ------------------------
 
-The 1.0.1 column comes from the build of 2026-12-26 and from
-signoff-run-3 and signoff-run-4 (runs/index.rst); the top's timing from
-top-signoff-15, the first sign-off with the split fixed. The +28.9 ps that
-top-signoff-13 and top-signoff-14 read in capture came from a layout with 24
-undriven broadcast copies, whose paths sign-off's timing leaves untimed. The
-release run will replace the column.
+The 1.0.1 column comes from the release run ``signoff-run-5`` at 0378b97
+(runs/index.rst). Its figures equal those of signoff-run-4, which read the
+same scripts on a layout built in another folder.
 
 ========================================  =====================  ===============================
-Item                                      1.0 (signoff-run-2)    1.0.1 (build of 2026-12-26)
+Item                                      1.0 (signoff-run-2)    1.0.1 (signoff-run-5)
 ========================================  =====================  ===============================
-first top ECO round, capture at SS        -5.4 ps                +15.3 ps (top-signoff-15)
+first top ECO round, capture at SS        -5.4 ps                +15.3 ps (top-signoff-16)
 first top ECO round, func and bist at SS  +29.6 ps               +34.0 ps
 first top ECO round, hold at FF           +5.2 ps                +5.3 ps
-top ECO rounds and top sign-offs          2 and 2                1 and 1 unless the guard fires
+top's signed-off setup and hold           +5.1 ps, +5.2 ps       +15.3 ps, +5.3 ps
+top ECO rounds and top sign-offs          2 and 2                1 and 1 (the guard did not fire)
 mutants, slice                            26 of 30               27 of 30
 mutants, top                              28 of 30               29 of 30
 hold buffers at the top, counted          5,901 (12.05%)         7,286 (14.83%), every kind
-``make signoff`` wall time                17,977 s               not measured (signoff-run-3 stopped)
+``make signoff`` wall time                17,977 s               19,607 s
 ========================================  =====================  ===============================
 
-The build ran its stages one by one, so it gives no wall time for ``make
-signoff``. On this machine its stages took: slice global route 1,473 s,
-slice to GDS 3,045 s, slice ECO 2,161 s, slice views 378 s, top to detailed
-route 5,880 s (beside the slice), top GDS 629 s, top ECO 2,481 s without its
-extraction step. In signoff-run-3 the stages up to the top's first
-sign-off took 1,528 s (slice global route), 106, 3,109 (slice to GDS), 2,633
-(slice ECO), 384 (slice views), 6,259 (top route, beside the slice), 697
-(top GDS), 1,500 and 557 (slice sign-offs) and 3,118 s (top ECO with its
-extraction), about 3 h 50 min to the top's sign-off. The second ECO round
-and the second top sign-off (1,606 and 2,960 s in signoff-run-2) do not run
-when the first round passes.
+signoff-run-2 spent 1,606 s on its second ECO round and 2,960 s on its
+second top sign-off, which 1.0.1 does not run. signoff-run-5 ran every stage
+7% to 30% slower than signoff-run-3 on the same machine (cause not looked
+into), so its wall time does not show the saving alone: its stages took
+1,743 s (slice global route), 119, 3,589 (slice to GDS), 2,811 (slice ECO),
+428 (slice views), 6,844 (top route, beside the slice), 799 (top GDS), 1,943
+and 695 (slice sign-offs, beside the top's ECO), 3,774 (top ECO) and 3,771 s
+(top sign-off), and the own checks and the hand-off 2,557 s in four
+lanes. CI (``make ci``) took 1,266 s for 19 of 19 at nice 19 beside this run,
+with the slice's lane split in three once the slice is placed (1,424 s
+unloaded with one layout lane at 9dd5c72).
 
 What stays open
 ---------------
 
-- The release run itself: signoff-run-4 showed the fix in a resumed run
-  only.
-- The top's hold buffers, 14.83% of its cells in signoff-run-4 (14.88% on
-  top-eco-11) against the aim of about 10%:
-  about 3,130 sit on the merge buffer's shift paths, 1,690 behind
-  ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers' mean
-  clock arrival) and 1,240 on the slice links.
+- The top's hold buffers, 14.83% of its cells in signoff-run-5 against the
+  aim of about 10%: about 3,130 sit on the merge buffer's shift paths, 1,690
+  behind ``s_axis_tdata`` (its minimum input delay is 0 ps at the registers'
+  mean clock arrival) and 1,240 on the slice links (breakdown of top-eco-11).
 - The top's register insertion, 664.8 ps at SS against the aim of about
-  650 ps.
+  650 ps (not measured again in signoff-run-5).
 - Slice mutant survivors 0, 14 and 32 and control survivor 106, and the
   top's survivor 14 and control survivor 107: each has a committed proof or a
   written reason, and the sign-off check still counts them.

@@ -97,3 +97,12 @@ top-signoff-15,xchg_top,65a8108,sign-off,15.3,,5.3,,0,249320,signoff-run-4 first
 flat-timing-5,both,65a8108,flat timing,15.3,,4.8,,,,signoff-run-4: top-eco-14 with slice-eco-5; every mode at SS and FF met
 handoff-4,both,65a8108,handoff,,,,,,,signoff-run-4: PASS, 108 files with the instance settings
 signoff-run-4,both,65a8108,make signoff,15.3,,5.3,,0,,signoff-run-3 resumed from the top's ECO: 26 passed 0 failed; resumed part 8412 s; not a release run
+slice-drt-7,xchg_slice,0378b97,6_final,,,,0,0,,signoff-run-5: 3589 s on 8 threads beside the top's route
+slice-eco-6,xchg_slice,0378b97,ECO,10.3,,5.9,,0,,signoff-run-5: the figures of slice-eco-5; 2811 s; 45 nets routed with no marker
+top-drt-7,xchg_top,0378b97,5_2_route,,,,0,0,,signoff-run-5: 6844 s from synthesis on 6 threads beside the slice
+slice-signoff-11,xchg_slice,0378b97,sign-off,19.4,,6.0,,0,27083,signoff-run-5: SIGNOFF PASS 28 checks; IR 0.62% at 171.42 mW; BIST run 168.22 mW 0.60%; figures of slice-signoff-9
+top-eco-15,xchg_top,0378b97,ECO,20.3,,5.0,,0,,signoff-run-5 first round: the log lines of top-eco-14; 177 copies on 78 nets all driven; 3774 s; 0 markers
+top-signoff-16,xchg_top,0378b97,sign-off,15.3,,5.3,,0,249320,signoff-run-5 first top sign-off: SIGNOFF PASS 29 checks; capture +15.3 func/bist +34.0; IR 0.97% at 735.25 mW; guard round not run
+flat-timing-6,both,0378b97,flat timing,15.3,,4.8,,,,signoff-run-5: top-eco-15 with slice-eco-6; every mode at SS and FF met
+handoff-5,both,0378b97,handoff,,,,,,,signoff-run-5: PASS, 108 files with the instance settings
+signoff-run-5,both,0378b97,make signoff,15.3,,5.3,,0,,release run of 1.0.1 from a clean clone: 26 passed 0 failed; 19607 s; first top sign-off passed, guard round not run
