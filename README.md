@@ -20,7 +20,7 @@ clean clone of 0378b97 with the script's default thread counts, not stopped, wit
 brought forward and nothing else on the machine but one CI run at nice 19. The slice's
 sign-off (`slice-signoff-11`) and the top's first sign-off (`top-signoff-16`) give SIGNOFF
 PASS, the second ECO round did not run, and every own check and the hand-off pass:
-26 passed, 0 failed, in 19,607. Every figure below is from that run at 0378b97;
+26 passed, 0 failed, in 19,607 s (5 h 26 min). Every figure below is from that run at 0378b97;
 the commits after it change only the CI script and the documents, which `make signoff`
 does not read. `signoff/pending` is empty.
 
