@@ -352,7 +352,7 @@ module slice_drain (
   // Credits and slot release
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit_count  <= 8'd4;
+      credit_count  <= 8'd8;
       release_valid <= 1'b0;
       release_dest  <= 3'd0;
       release_slot  <= 1'b0;

@@ -1,5 +1,6 @@
 // Barrier controller for configuration packets and BIST.
-// Ingress stops at a packet boundary, the row pipeline empties into the slices, every slice is
+// Ingress stops at a packet boundary (for BIST, the port shuts there and the barrier starts
+// once every beat it took has been decoded), the row pipeline empties into the slices, every slice is
 // flushed, and the controller waits until the slices are idle and the merge and egress are
 // empty. A configuration packet is then applied and its acknowledgment is loaded into egress,
 // and ingress opens once that beat has left. For BIST the data path is granted to the BIST
@@ -8,7 +9,7 @@ module top_barrier (
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       boundary,
+  input  logic       ingress_drained,
   input  logic       config_waiting,
   input  logic       bist_hold,
 
@@ -61,7 +62,7 @@ module top_barrier (
       cfg_flush <= 1'b0;
       case (state)
         RUN: begin
-          if (boundary & bist_hold) begin
+          if (ingress_drained) begin
             state    <= DRAIN;
             for_bist <= 1'b1;
           end else if (config_waiting) begin

@@ -39,8 +39,8 @@ module top_merge (
   logic [3:0]        nonempty;
   logic [3:0]        head_last;
   logic [3:0][5:0]   head_bytes;
-  logic [3:0][3:0]   entry_select;
-  logic [3:0][3:0][255:0] entry_data;
+  logic [3:0][7:0]   entry_select;
+  logic [3:0][7:0][255:0] entry_data;
   logic [3:0]        grant;
 
   for (genvar k = 0; k < 4; k++) begin : gen_buffer
@@ -89,7 +89,7 @@ module top_merge (
   logic       write_bank_q;
   logic [7:0] write_word;
   logic       write_first;
-  logic [3:0][3:0] data_select;
+  logic [3:0][7:0] data_select;
 
   // Read in flight and held read data
   logic            reader_first;
@@ -151,12 +151,18 @@ module top_merge (
   logic [1:0] write_slice;
   logic       write_any;
 
+  // No bank is kept free while the bank that the reader wants holds a beat that egress does
+  // not take, because the reader cannot move before egress does.
+  logic reader_held;
+
+  assign reader_held = land_hold[read_bank] & ~land_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       avoid_valid <= 1'b0;
       avoid_bank  <= 1'b0;
     end else begin
-      avoid_valid <= beat_written;
+      avoid_valid <= beat_written & ~reader_held;
       avoid_bank  <= ~(read_bank ^ read_go);
     end
   end
@@ -362,7 +368,7 @@ module top_merge (
     end else begin
       write_valid <= write_any;
       for (int k = 0; k < 4; k++) begin
-        data_select[k] <= grant[k] ? entry_select[k] : 4'd0;
+        data_select[k] <= grant[k] ? entry_select[k] : 8'd0;
       end
       if (write_any) begin
         write_slice_q <= write_slice;
@@ -403,7 +409,7 @@ module top_merge (
   always_comb begin
     popped = 256'd0;
     for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         popped = popped | (entry_data[k][i] & {256{data_select[k][i]}});
       end
     end

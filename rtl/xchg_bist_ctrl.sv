@@ -2,7 +2,9 @@
 // raises bist_hold, and once the barrier logic grants an idle data path it
 // pulses bist_start to the five engines. When every engine has dropped and
 // raised its done, the status word is built, bist_hold falls and the request
-// is acknowledged with a four-phase handshake.
+// is acknowledged with a four-phase handshake. The acknowledgment and the
+// result fields outlive rst_n, so a served request is not run again after a
+// core reset and the TAP never captures fields that change under it.
 module xchg_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,8 +25,7 @@ module xchg_bist_ctrl (
     IDLE,
     HOLD,
     RUN,
-    REPORT,
-    ACKNOWLEDGE
+    REPORT
   } control_state_t;
 
   control_state_t state;
@@ -51,27 +52,41 @@ module xchg_bist_ctrl (
   // the done level left over from the previous run is never taken.
   assign engine_finished = engine_started & engine_done;
 
+  // Handshake
+  // The acknowledgment is held for as long as the request is, through a core reset too, so a
+  // request whose run has ended is never taken again while tck is stopped. With the request
+  // low it clears within a cycle, also from an unknown power-up value.
+  always_ff @(posedge clk) begin
+    bist_ack <= request_synced & (bist_ack | (state == REPORT));
+  end
+
+  // Results
+  // Pass and the engine fields change only as a run ends, one cycle before done rises, and a
+  // core reset clears done alone. The TAP samples them only while it sees done.
+  always_ff @(posedge clk) begin
+    if (state == RUN && (&engine_finished)) begin
+      result_fields <= engine_results;
+      status_pass   <= ~|engine_fail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state            <= IDLE;
-      bist_ack         <= 1'b0;
       bist_hold        <= 1'b0;
       bist_start       <= 1'b0;
       engine_started   <= 5'd0;
       bist_status_done <= 1'b0;
-      status_pass      <= 1'b0;
       status_busy      <= 1'b0;
-      result_fields    <= 70'd0;
     end else begin
       bist_start <= 1'b0;
 
       case (state)
         IDLE: begin
-          if (request_synced) begin
+          if (request_synced & ~bist_ack) begin
             state            <= HOLD;
             bist_hold        <= 1'b1;
             bist_status_done <= 1'b0;
-            status_pass      <= 1'b0;
             status_busy      <= 1'b1;
           end
         end
@@ -87,25 +102,15 @@ module xchg_bist_ctrl (
         RUN: begin
           engine_started <= engine_started | ~engine_done;
           if (&engine_finished) begin
-            state         <= REPORT;
-            result_fields <= engine_results;
-            status_pass   <= ~|engine_fail;
+            state <= REPORT;
           end
         end
 
         REPORT: begin
-          state            <= ACKNOWLEDGE;
+          state            <= IDLE;
           bist_hold        <= 1'b0;
-          bist_ack         <= 1'b1;
           bist_status_done <= 1'b1;
           status_busy      <= 1'b0;
-        end
-
-        ACKNOWLEDGE: begin
-          if (!request_synced) begin
-            state    <= IDLE;
-            bist_ack <= 1'b0;
-          end
         end
 
         default: begin
@@ -115,6 +120,6 @@ module xchg_bist_ctrl (
     end
   end
 
-  assign bist_status = {result_fields, status_busy, status_pass & bist_status_done, bist_status_done};
+  assign bist_status = {result_fields, status_busy, status_pass, bist_status_done};
 
 endmodule

@@ -114,7 +114,7 @@ module xchg_top (
 
   // Row pipeline
   logic         ingress_ready;
-  logic         boundary;
+  logic         ingress_drained;
   logic         config_waiting;
   logic [223:0] head_row;
   logic         advance;
@@ -148,7 +148,7 @@ module xchg_top (
     .hold           (bist_hold),
     .apply          (apply),
     .closed         (closed),
-    .boundary       (boundary),
+    .drained        (ingress_drained),
     .config_waiting (config_waiting),
     .head_row       (head_row),
     .advance        (advance),
@@ -543,7 +543,7 @@ module xchg_top (
   top_barrier u_barrier (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .boundary       (boundary),
+    .ingress_drained (ingress_drained),
     .config_waiting (config_waiting),
     .bist_hold      (bist_hold),
     .pipeline_empty (pipeline_empty),

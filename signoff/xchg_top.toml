@@ -144,9 +144,9 @@ reason = "The BIST request and its acknowledgment form a four-phase handshake be
 # BIST status word into the TAP
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_ctrl.result_fields", "u_bist_ctrl.status_pass", "u_bist_ctrl.bist_status_done"]
+from = ["u_bist_ctrl.result_fields", "u_bist_ctrl.status_pass"]
 to = ["u_tap.status_register"]
-reason = "The core sets the engine fields and pass before it raises done and holds them until done falls again, at the next BIST start or at rst_n. The TAP takes the word only while its synchronized done is high and busy is low. A new start comes from BIST_START, so BIST_STATUS must be loaded again before the next capture, which leaves at least nine tck cycles for done to fall through its synchronizer."
+reason = "The core writes the engine fields and pass in the cycle that ends a run, one clk cycle before it raises done, and holds them until the next run ends, through rst_n too. A BIST start and rst_n clear done alone. The TAP takes the word only while its synchronized done is high and busy is low, so a capture sees either the fields of the last run, unchanged since before done rose, or zeros. A run lasts about 3,600 clk cycles, far longer than done takes to fall through its synchronizer."
 
 # Core reset
 [[crossing]]
