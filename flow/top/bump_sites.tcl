@@ -1,11 +1,10 @@
 # Supply bump sites of the top
 
-# VDD and VSS bumps each lie on a 50 um grid, the VSS grid offset from the VDD grid by half a
-# pitch in x and in y. A site whose 16 um pad would leave the L is not used. We shift the grid
+# VDD and VSS share one 50 um bump array in a checkerboard, so that every bump of one rail has
+# bumps of the other on its four sides and its own rail's nearest bumps lie on the diagonals,
+# 70.7 um away. A site whose 16 um pad would leave the L is not used. We shift the array
 # against the outline so that no die edge or notch edge lies farther from the nearest bump
-# column (or row) of either net than it must. For Q = 249.66 um the VDD grid starts at
-# 12.25 um and that distance is 37.4 um at most, where a grid centred on the die would leave
-# 50 um between the die edge and the nearest VDD column.
+# column (or row) than it must.
 
 set ::bump_pitch 50.0
 set ::bump_pad 16.0
@@ -32,39 +31,38 @@ proc bump_grid_origin {} {
   set half [expr {$::bump_pad / 2.0}]
   set best {}
   for {set step 0} {$step < 200} {incr step} {
-    set origin [expr {$step * $::bump_pitch / 200.0}]
-    set cost 0.0
-    foreach shift [list 0.0 [expr {$::bump_pitch / 2.0}]] {
-      set first [expr {fmod($origin + $shift, $::bump_pitch)}]
-      set lines [bump_lines $first $side $q]
-      set below [lmap p $lines {expr {$p + $half <= $q ? $p : [continue]}}]
-      if {[llength $lines] == 0 || [llength $below] == 0} {
-        set cost Inf
-        break
-      }
-      set gap [expr {max([lindex $lines 0], $side - [lindex $lines end], $q - [lindex $below end])}]
-      set cost [expr {max($cost, $gap)}]
+    set first [expr {$step * $::bump_pitch / 200.0}]
+    set lines [bump_lines $first $side $q]
+    set below [lmap p $lines {expr {$p + $half <= $q ? $p : [continue]}}]
+    if {[llength $lines] == 0 || [llength $below] == 0} {
+      continue
     }
+    set cost [expr {max([lindex $lines 0], $side - [lindex $lines end], $q - [lindex $below end])}]
     if {$best eq "" || $cost < [lindex $best 1] - 1e-6} {
-      set best [list $origin $cost]
+      set best [list $first $cost]
     }
   }
   return [lindex $best 0]
 }
 
+# Sites of one net: the array's sites inside the L whose row and column indices add up to an
+# even number for VDD and an odd one for VSS
 proc bump_sites {net} {
   lassign [bump_outline] side q
   set half [expr {$::bump_pad / 2.0}]
-  set shift [expr {$net eq "VDD" ? 0.0 : $::bump_pitch / 2.0}]
-  set first [expr {fmod([bump_grid_origin] + $shift, $::bump_pitch)}]
+  set parity [expr {$net eq "VDD" ? 0 : 1}]
+  set lines [bump_lines [bump_grid_origin] $side $q]
   set sites {}
-  foreach x [bump_lines $first $side $q] {
-    foreach y [bump_lines $first $side $q] {
-      if {$x + $half > $q && $y + $half > $q} {
-        continue
+  set column 0
+  foreach x $lines {
+    set row 0
+    foreach y $lines {
+      if {($x + $half <= $q || $y + $half <= $q) && ($column + $row) % 2 == $parity} {
+        lappend sites [list $x $y]
       }
-      lappend sites [list $x $y]
+      incr row
     }
+    incr column
   }
   return $sites
 }

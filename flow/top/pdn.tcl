@@ -33,10 +33,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Upper mesh
 # M7 joins the slices' M6 pins and the M6 straps to the mesh, a VDD and a VSS strap in every
 # 10.8 um, which leaves S0's link wires most of M7 across S1. M8 and M9 carry the current from
-# the bumps. Their straps are 1.6 um wide at a pitch of 50/9 um for each net, so that every VDD
-# bump row and column of the bump grid lies on a VDD strap centre and every VSS one, half a bump
-# pitch away, on a VSS strap centre. The 1.18 um between straps meets the 1.0 um spacing that
-# the kit asks of wide M8 and M9.
+# the bumps. Their straps are 1.6 um wide at a pitch of 50/9 um for each net, so that every row
+# and column of the bump array lies on a VDD strap centre, and the VSS straps beside it lie
+# under the same 16 um pads. The 1.18 um between straps meets the 1.0 um spacing that the kit
+# asks of wide M8 and M9.
 set m7_pitch 10.8
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
