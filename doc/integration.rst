@@ -104,7 +104,8 @@ Resets, describes.
   ``clk`` cycles with ``clk`` running. Inside, it passes a three-stage
   synchronizer, and each slice registers it once more.
 * ``trst_n`` is asynchronous and active low, and must be asserted at power-up
-  for at least 2 ``tck`` periods, with or without ``tck``.
+  for at least 2 ``tck`` periods, with or without ``tck``. It rises while
+  ``tck`` is stopped or ``tap_tms`` is 1.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the ``rst_n`` port itself
 (an AND gate after their registers). Both fall asynchronously with ``rst_n``
@@ -203,7 +204,8 @@ What the chip provides
   25 MHz at most, from the chip's clock sources, balanced against the block's
   timing views.
 * ``rst_n`` low for at least 16 ``clk`` cycles with ``clk`` running, and
-  ``trst_n`` low at power-up for at least 2 ``tck`` periods.
+  ``trst_n`` low at power-up for at least 2 ``tck`` periods, rising while
+  ``tck`` is stopped or ``tap_tms`` is 1.
 * ``test_mode`` at 0 in functional use and for BIST, set before any clock runs.
 * The query parser within 380 ps of ingress and the DMA within 330 ps of
   egress, as in Port timing, and a DMA that discards a packet cut by

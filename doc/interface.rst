@@ -178,14 +178,16 @@ Drain link
 ----------
 
 A beat moves in every cycle in which ``drain_valid`` is 1, and the top takes
-every beat in the cycle it is offered into a staging buffer of four beats per
+every beat in the cycle it is offered into a staging buffer of 8 beats per
 slice. The merge writes at most one beat per cycle for all four slices, so the
 credit counts staging entries, not merge-buffer space. The slice's drain credit
-counter starts at 4 after reset, drops by one for every beat sent, rises by one
+counter starts at 8 after reset, drops by one for every beat sent, rises by one
 for every ``drain_credit`` pulse, and the slice never sends a beat without a
 credit. The top pulses ``drain_credit`` when it moves a staged beat into the
-merge buffer, which it does only while that slice's 128-beat region has room. The beats of one chunk are sent in order and chunks never
-interleave. ``drain_bytes`` is read on the last beat only.
+merge buffer, which it does only while that slice's 128-beat region has room.
+A credit takes 8 cycles to come back to the drain engine, so 8 credits let a
+slice send one beat per cycle. The beats of one chunk are sent in order and
+chunks never interleave. ``drain_bytes`` is read on the last beat only.
 
 Configuration signals
 ---------------------
@@ -293,7 +295,9 @@ keeps           the TAP state and a pending BIST   all traffic and core state, a
 ports in reset  ``s_axis_tready`` = 0 and          ``tap_tdo_en`` = 0, nothing
                 ``m_axis_tvalid`` = 0              shifts
 minimum length  16 ``clk`` cycles with ``clk``     2 ``tck`` periods, with ``tck``
-                running                            running or stopped
+                running                            running or stopped. ``trst_n``
+                                                   rises while ``tck`` is stopped
+                                                   or ``tap_tms`` is 1
 ==============  =================================  =================================
 
 Core reset
@@ -317,17 +321,18 @@ edge applies it, about 5 cycles once the clock runs. Sixteen cycles give more
 than three times that as margin. The credit counters and FIFOs at both ends of
 each link are cleared in the same reset, so no credit pulse survives it.
 
-After release, ``s_axis_tready`` rises no earlier than the first edge at which
-the top is out of reset. A beat offered from the first cycle after ``rst_n``
+After release, ``s_axis_tready`` rises at the fourth rising edge of ``clk``
+after ``rst_n`` rises, or the fifth when the synchronizer's first stage resolves
+late. A beat offered from the first cycle after ``rst_n``
 rises is accepted once ``s_axis_tready`` is 1 and is processed under the default
 configuration. The slices leave reset one cycle after the top. The ingress
 pipeline in front of the links is several cycles deep, so no row beat reaches a
 slice that is still in reset.
 
-A BIST request that the clock side has not yet completed when ``rst_n`` is
-asserted is served after the reset ends, so BIST runs once more. A run that had
-already completed leaves done at 0 after the reset, and the test program starts
-BIST again.
+A BIST request whose run has not ended when ``rst_n`` is asserted, still
+crossing, in its barrier or running, is served after the reset, so BIST runs
+once more. A run that has ended is not repeated, with ``tck`` running or
+stopped, and done reads 0 after the reset.
 
 TAP reset
 ---------
@@ -346,7 +351,7 @@ Slice reset
 
 The slice's ``rst_n`` comes from the top's synchronizer and is as long as the
 core reset. While it is low, ``row_credit`` and ``drain_valid`` are 0. After it,
-the top counts 8 row credits and the slice 4 drain credits.
+both credit counters hold their full counts (Row link, Drain link).
 
 
 Scan ports

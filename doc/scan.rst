@@ -84,8 +84,9 @@ Capture
   The tester lowers ``scan_en`` while ``scan_clk`` is low and keeps ``scan_clk``
   low. The OCC passes the fall through a two-stage synchronizer in the ``clk``
   domain and then opens its gate for exactly two ``clk`` cycles. The first pulse
-  (launch) comes on the fourth rising edge of ``clk`` after the fall is sampled,
-  and the second (capture) one period later, so launch and capture are 943 ps
+  (launch) is on the fourth rising edge of ``clk`` after ``scan_en`` falls,
+  counting the edge that first samples it at 0 (one edge later when that sample
+  is metastable), and the second (capture) one period later, so launch and capture are 943 ps
   apart, at speed. No further pulse follows until ``scan_en`` has been high
   again.
 

@@ -127,8 +127,8 @@ Configuration packets
 ---------------------
 
 A configuration packet is a single beat with ``s_axis_tuser`` set. Byte 0 is the
-opcode and byte 1 a tag that the acknowledgment returns. Bytes that the table
-does not name are ignored.
+opcode and byte 1 a tag that the acknowledgment returns. Bytes and bits that
+the table does not name are ignored.
 
 ======  =========  ================================================================
 Opcode  Name       Payload
@@ -341,8 +341,9 @@ words. It forces every value and null flag of rows at or beyond the row count
 to 0, and every heap byte at or beyond the heap count to 0. The slot becomes
 empty after its last beat.
 
-The slice sends a drain beat only when it holds a credit for the merge buffer.
-Its counter starts at 128, the size of its region in the buffer.
+The slice sends a drain beat only when it holds a credit for an entry of its
+staging buffer at the top. The credits and the staging depth are given in
+*Hitchhiker-XCHG interface*, section Drain link.
 
 
 Merge and egress
@@ -358,8 +359,10 @@ Each slice owns one region of 128 beats, used as a circular FIFO. In each cycle
 the merge reads at most one beat, the next beat of the packet at the head of the
 order, and writes at most one drain beat into the other bank. Packets leave in
 the order in which their first beats were written. A packet may be read before
-its last beat is written. Each beat read frees an entry and returns a credit to
-its slice. An empty-buffer bypass is allowed but not required.
+its last beat is written. Each beat read frees an entry of its region. The
+buffer holds at most 8 packets at a time, and at most 4 complete packets of one
+slice. A slice's next beat waits while either limit is reached. An empty-buffer
+bypass is allowed but not required.
 
 The egress register has a skid, so a low ``m_axis_tready`` never loses a beat,
 and ``m_axis_tvalid`` never drops without a transfer. Acknowledgments are
@@ -383,7 +386,8 @@ Every configuration packet, whatever its opcode and status, is a barrier:
 #. It applies the packet if its status is 0.
 #. It sends the acknowledgment and opens ingress again once egress has taken
    the acknowledgment's beat, so ``s_axis_tready`` stays 0 from the packet's
-   accept until that beat has left.
+   accept until that beat has left. ``s_axis_tready`` is 1 again from the
+   ``clk`` edge after the one that takes the acknowledgment's beat.
 
 Rows received before the packet therefore finish under the old configuration,
 and the acknowledgment follows all of their chunks.
@@ -425,7 +429,9 @@ From the seal to the header on ``m_axis`` takes at most 16 cycles without
 contention. The seal is the cycle in which the destination's chunk is sealed in
 its slice, that is, the cycle in which the fill stage takes the beat that
 completes the chunk and issues its seal event. That beat is the row that reaches
-the row limit, or the last heap beat of a row that fills the heap region. The
+the row limit, or the last heap beat of a row that fills the heap region, or,
+for a row that does not fit in the filling slot's heap region, that row's beat.
+The
 header is sent first and the merge cuts through, so the plan needs about 9.
 
 =====================================  ======
@@ -551,8 +557,10 @@ engine walks 128 addresses (the 64-word macros take part below 64) in 1,792
 cycles, and the top engine walks 256 in 3,584 cycles, about 3.4 us. The top
 engine sets the length of a run.
 
-Measured in run bist: cycles from ``bist_start`` to the last engine done, to be
-entered.
+Measured in run bist, with a probe on the BIST controller in the RTL
+simulation: the last engine raises done 3,588 cycles after ``bist_start``, and
+``s_axis_tready`` is 1 again 3 cycles after that. The flush and drain before
+``bist_start`` depend on the traffic that the barrier finds.
 
 An engine records its first miscompare, the macro index and the address, taking
 the lowest index when two macros fail in one cycle. The fail bit sticks until
@@ -766,7 +774,7 @@ BIST alike. One slice's macros draw 58.5 mW over about 0.02 mm2, about 2.9 W/mm2
 The static drop must stay within 3% per rail at 1.25 times the sustained-shuffle
 power. Static drop is linear in current, so at the workload's own power the
 limit is 3% / 1.25 = 2.4%. The slice grid sits under the top grid and their
-drops add, so the limit is shared as 0.5% in the slice and 1.9% in the top.
+drops add, so the limit is shared as 0.8% in the slice and 1.6% in the top.
 The slices' macro density is nearly twice that at which the kit's reference M9
 mesh with 50 um bumps dropped 1.3%, so the top grid is sized in an early grid
 run at that density before placement (DR-11).

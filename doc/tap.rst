@@ -164,9 +164,10 @@ Rules
 * Start BIST only after done has been read as 1, or after ``rst_n``. A request
   made while a run is in progress either merges with it or starts one more run.
 * ``trst_n`` during a run does not stop it, and the status stays readable.
-* ``rst_n`` clears the status, so done reads 0 until BIST runs again. A request
-  that had not yet reached the core when ``rst_n`` was asserted is served once
-  the reset ends.
+* ``rst_n`` clears the status, so done reads 0 until BIST runs again. A
+  request whose run has not ended when ``rst_n`` is asserted, still crossing, in
+  its barrier or running, is served after the reset, so BIST runs once more. A
+  run that has ended is not repeated, with ``tck`` running or stopped.
 * Status fields other than done and busy are valid only while done is 1.
 
 
