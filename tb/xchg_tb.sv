@@ -1206,7 +1206,11 @@ module xchg_tb;
   // longer than any configuration barrier takes.
   localparam int BIST_STALL = 300;
 
+  // the core reset acts at the 4th clk edge after rst_n falls, and ingress opens 3 cycles after the last done
+  localparam int RUN_END_WINDOW = 7;
+
   longint run_end_cycles;
+  longint open_after_accept;
 
   task automatic watch_runs(string trial, output int runs);
     longint start;
@@ -1243,6 +1247,11 @@ module xchg_tb;
     longint updates;
     bit run_started;
     bit run_completed;
+    longint gap_accept;
+    longint open_cycle;
+    longint reset_cycle;
+    longint expected_open;
+    bit either;
     string trial;
     trial = $sformatf("core reset %0d cycles after %s", offset, anchor);
     updates = update_count;
@@ -1263,17 +1272,41 @@ module xchg_tb;
         target = edge_time + offset * clk_period_ns;
         while ($realtime < target) begin
           @(negedge clk);
+          if (!run_started && stall_run >= BIST_STALL) begin
+            gap_accept = last_accept_cycle;
+          end
           run_started |= stall_run >= BIST_STALL;
+          if (run_started && !run_completed && stall_run == 0) begin
+            open_cycle = cycle;
+          end
           run_completed |= run_started && stall_run == 0;
         end
+        reset_cycle = cycle;
         core_reset(-1);
       end
     join
     watch_runs(trial, runs);
+
+    // Ingress opens a fixed time after the last probe accepted before the run. Near that
+    // point the run may have ended in the core before the bench can see it.
+    expected_open = gap_accept + open_after_accept;
+    either = run_started && !run_completed && reset_cycle >= expected_open - RUN_END_WINDOW &&
+             reset_cycle <= expected_open + 1;
+    if (run_completed && (open_cycle > expected_open + 1 || open_cycle < expected_open - 1)) begin
+      fail($sformatf("%s: ingress opened %0d cycles after the last probe before the run, expected %0d",
+                     trial, open_cycle - gap_accept, open_after_accept));
+    end
+    if (either) begin
+      $display("%s: %0d cycles before ingress was due to open, %0d runs after the reset", trial,
+               expected_open - reset_cycle, runs);
+    end
     if (runs > 1) begin
       fail($sformatf("%s: BIST ran %0d times after the reset", trial, runs));
     end
-    if (!run_completed && runs == 0) begin
+    if (run_completed && runs != 0) begin
+      fail({trial, ": the run had ended before the reset and BIST ran again after it"});
+    end
+    if (!run_completed && !either && runs == 0) begin
       fail({trial, ": the request was not complete at the reset and was not served after it"});
     end
     served += runs;
@@ -1333,6 +1366,7 @@ module xchg_tb;
     longint updates;
     longint update_cycle;
     longint request_cycles;
+    longint gap_accept;
     start_segment(0);
     ingress_enable = 1'b1;
     wait_mark(1, 20000);
@@ -1364,17 +1398,20 @@ module xchg_tb;
     while (stall_run < BIST_STALL && cycle - update_cycle < 20000) begin
       @(negedge clk);
     end
+    gap_accept = last_accept_cycle;
     request_cycles = cycle - BIST_STALL - update_cycle;
     while (stall_run != 0 && cycle - update_cycle < 20000) begin
       @(negedge clk);
     end
     run_end_cycles = cycle - update_cycle;
+    open_after_accept = cycle - gap_accept;
     if (stall_run != 0 || run_end_cycles < BIST_STALL) begin
       fail("no BIST run seen after a request without a reset, so the handshake trials cannot run");
       return;
     end
     $display("a BIST request holds ingress from %0d cycles after Update-DR until %0d",
              request_cycles, run_end_cycles);
+    $display("ingress opens %0d cycles after the last probe accepted before the run", open_after_accept);
     watch_runs("after one run", runs);
     if (runs != 0) begin
       fail("a second BIST run followed a single request");
@@ -1893,6 +1930,483 @@ module xchg_tb;
     wait_cycles(100);
   endtask
 
+  // BIST barrier at the ingress port
+
+  // The top engine walks 256 addresses at 14 cycles each, so no run is shorter.
+  localparam int RUN_CYCLES = 3584;
+  // Two synchronizer stages, the controller's hold and the ready register lie between the
+  // falling tck edge in Update-DR and a shut port, with margin for the tck to clk phase.
+  localparam int CLOSE_LIMIT = 16;
+  localparam int PORT_WATCH_LIMIT = 8000;
+  localparam int BENCH_ROWS = 1024;
+
+  logic [31:0] bench_values [BENCH_ROWS][7];
+  logic [4:0] bench_dest [BENCH_ROWS];
+  int bench_rows;
+  int flush_chunks;
+  int rows_before_close;
+  int rows_flushed;
+  longint port_closed;
+  longint port_opened;
+  bit port_watching;
+
+  function automatic void start_bench_case();
+    for (int index = 0; index < STIMULUS_DEPTH; index++) begin
+      stimulus[index] = {8'(KIND_END), 280'b0};
+    end
+    stimulus_count = 0;
+    add_stimulus({8'(KIND_SEGMENT), 280'b0});
+    stimulus_segment[0] = 0;
+    bench_rows = 0;
+  endfunction
+
+  function automatic void start_expected();
+    for (int index = 0; index < EXPECTED_DEPTH; index++) begin
+      expected[index] = {16'b0, 8'(KIND_END), 296'b0};
+    end
+    expected[0] = {16'b0, 8'(KIND_SEGMENT), 296'b0};
+    expected_count = 1;
+  endfunction
+
+  // destinations in turn over the four slices, so that rows stream at one per cycle
+  function automatic logic [4:0] spread_dest(int row);
+    return 5'(8 * (row % 4) + (row / 4) % 8);
+  endfunction
+
+  function automatic void add_bench_row(logic [4:0] dest, int gap);
+    logic [31:0] key;
+    logic [255:0] beat;
+    key = next_random();
+    while (default_dest(key) != dest) begin
+      key++;
+    end
+    bench_values[bench_rows][0] = key;
+    for (int c = 1; c < 7; c++) begin
+      bench_values[bench_rows][c] = next_random();
+    end
+    bench_dest[bench_rows] = dest;
+    beat = '0;
+    for (int c = 0; c < 7; c++) begin
+      beat[32 * c +: 32] = bench_values[bench_rows][c];
+    end
+    add_stimulus({8'(KIND_BEAT), 16'(gap), 5'd0, 1'b1, 1'b1, 1'b0, beat});
+    bench_rows++;
+  endfunction
+
+  function automatic void add_flush_packet(logic [7:0] tag);
+    add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b0, 1'b1, 1'b1, 240'b0, tag, OPCODE_FLUSH});
+  endfunction
+
+  // one chunk of cause 2 for every destination among rows first to last - 1
+  function automatic int add_flush_chunks(int first, int last, int sequences [32]);
+    logic [255:0] beat;
+    int members [32];
+    int rows;
+    int chunks;
+    chunks = 0;
+    for (int dest = 0; dest < 32; dest++) begin
+      rows = 0;
+      for (int r = first; r < last; r++) begin
+        if (bench_dest[r] == 5'(dest)) begin
+          if (rows == 31) begin
+            fail($sformatf("bench case puts more than 31 rows into one chunk of dest %0d", dest));
+            return chunks;
+          end
+          members[rows] = r;
+          rows++;
+        end
+      end
+      if (rows == 0) begin
+        continue;
+      end
+      beat = '0;
+      beat[7:0] = 8'(dest);
+      beat[31:16] = 16'(sequences[dest]);
+      beat[39:32] = 8'(rows);
+      beat[47:40] = 8'd2;
+      for (int c = 0; c < 7; c++) begin
+        beat[64 + 8 * c +: 8] = 8'd4;
+      end
+      add_expected(beat, 1'b0, 1'b0, 5'(dest), 0);
+      add_expected('0, 1'b0, 1'b0, 5'(dest), 0);
+      for (int c = 0; c < 7; c++) begin
+        for (int b = 0; b < 4; b++) begin
+          beat = '0;
+          for (int i = 8 * b; i < 8 * b + 8 && i < rows; i++) begin
+            beat[32 * (i - 8 * b) +: 32] = bench_values[members[i]][c];
+          end
+          add_expected(beat, 1'b0, c == 6 && b == 3, 5'(dest), 0);
+        end
+      end
+      chunks++;
+    end
+    return chunks;
+  endfunction
+
+  // Rows up to the cut leave in the barrier's flush, the rest in the closing FLUSH.
+  function automatic void expect_cut(int cut, logic [7:0] tag);
+    int sequences [32];
+    int chunks;
+    start_expected();
+    for (int dest = 0; dest < 32; dest++) begin
+      sequences[dest] = 0;
+    end
+    flush_chunks = add_flush_chunks(0, cut, sequences);
+    for (int r = 0; r < cut; r++) begin
+      sequences[bench_dest[r]] = 1;
+    end
+    chunks = flush_chunks + add_flush_chunks(cut, bench_rows, sequences);
+    add_expected({240'b0, tag, OPCODE_FLUSH}, 1'b1, 1'b1, 5'd0, chunks);
+    index_expected();
+    monitor_start(0);
+    rows_before_close = cut;
+  endfunction
+
+  task automatic request_bist(output longint request_cycle);
+    longint updates;
+    updates = update_count;
+    fork
+      begin
+        logic [127:0] unused;
+        tap_dr(1, 128'h1, unused);
+      end
+      begin
+        wait (update_count != updates);
+        while ($realtime < update_time + TCK_HALF_NS) begin
+          @(negedge clk);
+        end
+        request_cycle = cycle;
+      end
+    join
+  endtask
+
+  // The egress sample taken at a falling edge is the transfer at the next rising edge.
+  task automatic count_chunk_rows();
+    bit chunk_first;
+    chunk_first = 1'b1;
+    while (port_watching) begin
+      @(posedge clk);
+      if (egress_valid === 1'b1 && egress_ready) begin
+        if (chunk_first && egress_user === 1'b0) begin
+          rows_flushed += int'(egress_data[39:32]);
+        end
+        chunk_first = egress_last;
+      end
+    end
+  endtask
+
+  // The port counts as closed for BIST from the start of the first low stretch of
+  // s_axis_tready that lasts BIST_STALL cycles, and as open again at its end. Chunk headers
+  // that leave meanwhile are summed.
+  task automatic watch_bist_port(bit follow_cut, logic [7:0] tag);
+    longint start;
+    longint low_from;
+    start = cycle;
+    low_from = -1;
+    port_closed = -1;
+    port_opened = -1;
+    rows_flushed = 0;
+    port_watching = 1'b1;
+    fork
+      count_chunk_rows();
+    join_none
+    while (port_opened < 0 && cycle - start < PORT_WATCH_LIMIT) begin
+      @(negedge clk);
+      if (s_axis_tready !== 1'b1) begin
+        if (low_from < 0) begin
+          low_from = cycle;
+        end
+        // A short stall before the barrier moves the cut, so the expected chunks follow it.
+        if (follow_cut && port_closed < 0 && cycle == low_from + 1) begin
+          expect_cut(int'(segment_rows), tag);
+        end
+        if (port_closed < 0 && cycle - low_from >= BIST_STALL) begin
+          port_closed = low_from;
+        end
+      end else begin
+        if (port_closed >= 0) begin
+          port_opened = cycle;
+        end
+        low_from = -1;
+      end
+    end
+    port_watching = 1'b0;
+  endtask
+
+  function automatic void check_bist_port(string what, longint request_cycle);
+    if (port_closed < 0) begin
+      fail($sformatf("%s: s_axis_tready never stayed low for %0d cycles in the %0d cycles after the BIST request",
+                     what, BIST_STALL, PORT_WATCH_LIMIT));
+      return;
+    end
+    if (port_closed < request_cycle || port_closed - request_cycle > CLOSE_LIMIT) begin
+      fail($sformatf("%s: s_axis_tready fell %0d cycles after the BIST request, expected 0 to %0d",
+                     what, port_closed - request_cycle, CLOSE_LIMIT));
+    end
+    if (port_opened < 0) begin
+      fail($sformatf("%s: s_axis_tready still low %0d cycles after the BIST request", what,
+                     PORT_WATCH_LIMIT));
+      return;
+    end
+    if (port_opened - port_closed < RUN_CYCLES) begin
+      fail($sformatf("%s: s_axis_tready low for %0d cycles, shorter than a BIST run", what,
+                     port_opened - port_closed));
+    end
+    if (rows_flushed != rows_before_close || chunks_received != flush_chunks) begin
+      fail($sformatf("%s: %0d rows accepted before the port closed, %0d rows in %0d of %0d flush chunks before it opened",
+                     what, rows_before_close, rows_flushed, chunks_received, flush_chunks));
+    end
+  endfunction
+
+  task automatic check_done_read(string what);
+    logic [127:0] status;
+    read_status(status);
+    if (status[2:0] !== 3'b011) begin
+      fail($sformatf("%s: BIST_STATUS read once ingress opened: %s", what, status_text(status)));
+    end
+  endtask
+
+  task automatic check_idle_barrier();
+    longint request_cycle;
+    longint accept_cycle;
+    int sequences [32];
+    fork
+      core_reset(-1);
+      tap_reset_pulse();
+    join
+    tap_idle(1);
+    tap_ir(IR_BIST_START);
+
+    // twelve rows left open, then a FLUSH held back until the run
+    start_bench_case();
+    for (int r = 0; r < 12; r++) begin
+      add_bench_row(5'(next_random()), 0);
+    end
+    add_mark(1);
+    add_flush_packet(8'h41);
+    start_expected();
+    for (int dest = 0; dest < 32; dest++) begin
+      sequences[dest] = 0;
+    end
+    flush_chunks = add_flush_chunks(0, 12, sequences);
+    add_expected({240'b0, 8'h41, OPCODE_FLUSH}, 1'b1, 1'b1, 5'd0, flush_chunks);
+    index_expected();
+    rows_before_close = 12;
+    mark_release = -1;
+    start_segment(0);
+    ingress_enable = 1'b1;
+    wait_mark(1, 2000);
+    wait_cycles(100);
+
+    // request with nothing offered, and a configuration packet in mid-run
+    accept_cycle = -1;
+    fork
+      watch_bist_port(1'b0, 8'h41);
+      request_bist(request_cycle);
+      begin
+        wait_cycles(1500);
+        mark_release = 1;
+        while (!stimulus_stopped && cycle - request_cycle < PORT_WATCH_LIMIT) begin
+          @(negedge clk);
+        end
+        accept_cycle = last_accept_cycle;
+      end
+    join
+    $display("BIST with rows held and nothing offered: s_axis_tready low from %0d to %0d cycles after the request, %0d rows in %0d flush chunks, FLUSH accepted after %0d cycles",
+             port_closed - request_cycle, port_opened - request_cycle, rows_flushed, chunks_received,
+             accept_cycle - request_cycle);
+    check_bist_port("BIST with nothing offered", request_cycle);
+    if (!stimulus_stopped || accept_cycle < request_cycle + RUN_CYCLES ||
+        (port_opened >= 0 && accept_cycle < port_opened)) begin
+      fail($sformatf("FLUSH offered in the BIST run was accepted %0d cycles after the request, before the run had ended",
+                     accept_cycle - request_cycle));
+    end
+    check_done_read("BIST with nothing offered");
+    wait_acks(1, 5000, "FLUSH after the BIST run");
+    wait_egress(5000, "FLUSH after the BIST run");
+  endtask
+
+  task automatic check_busy_barrier();
+    longint request_cycle;
+    fork
+      core_reset(-1);
+      tap_reset_pulse();
+    join
+    tap_idle(1);
+    tap_ir(IR_BIST_START);
+
+    // rows back to back around the request, then a FLUSH
+    start_bench_case();
+    for (int r = 0; r < 400; r++) begin
+      add_bench_row(spread_dest(r), 0);
+    end
+    add_flush_packet(8'h42);
+    start_expected();
+    index_expected();
+    flush_chunks = 0;
+    rows_before_close = 0;
+    start_segment(0);
+    ingress_enable = 1'b1;
+    fork
+      watch_bist_port(1'b1, 8'h42);
+      request_bist(request_cycle);
+    join
+    $display("BIST with rows streaming: s_axis_tready low from %0d to %0d cycles after the request, %0d rows accepted before, %0d rows in %0d flush chunks",
+             port_closed - request_cycle, port_opened - request_cycle, rows_before_close, rows_flushed,
+             chunks_received);
+    check_bist_port("BIST with rows streaming", request_cycle);
+    check_done_read("BIST with rows streaming");
+    wait_stimulus(20000);
+    wait_egress(20000, "rows after the BIST run");
+  endtask
+
+  // core reset of a given length that may fall between clk edges
+  task automatic pulse_core_reset(int length);
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    acks_owed = 0;
+    fork
+      begin
+        wait_cycles(10);
+        reset_window = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A request served with tck stopped after Update-DR is not run again at a later core reset.
+  task automatic check_stopped_request();
+    longint request_cycle;
+    longint delay;
+    bit started;
+    bit ended;
+    int runs;
+    int longest;
+    bit reading;
+    logic tdo;
+    logic [127:0] status;
+    ingress_enable = 1'b0;
+    wait_egress_idle(20, 2000);
+    tap_reset_tms();
+    tap_ir(IR_BIST_START);
+    start_bench_case();
+    for (int r = 0; r < BENCH_ROWS; r++) begin
+      add_bench_row(spread_dest(r), 15);
+    end
+    start_expected();
+    index_expected();
+    start_segment(0);
+
+    // tck stops low after the falling edge in Update-DR
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    @(negedge tck);
+    tck_hold = 1'b1;
+    request_cycle = cycle;
+    wait_cycles(20);
+    ingress_enable = 1'b1;
+    delay = 5000 + next_random() % 3001;
+    started = 1'b0;
+    ended = 1'b0;
+    while (cycle - request_cycle < delay) begin
+      @(negedge clk);
+      started |= stall_run >= BIST_STALL;
+      ended |= started && stall_run == 0;
+    end
+    if (!ended) begin
+      fail($sformatf("no BIST run ended within %0d cycles of a request with tck stopped", delay));
+    end
+
+    ingress_enable = 1'b0;
+    pulse_core_reset(16 + int'(next_random() % 4));
+    ingress_enable = 1'b1;
+    watch_runs("core reset after a run with tck stopped", runs);
+    if (runs != 0) begin
+      fail($sformatf("BIST ran %0d times after a core reset %0d cycles after a request with tck stopped, whose run had ended",
+                     runs, delay));
+    end
+
+    // tck runs again, and no run starts while the status is read
+    longest = 0;
+    tap_tms = 1'b0;
+    tck_hold = 1'b0;
+    @(posedge tck);
+    reading = 1'b1;
+    fork
+      begin
+        read_status(status);
+        reading = 1'b0;
+      end
+      while (reading) begin
+        @(negedge clk);
+        if (stall_run > longest) begin
+          longest = int'(stall_run);
+        end
+      end
+    join
+    $display("after a core reset %0d cycles after a request with tck stopped: %0d runs, BIST_STATUS %s",
+             delay, runs, status_text(status));
+    if (status[2:0] !== 3'b000) begin
+      fail($sformatf("BIST_STATUS after a core reset that followed a finished run: %s, expected done 0 busy 0",
+                     status_text(status)));
+    end
+    if (longest >= BIST_STALL) begin
+      fail("a BIST run started when tck ran again after the core reset");
+    end
+    ingress_enable = 1'b0;
+    wait_cycles(100);
+  endtask
+
+  // A status read that a core reset cuts into returns the cleared status or the one from
+  // before the reset, never a mixture.
+  task automatic check_status_read_reset();
+    logic [127:0] status;
+    int offsets [8] = '{103, 83, 63, 43, 23, 3, -17, -37};
+    foreach (offsets[i]) begin
+      longint request_cycle;
+      realtime capture_edge;
+      int reads;
+      tap_ir(IR_BIST_START);
+      request_bist(request_cycle);
+      wait_cycles(RUN_CYCLES + 500);
+      tap_ir(IR_BIST_STATUS);
+      reads = 0;
+      status = '0;
+      while (status[0] !== 1'b1 && reads < 3) begin
+        tap_dr(STATUS_BITS, 128'h0, status);
+        status[127:STATUS_BITS] = '0;
+        reads++;
+      end
+      if (status[72:0] !== 73'b011) begin
+        fail($sformatf("BIST_STATUS before the core reset: %s", status_text(status)));
+        continue;
+      end
+
+      // The read leaves Run-Test/Idle at the next rising edge and captures at the third.
+      capture_edge = $realtime + 6.0 * TCK_HALF_NS;
+      fork
+        begin
+          tap_dr(STATUS_BITS, 128'h0, status);
+          status[127:STATUS_BITS] = '0;
+        end
+        begin
+          #(capture_edge - offsets[i] - $realtime);
+          pulse_core_reset(16 + int'(next_random() % 4));
+        end
+      join
+      $display("BIST_STATUS read with rst_n falling %0d ns before its capture edge: %s", offsets[i],
+               status_text(status));
+      if (status[72:0] !== 73'b0 && status[72:0] !== 73'b011) begin
+        fail($sformatf("BIST_STATUS read with rst_n falling %0d ns before its capture edge: %s, expected the cleared status or done 1 pass 1",
+                       offsets[i], status_text(status)));
+      end
+    end
+  endtask
+
   // main sequence
 
   initial begin : main
@@ -2020,6 +2534,8 @@ module xchg_tb;
         ready_mode = READY_LIGHT;
         power_up();
         run_bist(1'b0);
+        check_idle_barrier();
+        check_busy_barrier();
       end
       "bist_fault": begin
         max_cycles = 100000;
@@ -2030,11 +2546,13 @@ module xchg_tb;
         max_cycles = 3000000;
         tck_enable = 1'b0;
         run_resets();
+        check_status_read_reset();
       end
       "bist_handshake": begin
         max_cycles = 600000;
         power_up();
         run_bist_handshake();
+        check_stopped_request();
       end
       "latency": begin
         max_cycles = 30000;
