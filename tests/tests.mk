@@ -41,11 +41,11 @@ fourstate-bad:
 	  echo "PASS fourstate-bad: the barrier state without reset is rejected"; \
 	else echo "FAIL fourstate-bad: the check accepted the broken copy"; exit 1; fi
 
-# The bad input is the drain engine with five credits against a drain buffer of four
+# The bad input is the drain engine with nine credits against a drain buffer of eight
 # entries. Backpressure holds egress long enough to fill the buffer, and the target passes
 # only if the buffer's assertion stops the bench.
 DRAIN_BAD_DIR := $(BUILD)/verif/drain_credit_bad
-DRAIN_BAD_RTL := tests/faults/slice_drain_credit_five.sv $(filter-out rtl/slice_drain.sv,$(RTL))
+DRAIN_BAD_RTL := tests/faults/slice_drain_credit_nine.sv $(filter-out rtl/slice_drain.sv,$(RTL))
 drain-credit-bad:
 	mkdir -p $(DRAIN_BAD_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xchg_tb \
@@ -55,7 +55,7 @@ drain-credit-bad:
 	@grep -E "Assertion failed|BENCH" $(DRAIN_BAD_DIR)/sim.log | head -n 3
 	@if grep -qE "top_drain_buffer\.sv:[0-9]+: Assertion failed" $(DRAIN_BAD_DIR)/sim.log && \
 	  ! grep -q "^BENCH PASS" $(DRAIN_BAD_DIR)/sim.log; then \
-	  echo "PASS drain-credit-bad: the drain engine with five credits is rejected on the buffer assertion"; \
+	  echo "PASS drain-credit-bad: the drain engine with nine credits is rejected on the buffer assertion"; \
 	else echo "FAIL drain-credit-bad: the bench did not stop on the buffer assertion (see $(DRAIN_BAD_DIR)/sim.log)"; exit 1; fi
 
 # Clock gate enables

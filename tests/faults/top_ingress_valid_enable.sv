@@ -15,7 +15,7 @@ module top_ingress (
   input  logic         hold,
   input  logic         apply,
   input  logic         closed,
-  output logic         boundary,
+  output logic         drained,
   output logic         config_waiting,
   output logic [223:0] head_row,
 
@@ -50,15 +50,26 @@ module top_ingress (
   logic         head_clk;
   logic         skid_clk;
 
+  logic         port_first;
+  logic         port_owed_one;
+  logic         port_first_next;
+  logic         port_shut;
+
   assign accept          = s_axis_tvalid & ready_q;
   assign head_free       = ~head_valid | take;
+  assign skid_valid_next = ~head_free & (skid_valid | accept);
   assign head_load       = head_free & (skid_valid | accept);
   assign skid_load       = ~head_free & accept;
-  assign skid_valid_next = ~head_free & (skid_valid | accept);
 
   // A beat with tuser set closes the port until the decode has seen it, so that nothing is
   // accepted behind a configuration packet. On a heap beat this costs one or two cycles.
   assign block_next = (block_q & ~(take & head_user)) | (accept & s_axis_tuser);
+
+  // While BIST holds, the port shuts at the next packet boundary and stays shut until the hold
+  // falls. The length of a first beat is not looked at here, so the port also shuts for one
+  // cycle behind a row header that announces heap beats, and opens again for them.
+  assign port_first_next = accept ? (port_first | port_owed_one) : port_first;
+  assign port_shut       = hold & port_first_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +78,7 @@ module top_ingress (
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready_q    <= ~skid_valid_next & ~block_next & ~closed;
+      ready_q    <= ~skid_valid_next & ~block_next & ~closed & ~port_shut;
       block_q    <= block_next;
       skid_valid <= skid_valid_next;
       if (head_free) begin
@@ -75,6 +86,39 @@ module top_ingress (
       end
     end
   end
+
+  // Heap beats owed at the port
+  logic [11:0] port_owed;
+  logic [11:0] port_owed_next;
+  logic [15:0] port_length;
+
+  assign port_length = s_axis_tdata[247:232];
+
+  always_comb begin
+    port_owed_next = port_owed;
+    if (accept) begin
+      if (port_first) begin
+        port_owed_next = s_axis_tuser ? 12'd0 : ({1'b0, port_length[15:5]} + {11'd0, |port_length[4:0]});
+      end else begin
+        port_owed_next = port_owed - 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_owed     <= 12'd0;
+      port_first    <= 1'b1;
+      port_owed_one <= 1'b0;
+    end else begin
+      port_owed     <= port_owed_next;
+      port_first    <= (port_owed_next == 12'd0);
+      port_owed_one <= (port_owed_next == 12'd1);
+    end
+  end
+
+  // Every beat that the port took before it shut has left the head and skid registers.
+  assign drained = hold & ~ready_q & port_first & ~head_valid & ~skid_valid;
 
   xchg_clock_gate u_gate_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gclk(head_clk));
   xchg_clock_gate u_gate_skid (.clk(clk), .enable(skid_load), .test_enable(scan_en), .gclk(skid_clk));
@@ -105,10 +149,9 @@ module top_ingress (
   assign beats      = {1'b0, length[15:5]} + {11'd0, |length[4:0]};
   assign bad_length = var_en ? (length > 16'd256) : (length != 16'd0);
 
-  assign take    = head_valid & (apply | (run & advance & ~(first & (hold | head_user))));
+  assign take    = head_valid & (apply | (run & advance & ~(first & head_user)));
   assign forward = take & ~apply & (first ? ~bad_length : ~drop_row);
 
-  assign boundary       = first;
   assign config_waiting = head_valid & head_user & first;
 
   // first is kept as a flag beside the heap beat count, so no count compare sits in front

@@ -110,20 +110,20 @@ module drain_idle_credit (
   end
 
   // Credits held, on their way back, and beats on their way or in the buffer
-  logic [3:0] credits;
+  logic [4:0] credits;
 
-  assign credits = 4'(u_drain.credit_count) + 4'(credit_return) + 4'(drain_credit) +
-                   4'(u_buffer.count) + 4'(drain_valid) +
-                   4'(u_drain.stage_1.emit) + 4'(u_drain.stage_2.emit) + 4'(u_drain.stage_3.emit);
+  assign credits = 5'(u_drain.credit_count) + 5'(credit_return) + 5'(drain_credit) +
+                   5'(u_buffer.count) + 5'(drain_valid) +
+                   5'(u_drain.stage_1.emit) + 5'(u_drain.stage_2.emit) + 5'(u_drain.stage_3.emit);
 
   always_comb begin
     if (rst_n && !reset_n) begin
-      assert (!drain_valid && u_buffer.count == 3'd0 && !drain_credit);
+      assert (!drain_valid && u_buffer.count == 4'd0 && !drain_credit);
     end
     if (rst_n) begin
-      assert (!(drain_valid && u_buffer.count == 3'd4));
-      assert (credits == 4'd4);
-      assert (u_drain.credit_count <= 8'd4);
+      assert (!(drain_valid && u_buffer.count == 4'd8));
+      assert (credits == 5'd8);
+      assert (u_drain.credit_count <= 8'd8);
       assert (!u_drain.stage_1.emit || u_drain.stage_1.valid);
       assert (!u_drain.stage_2.emit || u_drain.stage_2.valid);
       assert (!u_drain.stage_3.emit || u_drain.stage_3.valid);

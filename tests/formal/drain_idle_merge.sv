@@ -86,20 +86,20 @@ module drain_idle_merge #(
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
-    logic [2:0] count;
-    logic [1:0] write_index;
-    logic [1:0] read_index;
+    logic [3:0] count;
+    logic [2:0] write_index;
+    logic [2:0] read_index;
     logic       newest_last;
 
     assign count       = u_merge.gen_buffer[k].u_buffer.count;
     assign write_index = u_merge.gen_buffer[k].u_buffer.write_index;
     assign read_index  = u_merge.gen_buffer[k].u_buffer.read_index;
-    assign newest_last = u_merge.gen_buffer[k].u_buffer.entry[write_index - 2'd1][256];
+    assign newest_last = u_merge.gen_buffer[k].u_buffer.entry[write_index - 3'd1][256];
 
     // The slice sends a beat only against a credit, as the credit part proves.
     always_comb begin
       if (rst_n) begin
-        assume (!(drain_valid[k] && count == 3'd4));
+        assume (!(drain_valid[k] && count == 4'd8));
       end
     end
 
@@ -109,10 +109,10 @@ module drain_idle_merge #(
       end
       if (started && !FREE) begin
         assert (!open[k] || !empty);
-        assert (count <= 3'd4);
-        assert (write_index - read_index == count[1:0]);
-        assert (count != 3'd0 || open[k] == !u_merge.packet_start[k]);
-        assert (count == 3'd0 || newest_last == !open[k]);
+        assert (count <= 4'd8);
+        assert (write_index - read_index == count[2:0]);
+        assert (count != 4'd0 || open[k] == !u_merge.packet_start[k]);
+        assert (count == 4'd0 || newest_last == !open[k]);
         assert (u_merge.end_count[k] <= 3'd4);
         assert (!u_merge.last_here[k] || u_merge.end_count[k] != 3'd0);
       end

@@ -1,4 +1,4 @@
-// Fault case: the drain credit counter resets to 5, one more than the top's drain buffer holds
+// Fault case: the drain credit counter resets to 9, one more than the top's drain buffer holds
 module slice_drain (
     input  logic            clk,
     input  logic            reset_n,
@@ -346,7 +346,7 @@ module slice_drain (
   // Credits and slot release
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit_count  <= 8'd5;
+      credit_count  <= 8'd9;
       release_valid <= 1'b0;
       release_dest  <= 3'd0;
       release_slot  <= 1'b0;
