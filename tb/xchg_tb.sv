@@ -1649,6 +1649,106 @@ module xchg_tb;
     end
   endfunction
 
+  // Slice load segments
+
+  localparam int ONE_SLICE_FIRST_DEST = 16;
+  localparam int ONE_SLICE_ROUNDS = 7;
+  localparam int WINDOW_FROM_ROW = 512;
+  localparam int WINDOW_CYCLES = 1000;
+  localparam logic [4:0] STALL_DEST = 5'd9;
+  localparam int STALL_CHUNKS = 10;
+  localparam int STALL_SETTLE = 200;
+  localparam int MIN_STALL_ROWS = 192;
+
+  int one_slice_segment;
+  int stalled_segment;
+  logic [31:0] chunk_values [8][7][32];
+
+  function automatic int add_segment();
+    int segment;
+    segment = 0;
+    for (int index = 0; index < stimulus_count; index++) begin
+      if (int'(stimulus[index][287:280]) == KIND_SEGMENT) begin
+        segment++;
+      end
+    end
+    if (segment >= MAX_SEGMENTS) begin
+      fail($sformatf("segment %0d is beyond the bench's %0d", segment, MAX_SEGMENTS));
+      return 0;
+    end
+    stimulus_segment[segment] = stimulus_count;
+    add_stimulus({8'(KIND_SEGMENT), 280'b0});
+    expected[expected_count] = {16'b0, 8'(KIND_SEGMENT), 296'b0};
+    expected_count++;
+    return segment;
+  endfunction
+
+  // default-schema row, its values kept in chunk_values[slot]
+  function automatic void add_default_row(int slot, logic [4:0] dest, int row);
+    logic [31:0] key;
+    logic [255:0] beat;
+    key = next_random();
+    while (default_dest(key) != dest) begin
+      key++;
+    end
+    chunk_values[slot][0][row] = key;
+    for (int c = 1; c < 7; c++) begin
+      chunk_values[slot][c][row] = next_random();
+    end
+    beat = '0;
+    for (int c = 0; c < 7; c++) begin
+      beat[32 * c +: 32] = chunk_values[slot][c][row];
+    end
+    add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b1, 1'b1, 1'b0, beat});
+  endfunction
+
+  // chunk of 32 default-schema rows sealed at the row limit
+  function automatic void add_full_chunk(int slot, logic [4:0] dest, int chunk_sequence);
+    logic [255:0] beat;
+    beat = '0;
+    beat[7:0] = 8'(dest);
+    beat[31:16] = 16'(chunk_sequence);
+    beat[39:32] = 8'd32;
+    for (int c = 0; c < 7; c++) begin
+      beat[64 + 8 * c +: 8] = 8'd4;
+    end
+    add_expected(beat, 1'b0, 1'b0, dest, 0);
+    add_expected('0, 1'b0, 1'b0, dest, 0);
+    for (int c = 0; c < 7; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        beat = '0;
+        for (int r = 0; r < 8; r++) begin
+          beat[32 * r +: 32] = chunk_values[slot][c][8 * b + r];
+        end
+        add_expected(beat, 1'b0, c == 6 && b == 3, dest, 0);
+      end
+    end
+  endfunction
+
+  // Every row goes to slice 2, taking its eight destinations in turn, so all eight seal
+  // within eight cycles of each other and the slice drains 240 beats in every 256 cycles.
+  // Keep the rows in one long loop per case, because Verilator inlines these functions into
+  // every iteration of a short loop that it unrolls and the compile then takes many minutes.
+  function automatic void build_one_slice_case();
+    one_slice_segment = add_segment();
+    for (int row = 0; row < 256 * ONE_SLICE_ROUNDS; row++) begin
+      add_default_row(row % 8, 5'(ONE_SLICE_FIRST_DEST + row % 8), (row / 8) % 32);
+      if ((row / 8) % 32 == 31) begin
+        add_full_chunk(row % 8, 5'(ONE_SLICE_FIRST_DEST + row % 8), row / 256);
+      end
+    end
+  endfunction
+
+  function automatic void build_stalled_case();
+    stalled_segment = add_segment();
+    for (int row = 0; row < 32 * STALL_CHUNKS; row++) begin
+      add_default_row(0, STALL_DEST, row % 32);
+      if (row % 32 == 31) begin
+        add_full_chunk(0, STALL_DEST, row / 32);
+      end
+    end
+  endfunction
+
   // Scan bypass of a memory wrapper in test mode: the read data is the write data at the pins
   // XORed with the control bits (enable, write enable, address) repeated across the word.
   function automatic logic [255:0] bypass_fold(logic [15:0] control, int control_bits, int width);
@@ -1757,6 +1857,8 @@ module xchg_tb;
       add_flushed_chunk(5'(8 * slice + 7), 3 + slice, 8'(slice), slice);
     end
     build_test_mode_case();
+    build_one_slice_case();
+    build_stalled_case();
     stimulus_segment[0] = 0;
     index_expected();
   endfunction
@@ -1887,6 +1989,69 @@ module xchg_tb;
     wait_egress(5000, "test mode traffic");
   endtask
 
+  // every row to one slice
+  task automatic run_one_slice();
+    longint start;
+    longint first;
+    longint rows;
+    int previous_mode;
+    previous_mode = ready_mode;
+    ready_mode = READY_ALWAYS;
+    core_reset(one_slice_segment);
+    start = cycle;
+    while (segment_rows < WINDOW_FROM_ROW) begin
+      @(negedge clk);
+      if (cycle - start > 10000) begin
+        fail($sformatf("one-slice drain: %0d of %0d rows taken after %0d cycles", segment_rows,
+                       WINDOW_FROM_ROW, cycle - start));
+        break;
+      end
+    end
+
+    first = segment_rows;
+    wait_cycles(WINDOW_CYCLES);
+    rows = segment_rows - first;
+    $display("one-slice drain: %0d rows in %0d cycles", rows, WINDOW_CYCLES);
+    if (stimulus_stopped) begin
+      fail("one-slice drain: the rows ran out before the window closed");
+    end
+    if (rows * 1000 < MIN_ROWS_PER_KCYCLE * WINDOW_CYCLES) begin
+      fail($sformatf("one-slice drain: below %0d rows per 1000 cycles", MIN_ROWS_PER_KCYCLE));
+    end
+
+    wait_stimulus(10000);
+    wait_egress(10000, "one-slice drain");
+    $display("one-slice drain: %0d chunks received", chunks_received);
+    ready_mode = previous_mode;
+  endtask
+
+  // rows to one destination with egress held
+  task automatic run_stalled_egress();
+    longint start;
+    egress_hold = 1'b1;
+    egress_release = 0;
+    core_reset(stalled_segment);
+    start = cycle;
+    while (segment_rows == 0 || (stall_run < STALL_SETTLE && !stimulus_stopped)) begin
+      @(negedge clk);
+      if (cycle - start > 10000) begin
+        fail("stalled egress: ingress neither stalled nor finished");
+        break;
+      end
+    end
+
+    $display("stalled egress: %0d rows taken before s_axis_tready stayed low", segment_rows);
+    if (segment_rows < MIN_STALL_ROWS) begin
+      fail($sformatf("stalled egress: %0d rows taken, at least %0d expected", segment_rows,
+                     MIN_STALL_ROWS));
+    end
+
+    egress_hold = 1'b0;
+    wait_stimulus(10000);
+    wait_egress(10000, "stalled egress");
+    $display("stalled egress: %0d chunks received", chunks_received);
+  endtask
+
   task automatic run_directed();
     start_segment(0);
     ingress_enable = 1'b1;
@@ -1899,6 +2064,8 @@ module xchg_tb;
     wait_cycles(100);
     check_test_mode_reset();
     run_test_mode_traffic();
+    run_one_slice();
+    run_stalled_egress();
     wait_cycles(20);
   endtask
 
