@@ -164,11 +164,28 @@ Power and IR drop
 =================
 
 The block has one supply pair, VDD and VSS, always on. Its M8 and M9 mesh is fed
-from bumps. VDD and VSS bumps each lie on a 50 um grid, offset from each other
-by half a pitch: 75 of each over the L, each feeding the mesh at 15 points on
-the M9 straps under its pad. Sign-off analyses the static drop with exactly
-those feed points and no other, so the chip's bump map must put a bump of the
-right rail at every one of them. ``make handoff`` lists them in
+from bumps on one 50 um array that both rails share in a checkerboard. The four
+nearest bumps of a bump belong to the other rail, and the nearest ones of its
+own rail lie on the diagonals, 70.7 um away. The first row and column of the
+array lie 24.75 um inside the south and west die edges (Q = 249.66 um), and
+the site in the southwest corner is a VDD bump. A site is used only where its
+16 um pad lies wholly inside the L, which leaves 75 sites.
+
+====  =====  ==========================  ===========  ===============
+Rail  Bumps  Sites (row plus column)     Feed points  Points per bump
+====  =====  ==========================  ===========  ===============
+VDD   37     even                        555          15
+VSS   38     odd                         380          10
+====  =====  ==========================  ===========  ===============
+
+Every row and column of the array lies on the centre line of a VDD strap on M8
+and M9. A VDD pad therefore covers three VDD straps of M9 and a VSS pad the two
+VSS straps on either side of its centre. A bump feeds the mesh at points 3 um
+apart along those straps, up to 6 um from the pad's centre. Sign-off analyses
+the static drop with exactly those feed points and no other, so the chip's bump
+map must put a bump of the right rail at every one of them. The points are
+generated from the top's floorplan into ``signoff/xchg_top_bumps.toml`` by
+``make bump-sources-top``, and ``make handoff`` lists them in
 ``power/feed_points_VDD.csv`` and ``power/feed_points_VSS.csv``.
 
 Currents and drops come from the sign-off runs of ``signoff-run-2``:
@@ -183,16 +200,18 @@ Run                     Power      Rail current   VDD drop  VSS drop
 ======================  =========  =============  ========  ========
 slice, workload         171.4 mW   245 mA         0.62%     0.58%
 slice, BIST             168.2 mW   240 mA         0.60%     0.57%
-top, workload           735.2 mW   1,050 mA       0.97%     0.62%
-top, BIST               721.6 mW   1,031 mA       0.44%     0.45%
+top, workload           735.2 mW   1,050 mA       to come   to come
+top, BIST               721.6 mW   1,031 mA       to come   to come
 ======================  =========  =============  ========  ========
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at
 the workload's own power, since static drop is linear in current. The slice's
 drop adds to the top's, so the 2.4% is shared as 0.8% in the slice and 1.6% in
-the top. Both levels meet their shares on both rails with both workloads; the
-block as handed over drops at most 1.59% (VDD, workload) at the workload's
-power, 1.99% at 1.25 times that power, against 3%.
+the top. The slice meets its share on both rails with both workloads. The
+top's drops with the shared bump array come from its next sign-off. Until then
+the estimate is 1.2% on VDD and 1.3% on VSS at the workload's power. It is the
+early grid run top-ir-early-4 scaled by the ratio of sign-off to early figure
+that the separate VDD and VSS grids gave on VDD (top-ir-early-3).
 ``make handoff`` writes the table afresh from the sign-off runs into
 ``power/power.rst``, and a run that is missing is shown as missing.
 

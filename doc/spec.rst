@@ -779,11 +779,10 @@ The slices' macro density is nearly twice that at which the kit's reference M9
 mesh with 50 um bumps dropped 1.3%, so the top grid is sized in an early grid
 run at that density before placement (DR-11).
 
-VDD and VSS bumps each lie on a 50 um grid, offset from each other by half a
-pitch, about 60 of each over the L. Sign-off feeds the grid at the bump
-footprints.
+The supply bumps and the feed points at which sign-off feeds the grid are given
+in *Hitchhiker-XCHG integration notes*, section Power and IR drop.
 
-Measured in the early grid run (top-ir-early-2): 1.15% on VDD in the top grid
-with 108.5 mW per slice, of which 50 mW is an estimate of the slice's logic. The
-static drop of each level on the workload's power comes from sign-off, not run
-yet.
+Measured in the early grid run (top-ir-early-4): 0.82% on VDD and 0.92% on VSS
+in the top grid with 108.5 mW per slice, of which 50 mW is an estimate of the
+slice's logic. The static drop of each level on the workload's power comes from
+sign-off, not run yet.

@@ -106,3 +106,7 @@ top-signoff-16,xchg_top,0378b97,sign-off,15.3,,5.3,,0,249320,signoff-run-5 first
 flat-timing-6,both,0378b97,flat timing,15.3,,4.8,,,,signoff-run-5: top-eco-15 with slice-eco-6; every mode at SS and FF met
 handoff-5,both,0378b97,handoff,,,,,,,signoff-run-5: PASS, 108 files with the instance settings
 signoff-run-5,both,0378b97,make signoff,15.3,,5.3,,0,,release run of 1.0.1 from a clean clone: 26 passed 0 failed; 19607 s; first top sign-off passed, guard round not run
+top-ir-early-3,xchg_top,1622507,grid,,,,,,,separate VDD and VSS bump grids of c43881f on the trial's early slice abstract: VDD 0.677% VSS 0.528%
+top-ir-early-4,xchg_top,1622507,grid,,,,,,,shared 50 um bump array in a checkerboard: VDD 0.817% VSS 0.922%; scaled 1.17% and 1.32% against 1.6%
+top-ir-early-5,xchg_top,1622507,grid,,,,,,,trial: M8 and M9 straps a quarter pitch off the array lines: VDD 0.830% VSS 0.828%; not kept
+top-ir-early-6,xchg_top,1622507,grid,,,,,,,trial: as top-ir-early-5 with 1.76 um straps: VDD 0.796% VSS 0.787%; not kept
