@@ -50,7 +50,7 @@ slice-signoff-6,xchg_slice,b208177,sign-off,19.4,,6.0,,0,,readers stopped on eco
 top-drt-3,xchg_top,8a83aff,5_2_route,,,,,0,,0 violations after 7 passes (first 18350); 41 min 22 s on 6 threads
 top-signoff-3,xchg_top,8a83aff,sign-off,-13.2,,-11.8,,,,stopped after 14 min: readers stopped on clock_stage_0/1 (cell and net); macros passes; slew 366.1 ps on 10 pins
 slice-signoff-7,xchg_slice,95e5dc7,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 checks on the ECO variant; port skew 43.5 ps; IR 0.62%
-top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off
+top-eco-1,xchg_top,4574134,ECO,11.2,0,5.0,,,,"change made (23 hold buffers, 6 resized, 4 slew buffers); route stopped on DRT-1231 in the merge buffers twice, the second time after 11201 neighbouring nets were taken off"
 eco-route-bad-1,xchg_slice,369364b,ECO,,,,,262,,the whole-database ECO route rejects a pin buried under a patch for its markers (FLW-0980); 49 min 41 s on 3 threads
 top-eco-2,xchg_top,6f84239,ECO,11.2,0,5.0,,,,new cells padded by a site; the route stopped on the same two DRT-1231 pins as top-eco-1; the padding was taken out again
 top-eco-3,xchg_top,6884ac4,ECO,11.2,0,5.0,,0,,fresh ECO route from the guides: 0 markers after 7 passes in 36 min 19 s on 6 threads; the stops of top-eco-1 and top-eco-2 are gone
@@ -60,8 +60,8 @@ slice-signoff-8,xchg_slice,ae2440d,sign-off,19.4,,6.0,,0,,SIGNOFF PASS with 28 c
 top-eco-4,xchg_top,bdbf064,ECO,10.2,0,5.0,,0,,48 lockup latches moved (latest 19.3 ps after the mean); 43 repeaters round slices; 2684 supply pin rectangles added to the slice master; incremental route 1175 s
 top-signoff-5,xchg_top,00ae856,sign-off,-40.1,,,,,,every check passed but slack: setup -40.1 ps on 47 MBIST pattern to ping-pong macro 1 write data endpoints; IR 0.97%/0.62%; drc still running at the record
 top-eco-5,xchg_top,00ae856,ECO,10.5,0,5.2,,,,second round on the eco variant with the sign-off's extraction: reads -40.1 ps and meets +10.5 ps; 14 nets to route
-top-signoff-6,xchg_top,afebfaf,sign-off,-32.8,,3.0,,,,on top-eco-5: setup -32.8 ps on the same 47 endpoints; 29 checks passed, slack failed; 1922 s on 12 threads
-flat-timing-2,both,afebfaf,flat timing,-32.8,,-4.7,,,,final netlists of signoff-run-1: setup -32.8 ps (the top's miss), hold -4.7 ps at FF on 36 S2 drain to merge buffer endpoints; scan shift and BIST on the final netlists pass
+top-signoff-6,xchg_top,afebfaf,sign-off,-32.8,,3.0,,,,"on top-eco-5: setup -32.8 ps on the same 47 endpoints; 29 checks passed, slack failed; 1922 s on 12 threads"
+flat-timing-2,both,afebfaf,flat timing,-32.8,,-4.7,,,,"final netlists of signoff-run-1: setup -32.8 ps (the top's miss), hold -4.7 ps at FF on 36 S2 drain to merge buffer endpoints; scan shift and BIST on the final netlists pass"
 handoff-2,both,2a769d0,handoff,,,,,,,stopped in signoff-run-1 on the notch obstruction 9 nm short of Q; passed when run again after the fix: 106 files; handoff-bad rejects each damaged view
 top-eco-6,xchg_top,ab50a8e,ECO,10.2,,5.0,,0,,make eco-top on signoff-run-1's base with sign-off's extraction; macro clocks padded (pp_mem_1 590.9 to 662.5 ps); 206 nets routed incrementally with no marker; 2462 s on 4 threads
 top-signoff-7,xchg_top,ab50a8e,sign-off (timing),-5.4,,3.1,,,,on top-eco-6: write data paths pass; capture at SS -5.4 ps on 3 endpoints (pattern broadcast through pp_mem_1's bypass compare to the BIST recorder)
@@ -71,16 +71,16 @@ slice-signoff-9,xchg_slice,1244f37,sign-off,19.4,,6.0,,0,27083,signoff-run-2: SI
 top-eco-8,xchg_top,efe6c8d,ECO,25.3,,5.0,,0,,signoff-run-2 first round with sign-off's extraction of the base: 5 macro clock pads; slices at early derate 0.90; 607 nets routed incrementally with no marker; 2148 s
 top-signoff-9,xchg_top,efe6c8d,sign-off,-5.4,,5.2,,0,249320,signoff-run-2 first top sign-off: capture SS -5.4 ps on 2 endpoints (slack OPEN on the pending row); record failed on the old setup figure; 28 passed
 top-eco-9,xchg_top,efe6c8d,ECO,25.2,,5.2,,0,,signoff-run-2 second round with top-signoff-9's extraction: 23 nets; 1606 s (1597 s ahead in a copy)
-top-signoff-10,xchg_top,efe6c8d,sign-off,5.1,,5.2,,0,249320,sign-off of top-eco-9 in the copy: slack met; failed only on the stale pending row, levels and record (copy lacked the slice's sign-off)
+top-signoff-10,xchg_top,efe6c8d,sign-off,5.1,,5.2,,0,249320,"sign-off of top-eco-9 in the copy: slack met; failed only on the stale pending row, levels and record (copy lacked the slice's sign-off)"
 top-signoff-11,xchg_top,12c73d9,sign-off,5.1,,5.2,,0,249320,signoff-run-2 second top sign-off: SIGNOFF PASS 30 checks; IR 0.97%/0.62% at 735.24 mW; BIST run 721.58 mW 0.45%
 flat-timing-3,both,12c73d9,flat timing,5.1,,5.2,,,,final netlists of signoff-run-2: every mode at SS and FF met; the 36 slice-to-top hold misses of flat-timing-2 gone
-handoff-3,both,12c73d9,handoff,,,,,,,signoff-run-2: PASS, 106 files; notch empty, 297 egress pins on its edges
+handoff-3,both,12c73d9,handoff,,,,,,,"signoff-run-2: PASS, 106 files; notch empty, 297 egress pins on its edges"
 signoff-run-2,both,1244f37,make signoff,5.1,,5.2,,0,,clean clone; 25 passed 0 failed; 17977 s; four files brought forward before the stages that read them
 slice-drt-5,xchg_slice,c9353ef,6_final,,,,0,0,,build of 2026-12-26: 3045 s on 8 threads; detailed route 45 min 39 s
 slice-eco-4,xchg_slice,c9353ef,ECO,11.3,,5.9,,0,,2161 s on 8 threads; the ECO's own timing
 top-drt-5,xchg_top,c9353ef,5_2_route,,,,0,0,,5880 s from synthesis on 6 threads beside the slice; base equal to signoff-run-2's
-top-eco-10,xchg_top,0d2ee09,ECO,,,-53.9,,,,uncommitted step, since dropped; stopped: a partial read_spef -corner left the other nets without parasitics
-top-eco-11,xchg_top,aacc8e9,ECO,19.4,,5.1,,0,,scripts of aacc8e9 without the broadcast split; estimate scaled to the extraction (x1.110), aim 35 ps; 2635 s; 0 violations
+top-eco-10,xchg_top,0d2ee09,ECO,,,-53.9,,,,"uncommitted step, since dropped; stopped: a partial read_spef -corner left the other nets without parasitics"
+top-eco-11,xchg_top,aacc8e9,ECO,19.4,,5.1,,0,,"scripts of aacc8e9 without the broadcast split; estimate scaled to the extraction (x1.110), aim 35 ps; 2635 s; 0 violations"
 top-signoff-12,xchg_top,aacc8e9,timing,3.5,,5.3,,,,timing only on top-eco-11: 84 of 84 slack items; capture at SS the worst
 top-eco-12,xchg_top,aacc8e9,ECO,20.3,,5.0,,0,,broadcast buffers copied by place (174 on 78 nets) and the estimate scaled; 2481 s
 top-signoff-13,xchg_top,aacc8e9,timing,28.9,,5.3,,,,timing only on top-eco-12: 84 of 84 slack items; func and bist +34.6 ps
@@ -95,7 +95,7 @@ signoff-run-3,both,f9f3b08,make signoff,,,,,,,clean clone; failed at the top's f
 top-eco-14,xchg_top,65a8108,ECO,20.3,,5.0,,0,,signoff-run-4: first round with the split fixed: 177 copies on 78 nets all driven; 3002 s; 0 markers
 top-signoff-15,xchg_top,65a8108,sign-off,15.3,,5.3,,0,249320,signoff-run-4 first top sign-off: SIGNOFF PASS 29 checks; capture +15.3 func/bist +34.0; IR 0.97% at 735.25 mW
 flat-timing-5,both,65a8108,flat timing,15.3,,4.8,,,,signoff-run-4: top-eco-14 with slice-eco-5; every mode at SS and FF met
-handoff-4,both,65a8108,handoff,,,,,,,signoff-run-4: PASS, 108 files with the instance settings
+handoff-4,both,65a8108,handoff,,,,,,,"signoff-run-4: PASS, 108 files with the instance settings"
 signoff-run-4,both,65a8108,make signoff,15.3,,5.3,,0,,signoff-run-3 resumed from the top's ECO: 26 passed 0 failed; resumed part 8412 s; not a release run
 slice-drt-7,xchg_slice,0378b97,6_final,,,,0,0,,signoff-run-5: 3589 s on 8 threads beside the top's route
 slice-eco-6,xchg_slice,0378b97,ECO,10.3,,5.9,,0,,signoff-run-5: the figures of slice-eco-5; 2811 s; 45 nets routed with no marker
@@ -104,8 +104,8 @@ slice-signoff-11,xchg_slice,0378b97,sign-off,19.4,,6.0,,0,27083,signoff-run-5: S
 top-eco-15,xchg_top,0378b97,ECO,20.3,,5.0,,0,,signoff-run-5 first round: the log lines of top-eco-14; 177 copies on 78 nets all driven; 3774 s; 0 markers
 top-signoff-16,xchg_top,0378b97,sign-off,15.3,,5.3,,0,249320,signoff-run-5 first top sign-off: SIGNOFF PASS 29 checks; capture +15.3 func/bist +34.0; IR 0.97% at 735.25 mW; guard round not run
 flat-timing-6,both,0378b97,flat timing,15.3,,4.8,,,,signoff-run-5: top-eco-15 with slice-eco-6; every mode at SS and FF met
-handoff-5,both,0378b97,handoff,,,,,,,signoff-run-5: PASS, 108 files with the instance settings
-signoff-run-5,both,0378b97,make signoff,15.3,,5.3,,0,,release run of 1.0.1 from a clean clone: 26 passed 0 failed; 19607 s; first top sign-off passed, guard round not run
+handoff-5,both,0378b97,handoff,,,,,,,"signoff-run-5: PASS, 108 files with the instance settings"
+signoff-run-5,both,0378b97,make signoff,15.3,,5.3,,0,,"release run of 1.0.1 from a clean clone: 26 passed 0 failed; 19607 s; first top sign-off passed, guard round not run"
 top-ir-early-3,xchg_top,1622507,grid,,,,,,,separate VDD and VSS bump grids of c43881f on the trial's early slice abstract: VDD 0.677% VSS 0.528%
 top-ir-early-4,xchg_top,1622507,grid,,,,,,,shared 50 um bump array in a checkerboard: VDD 0.817% VSS 0.922%; scaled 1.17% and 1.32% against 1.6%
 top-ir-early-5,xchg_top,1622507,grid,,,,,,,trial: M8 and M9 straps a quarter pitch off the array lines: VDD 0.830% VSS 0.828%; not kept
