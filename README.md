@@ -15,14 +15,16 @@ row and the west arm.
 
 ## Status
 
-Release 1.0.1 is signed off at both levels by `signoff-run-5`: one `make signoff` from a
-clean clone of 0378b97 with the script's default thread counts, not stopped, with no file
-brought forward and nothing else on the machine but one CI run at nice 19. The slice's
-sign-off (`slice-signoff-11`) and the top's first sign-off (`top-signoff-16`) give SIGNOFF
-PASS, the second ECO round did not run, and every own check and the hand-off pass:
-26 passed, 0 failed, in 19,607 s (5 h 26 min). Every figure below is from that run at 0378b97;
-the commits after it change only the CI script and the documents, which `make signoff`
-does not read. `signoff/pending` is empty.
+The RTL at this commit mends five faults of release 1.0.1 against the interface and the
+specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
+BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, and a
+status read at `rst_n`. The top's supply bumps now share one 50 um array in a checkerboard.
+The bench has a check for each fault, and CI passes (19 of 19 at 5012acb). This RTL is not
+signed off yet: its `make signoff` (`signoff-run-6`) had not finished at this commit.
+
+The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
+at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
+for that release only.
 
 ## Targets and measured results
 
@@ -75,17 +77,21 @@ checks in four lanes. These are the script's defaults (`THREADS`, `TOP_THREADS`,
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review, the RTL of both levels
-(frozen, with the recorded interface fixes), the bench with its test-mode section, and
-release 1.0.1, signed off at both levels in one `make signoff` at one commit
-(`signoff-run-5`), the top in its first sign-off, with every own check and the hand-off
-passing.
+with the five mends above and a bench check for each, and release 1.0.1, signed off at both
+levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the aims of about 650 ps of top insertion (664.8 ps, not measured again in `signoff-run-5`) and about 10% hold buffers at the top
-  (14.83%, most of the excess on the merge buffer's shift paths and behind
-  `s_axis_tdata`);
-- slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 14
-  and 107, which have proofs or written reasons and which the sign-off check still counts.
+- the sign-off of this RTL and of the shared bump array at both levels, with the own checks
+  and the hand-off (`signoff-run-6`);
+- the top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
+  VSS against the top's 1.6% (`top-ir-early-4`, scaled);
+- the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
+  664.8 ps and 14.83%); the 8-entry staging buffers add about 8,400 flip-flops on the
+  top's scan chains, and the layout of this RTL puts 14,171 hold buffers in 70,095 cells
+  (20.2%) after the clock tree;
+- slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 15
+  and 108, which have proofs or written reasons (108's not worked out again for this RTL)
+  and which the sign-off check still counts.
 
 The release notes (`doc/release_notes.rst`) hold the history and the known weaknesses, and
 `runs/` holds a record of every run that decided something.
