@@ -86,7 +86,7 @@ Open:
 - the top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
   VSS against the top's 1.6% (`top-ir-early-4`, scaled);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
-  664.8 ps and 14.83%); the 8-entry staging buffers add about 8,400 flip-flops on the
+  664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains, and the layout of this RTL puts 14,171 hold buffers in 70,095 cells
   (20.2%) after the clock tree;
 - slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 15
