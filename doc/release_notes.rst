@@ -2,6 +2,49 @@
 Hitchhiker-XCHG release notes
 =============================
 
+Changes after release 1.0.1
+===========================
+
+Status: not released. The slice of this RTL is signed off (``slice-signoff-12`` in
+``signoff-run-6``). The top is routed, but its sign-off, the own checks and the hand-off
+have not run on it, so the figures of release 1.0.1 below do not describe it.
+
+What changed and why
+--------------------
+
+- Drain credits. A slice that received every row drained one beat every second cycle,
+  because its 4 credits covered an 8-cycle loop. The slice now starts with 8 credits
+  against 8 staging entries per slice at the top (*Hitchhiker-XCHG interface*, section
+  Drain link), and one slice takes 1,000 rows per 1,000 cycles where it took 528.
+- The BIST barrier closes ingress. The port counts heap beats as it accepts them and
+  shuts at the first packet boundary while BIST holds, and the barrier starts once every
+  accepted beat has been decoded, so those rows are in the cause-2 flush. A configuration
+  packet offered during the run waits with ``s_axis_tready`` low.
+- A served BIST request is not run again after ``rst_n``. The acknowledgment lasts as
+  long as the request, through a core reset, so a stopped ``tck`` no longer repeats a run.
+- The merge writes freely while egress holds the reader, so drained beats fill a slice's
+  region during an egress stall (204 rows before ingress stalls, where it was 76).
+- A status read at ``rst_n`` never reports a failed BIST from healthy macros. Pass and the
+  engine fields are written as a run ends and are held through ``rst_n``, which clears
+  done alone.
+- Supply bumps. VDD and VSS share one 50 um array in a checkerboard, 37 and 38 bumps
+  (*Hitchhiker-XCHG integration notes*, section Power and IR drop), where each had its
+  own grid of 75.
+- The bench has a check for each of the five faults, each seen to fail on the RTL of
+  1.0.1 (runs/index.rst).
+
+What stays open
+---------------
+
+- The top's sign-off on this RTL. In ``signoff-run-6`` the top's incremental ECO route
+  stalled at 6,242 markers in the merge region and was stopped.
+- The top's hold buffers: 14,171 of 70,095 cells (20.2%) after the tree, against the aim
+  of about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the
+  top's chains, and the restitch leaves 4,926 clock-leaf changes along them.
+- The top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
+  VSS (top-ir-early-4, scaled) against the top's 1.6%.
+
+
 Release 1.0.1
 =============
 
