@@ -188,18 +188,19 @@ generated from the top's floorplan into ``signoff/xchg_top_bumps.toml`` by
 ``make bump-sources-top``, and ``make handoff`` lists them in
 ``power/feed_points_VDD.csv`` and ``power/feed_points_VSS.csv``.
 
-Currents and drops come from the sign-off runs of ``signoff-run-2``:
-slice-signoff-9 (slice) and top-signoff-11 (top), each with the workload run,
-and the power and IR runs with the BIST run in which every macro runs. Power is
-at the typical corner and 0.70 V. Each rail carries the whole current, power
-over supply. The macros' power is the customer's estimate per macro, so every
-figure here is an estimate.
+Currents and drops come from the sign-off runs of ``signoff-run-6``:
+slice-signoff-12 (slice) with the workload run, and the power and IR run with
+the BIST run in which every macro runs. The top's rows are release 1.0.1's
+power (top-signoff-16), whose drops with the old bump map no longer apply.
+Power is at the typical corner and 0.70 V. Each rail carries the whole current,
+power over supply. The macros' power is the customer's estimate per macro, so
+every figure here is an estimate.
 
 ======================  =========  =============  ========  ========
 Run                     Power      Rail current   VDD drop  VSS drop
 ======================  =========  =============  ========  ========
-slice, workload         171.4 mW   245 mA         0.62%     0.58%
-slice, BIST             168.2 mW   240 mA         0.60%     0.57%
+slice, workload         170.8 mW   244 mA         0.56%     0.52%
+slice, BIST             168.4 mW   241 mA         0.55%     0.50%
 top, workload           735.2 mW   1,050 mA       to come   to come
 top, BIST               721.6 mW   1,031 mA       to come   to come
 ======================  =========  =============  ========  ========
@@ -411,25 +412,24 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-Both levels are signed off in release 1.0.1. They were laid out and signed
-off by one ``make signoff`` run from a clean clone of 0378b97
-(``signoff-run-5``), not stopped and with no file brought forward, every mode
-at the slow and fast corners. The top passed its first sign-off after one
-ECO round. Release 1.0 rests on ``signoff-run-2`` (slice-signoff-9 and
-top-signoff-11: top setup +5.1 ps and hold +5.2 ps after a second ECO round,
-735.2 mW).
+The slice of the current RTL is signed off in ``signoff-run-6``
+(slice-signoff-12), every mode at the slow and fast corners. The top of the
+current RTL is routed but not signed off, since its ECO route in that run was
+stopped. The top column below is release 1.0.1's, laid out and signed off by
+one ``make signoff`` run from a clean clone of 0378b97 (``signoff-run-5``) with
+the RTL before the five mends and separate bump grids.
 
 ==========================================  ===================  =================
-Item                                        Slice                Top
+Item                                        Slice                Top (1.0.1)
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-11     top-signoff-16
+last sign-off run                           slice-signoff-12     top-signoff-16
 verdict                                     SIGNOFF PASS         SIGNOFF PASS
 die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               +19.4 ps             +15.3 ps
-worst hold slack, every mode                +6.0 ps              +5.3 ps
-static IR drop, workload, VDD               0.62% (0.8%)         0.97% (1.6%)
-static IR drop, BIST run, VDD               0.60%                0.45%
-power, workload                             171.4 mW             735.3 mW
+worst setup slack, every mode               +10.9 ps             +15.3 ps
+worst hold slack, every mode                +6.1 ps              +5.3 ps
+static IR drop, workload, VDD               0.56% (0.8%)         0.97% (1.6%)
+static IR drop, BIST run, VDD               0.55%                0.45%
+power, workload                             170.8 mW             735.3 mW
 ==========================================  ===================  =================
 
 The top of top-signoff-16 is the run's first ECO round top-eco-15. Its
