@@ -106,7 +106,12 @@ top-signoff-16,xchg_top,0378b97,sign-off,15.3,,5.3,,0,249320,signoff-run-5 first
 flat-timing-6,both,0378b97,flat timing,15.3,,4.8,,,,signoff-run-5: top-eco-15 with slice-eco-6; every mode at SS and FF met
 handoff-5,both,0378b97,handoff,,,,,,,"signoff-run-5: PASS, 108 files with the instance settings"
 signoff-run-5,both,0378b97,make signoff,15.3,,5.3,,0,,"release run of 1.0.1 from a clean clone: 26 passed 0 failed; 19607 s; first top sign-off passed, guard round not run"
-top-ir-early-3,xchg_top,1622507,grid,,,,,,,separate VDD and VSS bump grids of c43881f on the trial's early slice abstract: VDD 0.677% VSS 0.528%
+top-ir-early-3,xchg_top,1622507,grid,,,,,,,separate VDD and VSS bump grids of c43881f on the early slice abstract of signoff-run-6: VDD 0.677% VSS 0.528%
 top-ir-early-4,xchg_top,1622507,grid,,,,,,,shared 50 um bump array in a checkerboard: VDD 0.817% VSS 0.922%; scaled 1.17% and 1.32% against 1.6%
 top-ir-early-5,xchg_top,1622507,grid,,,,,,,trial: M8 and M9 straps a quarter pitch off the array lines: VDD 0.830% VSS 0.828%; not kept
 top-ir-early-6,xchg_top,1622507,grid,,,,,,,trial: as top-ir-early-5 with 1.76 um straps: VDD 0.796% VSS 0.787%; not kept
+slice-drt-8,xchg_slice,1622507,6_final,,,,0,0,,signoff-run-6: 3543 s on 8 threads beside the top's route; detailed route clean in 54 min
+slice-eco-7,xchg_slice,1622507,ECO,12.3,,6.2,,0,,signoff-run-6: 10 cells on 23 nets; 2115 s
+slice-signoff-12,xchg_slice,1622507,sign-off,10.9,,6.1,,0,27083,signoff-run-6: SIGNOFF PASS 28 checks; IR 0.56% VDD 0.52% VSS at 170.8 mW; BIST run 168.4 mW 0.55%; mended RTL
+top-drt-8,xchg_top,1622507,5_2_route,0.0,,,0,0,,signoff-run-6: 70095 cells with 14171 hold buffers after the tree (20.2%); grt 57 min no overflow; detailed route clean in 36 min on 11 threads
+top-eco-16,xchg_top,1622507,ECO,26.4,,5.0,,6242,,signoff-run-6 first round: 169 copies on 72 nets; incremental ECO route held at 6242 markers in the merge region for 27 passes and was stopped
