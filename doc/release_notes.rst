@@ -6,8 +6,9 @@ Changes after release 1.0.1
 ===========================
 
 Status: not released. The slice of this RTL is signed off (``slice-signoff-12`` in
-``signoff-run-6``). The top is routed, but its sign-off, the own checks and the hand-off
-have not run on it, so the figures of release 1.0.1 below do not describe it.
+``signoff-run-6``). The top is routed, but its ECO route did not converge, and its
+sign-off, the own checks and the hand-off have not run on it, so the figures of release
+1.0.1 below do not describe it.
 
 What changed and why
 --------------------
@@ -37,7 +38,8 @@ What stays open
 ---------------
 
 - The top's sign-off on this RTL. In ``signoff-run-6`` the top's incremental ECO route
-  stalled at 6,242 markers in the merge region and was stopped.
+  stalled at 6,242 markers in the merge region (top-eco-16), and the same change routed
+  from the guides held one and then two M6 markers at S1's edge (top-eco-17).
 - The top's hold buffers: 14,171 of 70,095 cells (20.2%) after the tree, against the aim
   of about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the
   top's chains, and the restitch leaves 4,926 clock-leaf changes along them.

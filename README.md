@@ -21,11 +21,14 @@ BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress 
 status read at `rst_n`. The top's supply bumps now share one 50 um array in a checkerboard.
 The bench has a check for each fault, and CI passes (19 of 19 at 5012acb).
 
-This RTL is signed off at the slice only. `signoff-run-6`, its `make signoff`, gives the
-slice SIGNOFF PASS (`slice-signoff-12`: setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW)
-and routes the top clean, but the top's incremental ECO route stalled at 6,242 markers in the
-merge region and was stopped. The top is not signed off, and the own checks and the hand-off
-of this RTL have not run. `runs/index.rst` holds the run's record.
+This RTL is signed off at the slice only. `signoff-run-6`, its `make signoff` from the
+layout inputs of 1622507, gives the slice SIGNOFF PASS (`slice-signoff-12`: setup +10.9 ps,
+hold +6.1 ps, IR 0.56%, 170.8 mW) and routes the top clean. The top's first ECO round met
++26.4 ps and +5.0 ps by its own estimate, but its route did not converge: the incremental
+route stalled at 6,242 markers in the merge region (`top-eco-16`), and a route from the
+guides held one and then two M6 markers at S1's edge (`top-eco-17`). The top of this RTL is
+not signed off, and the own checks and the hand-off have not run on it. `runs/index.rst`
+holds the run's record.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
@@ -86,8 +89,8 @@ with the five mends above and a bench check for each, and release 1.0.1, signed 
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's sign-off of this RTL and of the shared bump array, the own checks and the
-  hand-off (`signoff-run-6` stopped in the top's ECO route);
+- the top's ECO route and sign-off of this RTL and of the shared bump array, the own checks
+  and the hand-off (`signoff-run-6` did not get past the top's ECO route);
 - the top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
   VSS against the top's 1.6% (`top-ir-early-4`, scaled);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
