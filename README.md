@@ -96,8 +96,9 @@ Open:
   VSS against the top's 1.6% (`top-ir-early-4`, scaled);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
-  top's scan chains, and the layout of this RTL puts 14,171 hold buffers in 70,095 cells
-  (20.2%) after the clock tree;
+  top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
+  registers at 749.1 ps (SS) and 14,171 hold buffers in 70,095 cells (20.2%) after the
+  clock tree (`signoff-run-6`);
 - slice mutant survivors 0, 14 and 32 and control survivor 106, and the top's survivors 15
   and 108, which have proofs or written reasons (108's not worked out again for this RTL)
   and which the sign-off check still counts.
