@@ -225,16 +225,20 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 
 .PHONY: eco-top eco2-top eco-route-top eco-route-top-continue eco-slice-pins-bad
 
-# The top's ECO route is incremental: the wires of the unchanged nets stay.
-# Where the router stops for a pin without access point (DRT-1231, top-eco-1
-# and top-eco-2 on the layout of top-drt-3), eco_route_plain.tcl takes every
-# wire off and routes from the guides. Set ECO_ROUTE_FRESH_TOP = 1 to start
-# so, and ECO_ROUTE_END_ITER_TOP to bound the passes. On the release run's
-# top the fresh route stalled on S2's outline in the S2-S3 channel (one
-# marker for 40 passes; 7 after 20 passes and 33 after three rounds), while
-# the incremental route of the same change ended clean in 19 min 35 s.
-ECO_ROUTE_FRESH_TOP ?= 0
-ECO_ROUTE_END_ITER_TOP ?=
+# The top's ECO route takes every signal wire off and routes the whole top
+# again from the global route's guides (ECO_ROUTE_FRESH_TOP = 1), with pin
+# access computed afresh for every cell, in at most ECO_ROUTE_END_ITER_TOP
+# passes, and then eco_route_plain.tcl's rounds on the nets that markers
+# name. On the layout of signoff-run-6 the incremental route of the first
+# change (169 copies on 72 nets, with hold buffers) held 6,242 markers in the
+# merge region for 27 passes (top-eco-16), while the route from the guides
+# came down to one marker by its 16th pass (top-eco-17); that marker was a
+# via pad beside S1's edge, which flow/top/slice_edge_tracks.tcl now keeps
+# out. ECO_ROUTE_FRESH_TOP = 0 starts from the database's own wires, and
+# eco_route_plain.tcl falls back to the fresh route where the router stops
+# on a pin without access point (DRT-1231, top-eco-1 and top-eco-2).
+ECO_ROUTE_FRESH_TOP ?= 1
+ECO_ROUTE_END_ITER_TOP ?= 24
 
 # The top's change reads the routed slice's views; its layout read the early ones.
 # It reads sign-off's own extraction of the base layout, made first by
@@ -281,7 +285,7 @@ eco2-top:
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=0 ECO_ROUTE_END_ITER= $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH_TOP) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER_TOP) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  FLOW_VARIANT=eco2 run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_final.sdc
