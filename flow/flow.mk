@@ -293,9 +293,10 @@ eco2-top:
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # A top ECO route that ended with markers goes on from its kept database,
-# with the marked spots' nets taken off and the router's own pass count
+# with the marked nets and the nets of every cell within ECO_ROUTE_REACH um
+# (default 3) of a marker taken off, in at most ECO_ROUTE_END_ITER_TOP passes
 eco-route-top-continue:
-	ECO_ROUTE_FROM=6_0_eco_route_failed.odb $(MAKE) --no-print-directory eco-route-top ECO_ROUTE_END_ITER_TOP= ECO_ROUTE_FRESH_TOP=0
+	ECO_ROUTE_FROM=6_0_eco_route_failed.odb $(MAKE) --no-print-directory eco-route-top ECO_ROUTE_FRESH_TOP=0
 
 # The top's slice pin step (flow/top/eco_slice_pins.tcl) must stop on views
 # whose supply pins no longer cover what the top was laid out with.

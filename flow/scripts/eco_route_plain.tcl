@@ -64,22 +64,20 @@ proc free_all {block} {
 
 set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
-# Continuing: the last markers' nets, and every net on a cell within
-# ECO_ROUTE_REACH um (default 3) of a marker, lose their wires, so that the
-# router has room round the spot. The release run's top ended its rounds
-# with 14 shorts against S2's outline in the 12 um channel between S2 and S3,
-# on three nets between repeaters there.
-set continued {}
-if {$continuing} {
+# The nets that markers name, and every net on a cell within reach um of a
+# marker, lose their wires, so that the router has room round the spot.
+# Returns the number of markers and of nets freed.
+proc free_near_markers {block report reach_um} {
   set unit [$block getDbUnitsPerMicron]
-  set reach [expr {round([expr {[info exists ::env(ECO_ROUTE_REACH)] ? $::env(ECO_ROUTE_REACH) : 3}] * $unit)}]
+  set reach [expr {round($reach_um * $unit)}]
+  set names {}
   set boxes {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set continued $name 1
+          dict set names $name 1
         }
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
@@ -88,7 +86,6 @@ if {$continuing} {
     }
   }
   close $file
-  file copy -force $report $report-before-continuing
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ni {CORE CORE_SPACER}} {
       continue
@@ -100,7 +97,7 @@ if {$continuing} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set continued [$net getName] 1
+            dict set names [$net getName] 1
           }
         }
         break
@@ -108,14 +105,25 @@ if {$continuing} {
     }
   }
   set freed 0
-  foreach name [dict keys $continued] {
+  foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr freed
     }
   }
-  puts "ECO route: continuing from $route_from, [llength $boxes] markers, wires of $freed nets taken off"
+  return [list [llength $boxes] $freed]
+}
+set reach_um [expr {[info exists ::env(ECO_ROUTE_REACH)] ? $::env(ECO_ROUTE_REACH) : 3}]
+
+# Continuing: the last markers' nets, and every net on a cell within
+# ECO_ROUTE_REACH um (default 3) of a marker, lose their wires. The release
+# run's top ended its rounds with 14 shorts against S2's outline in the 12 um
+# channel between S2 and S3, on three nets between repeaters there.
+if {$continuing} {
+  file copy -force $report $report-before-continuing
+  lassign [free_near_markers $block $report $reach_um] marker_count freed
+  puts "ECO route: continuing from $route_from, $marker_count markers, wires of $freed nets taken off"
   set before [unrouted_nets $block]
 }
 file delete -force $report
@@ -171,6 +179,15 @@ proc marker_nets {report} {
   close $file
   return [lsort -unique $names]
 }
+proc report_text {report} {
+  if {![file exists $report]} {
+    return ""
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return $text
+}
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set names [marker_nets $report]
@@ -190,8 +207,34 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "ECO route: round $round, wires of [llength $freed] marked nets taken off: [join [lrange $freed 0 9] {, }]"
   file copy -force $report $report-before-round-$round
+  set previous [report_text $report]
   if {[catch {detailed_route -output_drc $report {*}$arguments} message]} {
     puts "ECO route: round $round stopped ($message)"
+    break
+  }
+  # A round that gives back the same markers on the same nets is not run
+  # again: in top-eco-17 and top-eco-18 the marked nets alone, routed again,
+  # found the same spot each time.
+  if {[report_text $report] eq $previous} {
+    puts "ECO route: round $round gave back the same markers"
+    break
+  }
+}
+
+# Rounds round the last markers
+# Where markers are left, the marked nets and every net on a cell within
+# ECO_ROUTE_REACH um of a marker lose their wires and are routed again, up to
+# ECO_ROUTE_NEAR_ROUNDS times (default 1), as in make eco-route-top-continue.
+set near_rounds [expr {[info exists ::env(ECO_ROUTE_NEAR_ROUNDS)] ? $::env(ECO_ROUTE_NEAR_ROUNDS) : 1}]
+for {set round 1} {$round <= $near_rounds} {incr round} {
+  if {[llength [marker_nets $report]] == 0} {
+    break
+  }
+  file copy -force $report $report-before-near-round-$round
+  lassign [free_near_markers $block $report $reach_um] marker_count freed
+  puts "ECO route: near round $round, $marker_count markers, wires of $freed nets within $reach_um um taken off"
+  if {[catch {detailed_route -output_drc $report {*}$arguments} message]} {
+    puts "ECO route: near round $round stopped ($message)"
     break
   }
 }
