@@ -64,12 +64,20 @@ proc free_all {block} {
 
 set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
-# The nets that markers name, and every net on a cell within reach um of a
-# marker, lose their wires, so that the router has room round the spot.
-# Returns the number of markers and of nets freed.
+# The nets that markers name, and the nets round each marker, lose their
+# wires, so that the router has room round the spot. Round a marker means on
+# a cell within reach um of it, or with a global route guide that comes
+# within reach um of it (the nets that share its routing cells: the short of
+# top-eco-18 lay in an empty corner above S2, where no cell is near).
+# Clock nets and nets of more than ECO_ROUTE_NEAR_MAX_PINS pins (default 16)
+# keep their wires: routed again alone among the routed neighbours of their
+# far pins, such a net (a scan enable branch in the merge region) stopped
+# the router with DRT-1231 in top-eco-18. Returns the number of markers and
+# of nets freed.
 proc free_near_markers {block report reach_um} {
   set unit [$block getDbUnitsPerMicron]
   set reach [expr {round($reach_um * $unit)}]
+  set max_pins [expr {[info exists ::env(ECO_ROUTE_NEAR_MAX_PINS)] ? $::env(ECO_ROUTE_NEAR_MAX_PINS) : 16}]
   set names {}
   set boxes {}
   set file [open $report]
@@ -86,6 +94,7 @@ proc free_near_markers {block report reach_um} {
     }
   }
   close $file
+  set near {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ni {CORE CORE_SPACER}} {
       continue
@@ -96,13 +105,43 @@ proc free_near_markers {block report reach_um} {
       if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set names [$net getName] 1
+          if {$net ne "NULL"} {
+            dict set near [$net getName] 1
           }
         }
         break
       }
     }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach area $boxes {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        dict set near [$net getName] 1
+        break
+      }
+    }
+  }
+  set kept 0
+  foreach name [dict keys $near] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" \
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} {
+      incr kept
+      continue
+    }
+    dict set names $name 1
   }
   set freed 0
   foreach name [dict keys $names] {
@@ -112,6 +151,7 @@ proc free_near_markers {block report reach_um} {
       incr freed
     }
   }
+  puts "ECO route: [dict size $near] nets round the markers, $kept of them clock nets or of more than $max_pins pins kept"
   return [list [llength $boxes] $freed]
 }
 set reach_um [expr {[info exists ::env(ECO_ROUTE_REACH)] ? $::env(ECO_ROUTE_REACH) : 3}]
