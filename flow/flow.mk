@@ -293,8 +293,10 @@ eco2-top:
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # A top ECO route that ended with markers goes on from its kept database,
-# with the marked nets and the nets of every cell within ECO_ROUTE_REACH um
-# (default 3) of a marker taken off, in at most ECO_ROUTE_END_ITER_TOP passes
+# with the nets round each marker taken off (eco_route_plain.tcl), in at most
+# ECO_ROUTE_END_ITER_TOP passes. In a new session on the top of signoff-run-6
+# the router stopped with DRT-1231 (top-eco-18); the route's own session
+# takes the same step after its rounds.
 eco-route-top-continue:
 	ECO_ROUTE_FROM=6_0_eco_route_failed.odb $(MAKE) --no-print-directory eco-route-top ECO_ROUTE_FRESH_TOP=0
 

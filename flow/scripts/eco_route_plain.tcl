@@ -262,10 +262,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Rounds round the last markers
-# Where markers are left, the marked nets and every net on a cell within
-# ECO_ROUTE_REACH um of a marker lose their wires and are routed again, up to
-# ECO_ROUTE_NEAR_ROUNDS times (default 1), as in make eco-route-top-continue.
-set near_rounds [expr {[info exists ::env(ECO_ROUTE_NEAR_ROUNDS)] ? $::env(ECO_ROUTE_NEAR_ROUNDS) : 1}]
+# Where markers are left, the marked nets and the nets round each marker
+# (free_near_markers) lose their wires and are routed again, up to
+# ECO_ROUTE_NEAR_ROUNDS times (default 2). They run in the session of the
+# route itself: make eco-route-top-continue, which starts a new session on
+# the kept database, stopped twice with DRT-1231 on one scan enable pin in
+# the merge region whether or not that pin's net had been taken off
+# (top-eco-18), while the rounds of the same session had routed on.
+set near_rounds [expr {[info exists ::env(ECO_ROUTE_NEAR_ROUNDS)] ? $::env(ECO_ROUTE_NEAR_ROUNDS) : 2}]
 for {set round 1} {$round <= $near_rounds} {incr round} {
   if {[llength [marker_nets $report]] == 0} {
     break
