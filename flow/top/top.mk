@@ -3,7 +3,7 @@
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/xchg_top/base
 TOP_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top global-route-top timing-top picture-top picture-top-routed ir-early-top bump-sources-top
+.PHONY: floorplan-top place-top cts-top route-top final-top global-route-top timing-top picture-top picture-top-routed picture-top-markers ir-early-top bump-sources-top
 
 floorplan-top: synth-top
 	$(ORFS_TOP) floorplan
@@ -39,6 +39,17 @@ picture-top-routed:
 	XCHG_DB=$(TOP_FINAL)/6_final.odb XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_routed.png \
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(XCHG_ROOT)/flow/top/picture_routed.tcl
 	test -s $(TOP_REPORTS)/xchg_top_routed.png
+
+# The kept database of a top ECO route that ended with markers, drawn round
+# the markers (MARKER_AREA in um) with the nets that they name highlighted
+MARKER_AREA ?= 236 76 252 132
+picture-top-markers:
+	mkdir -p $(TOP_REPORTS)
+	XCHG_DB=$(TOP_WORK)/results/asap7/xchg_top/eco/6_0_eco_route_failed.odb \
+	XCHG_MARKERS=$(TOP_WORK)/reports/asap7/xchg_top/eco/6_0_eco_drc.rpt XCHG_AREA='$(MARKER_AREA)' \
+	XCHG_PICTURE=$(TOP_REPORTS)/xchg_top_eco_markers.png \
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui $(XCHG_ROOT)/flow/top/picture_markers.tcl
+	test -s $(TOP_REPORTS)/xchg_top_eco_markers.png
 
 # Early grid analysis, from the slice's abstract alone
 ir-early-top:
