@@ -20,7 +20,8 @@ The flow items stand as follows. DR-10 is covered by run slice-cts-2: with the
 macro clocks 20 to 80 ps early, no hold buffer ends at a macro input, and the
 6,220 hold buffers are on the scan shift paths. DR-11 is covered by run
 top-ir-early-2, whose early grid run gives 1.15% against the top's share of
-1.9%, while static IR at both levels on the workload is still to come. DR-9 is
+1.9%; sign-off's static IR on the workload meets the slice's share and misses
+the top's on VDD (top-ir-routed-1, on one rail along the DMA notch). DR-9 is
 covered by run top-grt-3: with the routed slice's abstract, the top's global
 route ends with no overflow after nine extra iterations, where top-grt-1 on the
 placed slice's abstract had not converged when it was stopped. The channel

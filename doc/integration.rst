@@ -188,11 +188,12 @@ generated from the top's floorplan into ``signoff/xchg_top_bumps.toml`` by
 ``make bump-sources-top``, and ``make handoff`` lists them in
 ``power/feed_points_VDD.csv`` and ``power/feed_points_VSS.csv``.
 
-Currents and drops come from the sign-off runs of ``signoff-run-6``:
-slice-signoff-12 (slice) with the workload run, and the power and IR run with
-the BIST run in which every macro runs. The top's rows are release 1.0.1's
-power (top-signoff-16), whose drops with the old bump map no longer apply.
-Power is at the typical corner and 0.70 V. Each rail carries the whole current,
+Currents and drops come from sign-off's power and IR checks in
+``signoff-run-6``: slice-signoff-12 (slice) with the workload run, and the power
+and IR run with the BIST run in which every macro runs. The top's rows come from
+the same checks on the routed top before its ECO round (top-ir-routed-1 and
+top-ir-routed-2), with the feed points above, since the top of the current RTL
+is not signed off. Power is at the typical corner and 0.70 V. Each rail carries the whole current,
 power over supply. The macros' power is the customer's estimate per macro, so
 every figure here is an estimate.
 
@@ -201,18 +202,19 @@ Run                     Power      Rail current   VDD drop  VSS drop
 ======================  =========  =============  ========  ========
 slice, workload         170.8 mW   244 mA         0.56%     0.52%
 slice, BIST             168.4 mW   241 mA         0.55%     0.50%
-top, workload           735.2 mW   1,050 mA       to come   to come
-top, BIST               721.6 mW   1,031 mA       to come   to come
+top, workload           734.4 mW   1,049 mA       2.78%     1.16%
+top, BIST               719.2 mW   1,027 mA       0.81%     0.95%
 ======================  =========  =============  ========  ========
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at
 the workload's own power, since static drop is linear in current. The slice's
 drop adds to the top's, so the 2.4% is shared as 0.8% in the slice and 1.6% in
-the top. The slice meets its share on both rails with both workloads. The
-top's drops with the shared bump array come from its next sign-off. Until then
-the estimate is 1.2% on VDD and 1.3% on VSS at the workload's power. It is the
-early grid run top-ir-early-4 scaled by the ratio of sign-off to early figure
-that the separate VDD and VSS grids gave on VDD (top-ir-early-3).
+the top. The slice meets its share on both rails with both workloads. The top
+meets it with the BIST run and on VSS, and misses it on VDD with the workload:
+every VDD point over 1.6% lies on one rail, the VDD rail of the east arm's top
+row (y = 249.21 um) along the DMA notch's south edge between x = 266 and 322 um,
+which has no M2-to-M5 via stack there. The fault is in the block's grid, and it
+stays open until a later layout of the top mends it.
 ``make handoff`` writes the table afresh from the sign-off runs into
 ``power/power.rst``, and a run that is missing is shown as missing.
 

@@ -6,9 +6,10 @@ Changes after release 1.0.1
 ===========================
 
 Status: not released. The slice of this RTL is signed off (``slice-signoff-12`` in
-``signoff-run-6``). The top is routed, but its ECO route did not converge, and its
-sign-off, the own checks and the hand-off have not run on it, so the figures of release
-1.0.1 below do not describe it.
+``signoff-run-6``). The top is routed, but its ECO route did not converge (top-eco-16 to
+top-eco-18), and its sign-off, the own checks and the hand-off have not run on it, so the
+figures of release 1.0.1 below do not describe it. Sign-off's IR check on the routed top
+before its ECO round misses the top's share on VDD (top-ir-routed-1).
 
 What changed and why
 --------------------
@@ -33,18 +34,27 @@ What changed and why
   own grid of 75.
 - The bench has a check for each of the five faults, each seen to fail on the RTL of
   1.0.1 (runs/index.rst).
+- The top's detailed routes hold the M7 tracks just outside each slice's east and west
+  edges, from which no via can reach M6 beside the slice's obstruction
+  (``flow/top/slice_edge_tracks.tcl``). The top's ECO route starts from the guides, and
+  its last rounds take off the nets round each marker.
 
 What stays open
 ---------------
 
 - The top's sign-off on this RTL. In ``signoff-run-6`` the top's incremental ECO route
-  stalled at 6,242 markers in the merge region (top-eco-16), and the same change routed
-  from the guides held one and then two M6 markers at S1's edge (top-eco-17).
+  stalled at 6,242 markers in the merge region (top-eco-16). Routed from the guides, the
+  change held one M6 marker at S1's edge (top-eco-17) and, with the tracks there held,
+  one M4 short above S2's northeast corner, which no round on the routed database cleared
+  (top-eco-18).
+- The top's static drop on VDD: 2.78% at the workload against the top's 1.6%, with the
+  shared bump array, on the routed top before its ECO round (top-ir-routed-1; VSS 1.16%,
+  the BIST run 0.81% and 0.95%). Every VDD point over 1.6% lies on the VDD rail of the east
+  arm's top row along the DMA notch, which has no via stack to the mesh there. The row
+  stands in signoff/pending.
 - The top's hold buffers: 14,171 of 70,095 cells (20.2%) after the tree, against the aim
   of about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the
   top's chains, and the restitch leaves 4,926 clock-leaf changes along them.
-- The top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
-  VSS (top-ir-early-4, scaled) against the top's 1.6%.
 
 
 Release 1.0.1

@@ -784,5 +784,8 @@ in *Hitchhiker-XCHG integration notes*, section Power and IR drop.
 
 Measured in the early grid run (top-ir-early-4): 0.82% on VDD and 0.92% on VSS
 in the top grid with 108.5 mW per slice, of which 50 mW is an estimate of the
-slice's logic. The static drop of each level on the workload's power comes from
-sign-off, not run yet.
+slice's logic. Sign-off's power and IR checks on the workload give the slice
+0.56% on VDD and 0.52% on VSS (slice-signoff-12), and the routed top before its
+ECO round 2.78% on VDD and 1.16% on VSS (top-ir-routed-1): the top misses its
+share on VDD, on one rail along the DMA notch that has no via stack to the mesh
+(*Hitchhiker-XCHG integration notes*, section Power and IR drop).

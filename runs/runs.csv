@@ -115,5 +115,8 @@ slice-eco-7,xchg_slice,1622507,ECO,12.3,,6.2,,0,,signoff-run-6: 10 cells on 23 n
 slice-signoff-12,xchg_slice,1622507,sign-off,10.9,,6.1,,0,27083,signoff-run-6: SIGNOFF PASS 28 checks; IR 0.56% VDD 0.52% VSS at 170.8 mW; BIST run 168.4 mW 0.55%; mended RTL
 top-drt-8,xchg_top,1622507,5_2_route,0.0,,,0,0,,signoff-run-6: 70095 cells with 14171 hold buffers after the tree (20.2%); grt 57 min no overflow; detailed route clean in 36 min on 11 threads
 top-eco-16,xchg_top,1622507,ECO,26.4,,5.0,,6242,,signoff-run-6 first round: 169 copies on 72 nets; incremental ECO route held at 6242 markers in the merge region for 27 passes and was stopped
-top-eco-17,xchg_top,1622507,ECO route,,,,,2,,signoff-run-6 by hand: the change of top-eco-16 routed from the guides on 14 threads; 1 M6 marker at S1's east edge for 33 passes, 2 after round 1, stopped in round 2 after 54 min
+top-eco-17,xchg_top,1622507,ECO route,,,,,2,,"signoff-run-6 by hand: the change of top-eco-16 routed from the guides on 14 threads; 1 M6 marker at S1's east edge for 33 passes, 2 after round 1, stopped in round 2 after 54 min"
 signoff-run-6,both,1622507,make signoff,,,,,,,"mended RTL and shared bump array: slice SIGNOFF PASS (slice-signoff-12); top routed clean; its ECO route did not converge; top sign-off, own checks and hand-off not run"
+top-eco-18,xchg_top,17717a9,ECO,26.4,,5.0,,9,,"signoff-run-6 resumed twice (bc0b2d7 and 17717a9) with the M7 tracks beside the slices held: the change of top-eco-16 routed from the guides to 1 M4 short above S2's northeast corner; three rounds on its two nets gave it back; make eco-route-top-continue stopped twice with DRT-1231; two rounds round the marker left 9 markers; top_eco FAIL 4242 s and 5672 s"
+top-ir-routed-1,xchg_top,17717a9,IR,,,,,,,"signoff --only power,ir on the routed top of top-drt-8 before its ECO round with the shared bump array: 734.4 mW; VDD 2.78% (over 1.6%) on the east arm's top-row rail along the notch (no M2-M5 vias there); VSS 1.16%"
+top-ir-routed-2,xchg_top,17717a9,IR,,,,,,,"the same with the BIST run: 719.2 mW; VDD 0.81%; VSS 0.95%"

@@ -19,17 +19,23 @@ The RTL at this commit mends five faults of release 1.0.1 against the interface 
 specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
 BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, and a
 status read at `rst_n`. The top's supply bumps now share one 50 um array in a checkerboard.
-The bench has a check for each fault, and CI passes (19 of 19 in 1,153 s at 5012acb, at nice 19
-beside the layout run; the commits after it change only documents and run records).
+The bench has a check for each fault, and CI passes (19 of 19 in 800 s at 833cb45, at nice 19
+beside two sign-off runs; the commits after it change only documents, run records and
+`signoff/pending`).
 
 This RTL is signed off at the slice only. `signoff-run-6`, its `make signoff` from the
 layout inputs of 1622507, gives the slice SIGNOFF PASS (`slice-signoff-12`: setup +10.9 ps,
 hold +6.1 ps, IR 0.56%, 170.8 mW) and routes the top clean. The top's first ECO round met
 +26.4 ps and +5.0 ps by its own estimate, but its route did not converge: the incremental
-route stalled at 6,242 markers in the merge region (`top-eco-16`), and a route from the
-guides held one and then two M6 markers at S1's edge (`top-eco-17`). The top of this RTL is
-not signed off, and the own checks and the hand-off have not run on it. `runs/index.rst`
-holds the run's record.
+route stalled at 6,242 markers in the merge region (`top-eco-16`); routed from the guides it
+held one M6 marker at S1's edge (`top-eco-17`), and with the M7 tracks beside the slices'
+edges held (`flow/top/slice_edge_tracks.tcl`) one M4 short above S2's northeast corner,
+which rounds on the routed database did not clear (`top-eco-18`, nine markers at the end).
+Sign-off's IR check on the routed top before its ECO round gives 2.78% on VDD at the
+workload against the top's 1.6% (`top-ir-routed-1`; VSS 1.16%, the BIST run 0.81% and
+0.95%), all of it on one VDD rail along the DMA notch that has no via stack to the mesh; the
+miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
+and the hand-off have not run on it. `runs/index.rst` holds the runs' records.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
@@ -91,9 +97,12 @@ levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
 - the top's ECO route and sign-off of this RTL and of the shared bump array, the own checks
-  and the hand-off (`signoff-run-6` did not get past the top's ECO route);
-- the top's static drop with the shared bump array, estimated at 1.2% on VDD and 1.3% on
-  VSS against the top's 1.6% (`top-ir-early-4`, scaled);
+  and the hand-off (`signoff-run-6` did not get past the top's ECO route; `top-eco-18` ended
+  with a short at the mouth of the S2 to S3 channel and shorts into S2 along its east edge,
+  drawn in `runs/pictures/xchg_top_eco18_markers.png`);
+- the top's static drop on VDD at the workload, 2.78% against 1.6% (`top-ir-routed-1`), on
+  the VDD rail of the east arm's top row along the DMA notch, which the grid leaves without a
+  via stack there (`signoff/pending`);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
