@@ -106,6 +106,51 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
 }
 
+# Rows under the egress pins
+# The egress pins stand on M5 from y = Q - 0.5 um to Q (pins.tcl), and the grid's M5 straps
+# keep the kit's wide-metal spacing (72 nm) from them, so between the first and the last pin
+# the straps end below the topmost rails of the east arm. In top-ir-routed-1 the VDD rail at
+# y = 249.21 um had no M2-to-M5 via stack from x = 260 to 330 um, its cells drew their current
+# along the rail, and VDD dropped 2.78% against the top's 1.6%. A rail is out of the straps'
+# reach where its via's M5 shape (0.023 um above it) would come within 72 nm of a pin, and no
+# cell may stand on a row that such a rail feeds: a hard placement blockage covers those rows
+# over the pins' x range and 1 um beyond.
+set egress_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] == $notch && [$box xMin] >= $notch} {
+        lappend egress_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+      }
+    }
+  }
+}
+if {[llength $egress_boxes] == 0} {
+  utl::error FLW 815 "no egress pin on M5 along the notch edge (pins.tcl places them first)"
+}
+set pin_bottom [tcl::mathfunc::min {*}[lmap box $egress_boxes {lindex $box 1}]]
+set pins_west [tcl::mathfunc::min {*}[lmap box $egress_boxes {lindex $box 0}]]
+set pins_east [tcl::mathfunc::max {*}[lmap box $egress_boxes {lindex $box 2}]]
+set reach [expr {$pin_bottom - round((0.023 + 0.072) * $dbu)}]
+set blocked_bottom ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $pins_west || [$box xMin] >= $pins_east || [$box yMin] >= $notch} {
+    continue
+  }
+  if {[$box yMax] > $reach && ($blocked_bottom eq "" || [$box yMin] < $blocked_bottom)} {
+    set blocked_bottom [$box yMin]
+  }
+}
+if {$blocked_bottom eq ""} {
+  utl::error FLW 816 "no row under the egress pins"
+}
+set egress_rows [list [expr {$pins_west / double($dbu) - 1.0}] [expr {$blocked_bottom / double($dbu)}] \
+  [expr {$pins_east / double($dbu) + 1.0}] $q]
+create_blockage -region $egress_rows
+puts "Egress rows: [llength $egress_boxes] pins from y = [format %.3f [expr {$pin_bottom / double($dbu)}]] um,\
+  rows blocked over [join [lmap v $egress_rows {format %.3f $v}] { }] um"
+
 # Slices
 # S0 and S1 stand in the west arm in R0 with their pins on the south edge at the east end.
 # S2 (MX) and S3 (R180) form the south row with their pins on the north edge next to x = Q.
