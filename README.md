@@ -102,7 +102,8 @@ Open:
   drawn in `runs/pictures/xchg_top_eco18_markers.png`);
 - the top's static drop on VDD at the workload, 2.78% against 1.6% (`top-ir-routed-1`), on
   the VDD rail of the east arm's top row along the DMA notch, which the grid leaves without a
-  via stack there (`signoff/pending`);
+  via stack under the egress pins (`signoff/pending`); the floorplan now keeps cells off the
+  rows that those rails feed (4315fb2), which no layout has run with yet;
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
