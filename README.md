@@ -33,8 +33,9 @@ edges held (`flow/top/slice_edge_tracks.tcl`) one M4 short above S2's northeast 
 which rounds on the routed database did not clear (`top-eco-18`, nine markers at the end).
 Sign-off's IR check on the routed top before its ECO round gives 2.78% on VDD at the
 workload against the top's 1.6% (`top-ir-routed-1`; VSS 1.16%, the BIST run 0.81% and
-0.95%), all of it on one VDD rail along the DMA notch that has no via stack to the mesh; the
-miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
+0.95%), all of it on one VDD rail along the DMA notch that has no via stack to the mesh
+under the egress pins. The floorplan now keeps cells off the rows that such rails feed
+(4315fb2), which no layout has run with yet, and the miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
 and the hand-off have not run on it. `runs/index.rst` holds the runs' records.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
@@ -83,6 +84,7 @@ from the committed files.
 | `make flat-timing`, `make check-targets-top`, `make hold-buffers-top`, `make view-check-top` | the project's own checks that sign-off does not make, each with a `-bad` twin that must fail |
 | `make mutant-proofs` | the proofs behind the mutant survivors that no port shows |
 | `make handoff` | the views for chip integration into `build/handoff` |
+| `make picture-top-markers` | a picture of a top ECO route that ended with markers, round the markers |
 
 `make signoff` runs the slice's flow on 8 threads beside the top's route on 6, the top's
 ECO beside the slice's sign-off on 6 each, the top's sign-off alone on 10, and the own
