@@ -112,9 +112,11 @@ foreach row [$block getRows] {
 # the straps end below the topmost rails of the east arm. In top-ir-routed-1 the VDD rail at
 # y = 249.21 um had no M2-to-M5 via stack from x = 260 to 330 um, its cells drew their current
 # along the rail, and VDD dropped 2.78% against the top's 1.6%. A rail is out of the straps'
-# reach where its via's M5 shape (0.023 um above it) would come within 72 nm of a pin, and no
-# cell may stand on a row that such a rail feeds: a hard placement blockage covers those rows
-# over the pins' x range and 1 um beyond.
+# reach where its via's M5 shape (0.023 um above it) would come within 72 nm of a pin. The
+# rows that such a rail feeds are cut over the pins' x range and 1 um beyond, so that no cell
+# or tap stands on them there and the grid lays no rail there; a remaining piece shorter than
+# 14 um, which would get no tap, goes too. (A placement blockage left the taps of those rows
+# inside it, and detailed placement's check failed on them.)
 set egress_boxes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -129,27 +131,42 @@ if {[llength $egress_boxes] == 0} {
   utl::error FLW 815 "no egress pin on M5 along the notch edge (pins.tcl places them first)"
 }
 set pin_bottom [tcl::mathfunc::min {*}[lmap box $egress_boxes {lindex $box 1}]]
-set pins_west [tcl::mathfunc::min {*}[lmap box $egress_boxes {lindex $box 0}]]
-set pins_east [tcl::mathfunc::max {*}[lmap box $egress_boxes {lindex $box 2}]]
+set cut_west [expr {[tcl::mathfunc::min {*}[lmap box $egress_boxes {lindex $box 0}]] - $dbu}]
+set cut_east [expr {[tcl::mathfunc::max {*}[lmap box $egress_boxes {lindex $box 2}]] + $dbu}]
 set reach [expr {$pin_bottom - round((0.023 + 0.072) * $dbu)}]
-set blocked_bottom ""
+set shortest [expr {14 * $dbu}]
+set cut_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $pins_west || [$box xMin] >= $pins_east || [$box yMin] >= $notch} {
+  if {[$box xMax] <= $cut_west || [$box xMin] >= $cut_east || [$box yMin] >= $notch || [$box yMax] <= $reach} {
     continue
   }
-  if {[$box yMax] > $reach && ($blocked_bottom eq "" || [$box yMin] < $blocked_bottom)} {
-    set blocked_bottom [$box yMin]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_west - $row_x) / $site_width}]
+  if {$west_sites * $site_width >= $shortest} {
+    odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient $direction $west_sites $spacing
   }
+  set east_x [expr {$row_x + $site_width * int(ceil(double($cut_east - $row_x) / $site_width))}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites * $site_width >= $shortest} {
+    odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient $direction $east_sites $spacing
+  }
+  incr cut_rows
 }
-if {$blocked_bottom eq ""} {
+if {$cut_rows == 0} {
   utl::error FLW 816 "no row under the egress pins"
 }
-set egress_rows [list [expr {$pins_west / double($dbu) - 1.0}] [expr {$blocked_bottom / double($dbu)}] \
-  [expr {$pins_east / double($dbu) + 1.0}] $q]
-create_blockage -region $egress_rows
 puts "Egress rows: [llength $egress_boxes] pins from y = [format %.3f [expr {$pin_bottom / double($dbu)}]] um,\
-  rows blocked over [join [lmap v $egress_rows {format %.3f $v}] { }] um"
+  $cut_rows rows cut from x = [format %.3f [expr {$cut_west / double($dbu)}]] to\
+  [format %.3f [expr {$cut_east / double($dbu)}]] um"
 
 # Slices
 # S0 and S1 stand in the west arm in R0 with their pins on the south edge at the east end.
