@@ -215,7 +215,7 @@ every VDD point over 1.6% lies on one rail, the VDD rail of the east arm's top
 row (y = 249.21 um) along the DMA notch's south edge between x = 266 and 322 um,
 which has no M2-to-M5 via stack there, since the grid's M5 straps keep clear of
 the egress pins above it. The fault is in the block's floorplan: the next layout
-of the top keeps cells off the rows that such rails feed, and the miss stays open
+of the top cuts the rows that such rails feed under the pins, and the miss stays open
 until its sign-off.
 ``make handoff`` writes the table afresh from the sign-off runs into
 ``power/power.rst``, and a run that is missing is shown as missing.

@@ -51,8 +51,8 @@ What stays open
   shared bump array, on the routed top before its ECO round (top-ir-routed-1; VSS 1.16%,
   the BIST run 0.81% and 0.95%). Every VDD point over 1.6% lies on the VDD rail of the east
   arm's top row along the DMA notch, which has no via stack to the mesh there: the grid's
-  M5 straps keep clear of the egress pins above it. The floorplan now keeps cells off the
-  two rows that such rails feed, which takes effect in the next layout of the top. The row
+  M5 straps keep clear of the egress pins above it. The floorplan now cuts the two rows
+  that such rails feed under the pins, which takes effect in the next layout of the top. The row
   stands in signoff/pending.
 - The top's hold buffers: 14,171 of 70,095 cells (20.2%) after the tree, against the aim
   of about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the

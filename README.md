@@ -33,8 +33,8 @@ which rounds on the routed database did not clear (`top-eco-18`, nine markers at
 Sign-off's IR check on the routed top before its ECO round gives 2.78% on VDD at the
 workload against the top's 1.6% (`top-ir-routed-1`; VSS 1.16%, the BIST run 0.81% and
 0.95%), all of it on one VDD rail along the DMA notch that has no via stack to the mesh
-under the egress pins. The floorplan now keeps cells off the rows that such rails feed
-(4315fb2), which no layout has run with yet, and the miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
+under the egress pins. The floorplan now cuts the rows that such rails feed under the pins,
+which no recorded layout has run with yet, and the miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
 and the hand-off have not run on it. `runs/index.rst` holds the runs' records.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
@@ -103,8 +103,8 @@ Open:
   drawn in `runs/pictures/xchg_top_eco18_markers.png`);
 - the top's static drop on VDD at the workload, 2.78% against 1.6% (`top-ir-routed-1`), on
   the VDD rail of the east arm's top row along the DMA notch, which the grid leaves without a
-  via stack under the egress pins (`signoff/pending`); the floorplan now keeps cells off the
-  rows that those rails feed (4315fb2), which no layout has run with yet;
+  via stack under the egress pins (`signoff/pending`); the floorplan now cuts the rows that
+  those rails feed under the pins, which no recorded layout has run with yet;
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
