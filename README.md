@@ -19,8 +19,9 @@ The RTL at this commit mends five faults of release 1.0.1 against the interface 
 specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
 BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, and a
 status read at `rst_n`. The top's supply bumps now share one 50 um array in a checkerboard.
-The bench has a check for each fault, and CI passes (19 of 19 in 893 s at cc5ecc8, at nice 19
-beside a layout run of the top; the commits after it change only documents and run records).
+The bench has a check for each fault, and CI passes (19 of 19 in 1,079 s at 981881c, at nice
+19 beside a layout run of the top; the commits after it change only documents and run
+records).
 
 This RTL is signed off at the slice only. `signoff-run-6`, its `make signoff` from the
 layout inputs of 1622507, gives the slice SIGNOFF PASS (`slice-signoff-12`: setup +10.9 ps,
