@@ -105,7 +105,6 @@ module top_merge (
   // Reader
   logic        order_full;
   logic [6:0]  head_read_ptr;
-  logic        beat_written;
   logic        read_bank;
   logic [5:0]  head_end_bytes;
   logic        read_last;
@@ -113,7 +112,6 @@ module top_merge (
 
   assign order_full     = (order_count == 4'(ORDER_DEPTH));
   assign head_read_ptr  = read_ptr[head];
-  assign beat_written   = order_valid & has_unread[head];
   assign read_bank      = head_read_ptr[0];
   assign head_end_bytes = end_entry[head][end_read[head]][5:0];
   assign read_last      = last_here[head];
@@ -140,8 +138,11 @@ module top_merge (
 
   // Writer
   // The writer keeps off the bank that the reader is expected to want in the cycle of the
-  // write, predicted one cycle ahead for a reader that keeps reading. This only saves read
-  // cycles, because the reader itself gives way to the write stage.
+  // write, predicted one cycle ahead for a reader that keeps reading. The prediction is made
+  // only for a reader that can read in the next cycle: the order queue then has a head, and
+  // that head's region then holds an unread beat. It follows the head that the reader will
+  // have in the next cycle, so a packet end moves it to the next packet's region. This only
+  // saves read cycles, because the reader itself gives way to the write stage.
   logic [3:0] candidate;
   logic       avoid_valid;
   logic       avoid_bank;
@@ -157,13 +158,45 @@ module top_merge (
 
   assign reader_held = land_hold[read_bank] & ~land_ready;
 
+  // The reader's state in the next cycle: an unread beat in each region (the unread count
+  // plus a beat stored now minus a beat read now, above 0), the bank of each region's next
+  // beat to read, the head and whether the order queue is then non-empty.
+  logic [3:0] unread_next;
+  logic [3:0] read_bank_next;
+  logic [1:0] head_next;
+  logic       order_valid_next;
+  logic       order_push;
+  logic       order_pop;
+  logic [3:0] beat_stored;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      unread_next[k]    = beat_stored[k] | (has_unread[k] & ~(beat_read[k] & (unread[k] == 8'd1)));
+      read_bank_next[k] = read_ptr[k][0] ^ beat_read[k];
+    end
+    if ((order_count == 4'd0) | ((order_count == 4'd1) & order_pop)) begin
+      head_next = write_slice;
+    end else if (order_pop) begin
+      head_next = order_slice[order_read + 3'd1];
+    end else begin
+      head_next = head;
+    end
+    if (order_push & ~order_pop) begin
+      order_valid_next = 1'b1;
+    end else if (order_pop & ~order_push) begin
+      order_valid_next = (order_count != 4'd1);
+    end else begin
+      order_valid_next = order_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       avoid_valid <= 1'b0;
       avoid_bank  <= 1'b0;
     end else begin
-      avoid_valid <= beat_written & ~reader_held;
-      avoid_bank  <= ~(read_bank ^ read_go);
+      avoid_valid <= order_valid_next & unread_next[head_next] & ~reader_held;
+      avoid_bank  <= ~read_bank_next[head_next];
     end
   end
 
@@ -204,10 +237,6 @@ module top_merge (
   end
 
   // Pointer and queue update
-  logic       order_push;
-  logic       order_pop;
-  logic [3:0] beat_stored;
-
   assign order_push  = write_any & packet_start[write_slice];
   assign order_pop   = read_go & read_last;
   assign beat_stored = write_valid ? (4'd1 << write_slice_q) : 4'd0;
