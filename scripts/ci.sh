@@ -71,6 +71,7 @@ placed_lane() {
 simulation_lane() {
   step occ make occ-test
   step drain_credit_bad_input make drain-credit-bad
+  step merge_prediction_bad_input make merge-prediction-bad
   step fourstate make fourstate
   step fourstate_bad_input make fourstate-bad
   step mutant_proofs make mutant-proofs

@@ -3,8 +3,8 @@
 
 module xchg_tb;
 
-  localparam int STIMULUS_DEPTH = 8192;
-  localparam int EXPECTED_DEPTH = 16384;
+  localparam int STIMULUS_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 65536;
   localparam int MAX_SEGMENTS = 8;
   localparam int LISTS = 33;
   localparam int ACK_LIST = 32;
@@ -222,6 +222,62 @@ module xchg_tb;
   // configuration packets accepted whose acknowledgment has not left yet
   int acks_owed;
 
+  // Per-phase ingress figures of the one-slice rate case (run_slice_rates): rows are counted
+  // by the segment's row number, and a wait is a cycle in which a row is offered and
+  // s_axis_tready is low, counted from the segment's first accepted row on. Waits while the
+  // bench holds m_axis_tready low are counted apart: the block's buffers fill and ingress
+  // stops, as the specification has it. Waits in a cycle in which egress moved no beat are
+  // also counted on their own: then the block, not egress, held the row back.
+  localparam int RATE_PHASES = 4;
+  localparam int RATE_SLICE_ROWS = 10752;
+  localparam int RATE_PHASE_END [RATE_PHASES] = '{3072, 6144, 7680, 10752};
+  bit rate_active;
+  longint rate_waits [RATE_PHASES];
+  longint rate_held_waits [RATE_PHASES];
+  longint rate_idle_waits [RATE_PHASES];
+  bit rate_egress_moved;
+
+  always @(posedge clk) begin
+    rate_egress_moved <= m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+  end
+  longint rate_first_cycle [RATE_PHASES];
+  longint rate_last_cycle [RATE_PHASES];
+
+  function automatic int rate_phase(longint row);
+    for (int p = 0; p < RATE_PHASES; p++) begin
+      if (row <= RATE_PHASE_END[p]) begin
+        return p;
+      end
+    end
+    return RATE_PHASES - 1;
+  endfunction
+
+  function automatic void count_rate_row();
+    int p;
+    if (!rate_active) begin
+      return;
+    end
+    p = rate_phase(segment_rows);
+    if (rate_first_cycle[p] < 0) begin
+      rate_first_cycle[p] = cycle;
+    end
+    rate_last_cycle[p] = cycle;
+  endfunction
+
+  function automatic void count_rate_wait();
+    if (!rate_active || rate_first_cycle[0] < 0 || probe_mode) begin
+      return;
+    end
+    if (egress_hold) begin
+      rate_held_waits[rate_phase(segment_rows + 1)]++;
+    end else begin
+      rate_waits[rate_phase(segment_rows + 1)]++;
+      if (!rate_egress_moved) begin
+        rate_idle_waits[rate_phase(segment_rows + 1)]++;
+      end
+    end
+  endfunction
+
   function automatic void accept_beat();
     logic [287:0] entry;
     last_accept_cycle = cycle;
@@ -238,6 +294,7 @@ module xchg_tb;
     if (entry[258]) begin
       rows_accepted++;
       segment_rows++;
+      count_rate_row();
       if (rows_accepted == window_first_row) begin
         window_start_cycle = cycle;
       end
@@ -309,6 +366,7 @@ module xchg_tb;
       fail($sformatf("s_axis_tready is 1 with %0d acknowledgments still to leave", acks_owed));
     end
     if (ingress_offered && !ingress_ready) begin
+      count_rate_wait();
       stall_run++;
       if (stall_run > longest_stall) begin
         longest_stall = stall_run;
@@ -1749,6 +1807,61 @@ module xchg_tb;
     end
   endfunction
 
+  // One slice at a time, every row to one of that slice's eight destinations in random order,
+  // 42 chunks each, in four phases (RATE_PHASE_END): rows back to back; rows with 1 to 3 idle
+  // cycles before one row in twenty; rows behind a mark at which egress is held for 300 to
+  // 500 cycles (run_slice_rates); rows back to back. The order is a shuffle of the slice's
+  // rows, so that every destination ends on a full chunk. All four slices are built in one
+  // loop, which the simulator's compiler does not unroll.
+  localparam int RATE_MARK = 10;
+  localparam int RATE_GAP_EVERY = 20;
+  localparam int RATE_MAX_WAITS_PER_KROW = 10;
+  int rate_segment [4];
+  logic [2:0] rate_order [4 * RATE_SLICE_ROWS];
+  int rate_rows_of [8];
+
+  function automatic void build_slice_rate_case();
+    int slice;
+    int local_row;
+    int pick;
+    int first;
+    logic [2:0] swap;
+    int dest_rows;
+    for (int row = 0; row < 4 * RATE_SLICE_ROWS; row++) begin
+      rate_order[row] = 3'(row % 8);
+    end
+    for (int row = 4 * RATE_SLICE_ROWS - 1; row >= 0; row--) begin
+      first = (row / RATE_SLICE_ROWS) * RATE_SLICE_ROWS;
+      pick = first + int'(next_random() % 32'(row - first + 1));
+      swap = rate_order[row];
+      rate_order[row] = rate_order[pick];
+      rate_order[pick] = swap;
+    end
+    for (int row = 0; row < 4 * RATE_SLICE_ROWS; row++) begin
+      slice = row / RATE_SLICE_ROWS;
+      local_row = row % RATE_SLICE_ROWS;
+      if (local_row == 0) begin
+        rate_segment[slice] = add_segment();
+        for (int d = 0; d < 8; d++) begin
+          rate_rows_of[d] = 0;
+        end
+      end
+      if (local_row == RATE_PHASE_END[1]) begin
+        add_mark(RATE_MARK + slice);
+      end
+      dest_rows = rate_rows_of[rate_order[row]];
+      add_default_row(int'(rate_order[row]), 5'(8 * slice + int'(rate_order[row])), dest_rows % 32);
+      if (local_row >= RATE_PHASE_END[0] && local_row < RATE_PHASE_END[1] &&
+          (local_row - RATE_PHASE_END[0]) % RATE_GAP_EVERY == 0) begin
+        stimulus[stimulus_count - 1][279:264] = 16'(1 + next_random() % 3);
+      end
+      rate_rows_of[rate_order[row]] = dest_rows + 1;
+      if (dest_rows % 32 == 31) begin
+        add_full_chunk(int'(rate_order[row]), 5'(8 * slice + int'(rate_order[row])), dest_rows / 32);
+      end
+    end
+  endfunction
+
   // Scan bypass of a memory wrapper in test mode: the read data is the write data at the pins
   // XORed with the control bits (enable, write enable, address) repeated across the word.
   function automatic logic [255:0] bypass_fold(logic [15:0] control, int control_bits, int width);
@@ -1859,6 +1972,7 @@ module xchg_tb;
     build_test_mode_case();
     build_one_slice_case();
     build_stalled_case();
+    build_slice_rate_case();
     stimulus_segment[0] = 0;
     index_expected();
   endfunction
@@ -2025,6 +2139,63 @@ module xchg_tb;
     ready_mode = previous_mode;
   endtask
 
+  // The one-slice rate case on each slice in turn (Specification, Throughput and latency: a
+  // slice that receives every row still takes one per cycle). In phases 1 and 2 an offered
+  // row waits in at most RATE_MAX_WAITS_PER_KROW cycles per 1,000 rows. Phase 3 starts with
+  // egress held, and egress then sends that backlog at one beat per cycle while the rows,
+  // which need 30 beats in 32 cycles, keep coming, so the backlog shrinks by 2 beats in 32
+  // cycles and ingress waits for egress through phase 3 and into phase 4. In every phase the
+  // bound holds for waits in cycles in which egress moved no beat.
+  task automatic run_slice_rates();
+    int previous_mode;
+    int hold;
+    longint rows;
+    longint span;
+    previous_mode = ready_mode;
+    ready_mode = READY_ALWAYS;
+    for (int slice = 0; slice < 4; slice++) begin
+      rate_active = 1'b0;
+      for (int p = 0; p < RATE_PHASES; p++) begin
+        rate_waits[p] = 0;
+        rate_held_waits[p] = 0;
+        rate_idle_waits[p] = 0;
+        rate_first_cycle[p] = -1;
+        rate_last_cycle[p] = -1;
+      end
+      core_reset(rate_segment[slice]);
+      rate_active = 1'b1;
+      wait_mark(RATE_MARK + slice, 20000);
+      hold = 300 + int'(next_random() % 201);
+      egress_hold = 1'b1;
+      egress_release = 0;
+      mark_release = RATE_MARK + slice;
+      wait_cycles(hold);
+      egress_hold = 1'b0;
+      wait_stimulus(20000);
+      wait_egress(20000, $sformatf("slice %0d rates", slice));
+      rate_active = 1'b0;
+      for (int p = 0; p < RATE_PHASES; p++) begin
+        rows = RATE_PHASE_END[p] - (p == 0 ? 0 : RATE_PHASE_END[p - 1]);
+        span = rate_last_cycle[p] - rate_first_cycle[p] + 1;
+        $display("slice rates: slice %0d phase %0d: %0d rows in %0d cycles (%0d per 1000), %0d waits (%0d with egress idle)%s",
+                 slice, p + 1, rows, span, span > 0 ? rows * 1000 / span : 0, rate_waits[p],
+                 rate_idle_waits[p],
+                 p == 2 ? $sformatf(", and %0d while egress was held for %0d cycles",
+                                    rate_held_waits[p], hold) : "");
+        if (rate_first_cycle[p] < 0) begin
+          fail($sformatf("slice rates: slice %0d phase %0d took no row", slice, p + 1));
+        end else if (p < 2 && rate_waits[p] * 1000 > RATE_MAX_WAITS_PER_KROW * rows) begin
+          fail($sformatf("slice rates: slice %0d phase %0d: %0d waits for %0d rows, at most %0d per 1000 rows",
+                         slice, p + 1, rate_waits[p], rows, RATE_MAX_WAITS_PER_KROW));
+        end else if (rate_idle_waits[p] * 1000 > RATE_MAX_WAITS_PER_KROW * rows) begin
+          fail($sformatf("slice rates: slice %0d phase %0d: %0d waits with egress idle for %0d rows, at most %0d per 1000 rows",
+                         slice, p + 1, rate_idle_waits[p], rows, RATE_MAX_WAITS_PER_KROW));
+        end
+      end
+    end
+    ready_mode = previous_mode;
+  endtask
+
   // rows to one destination with egress held
   task automatic run_stalled_egress();
     longint start;
@@ -2065,6 +2236,7 @@ module xchg_tb;
     check_test_mode_reset();
     run_test_mode_traffic();
     run_one_slice();
+    run_slice_rates();
     run_stalled_egress();
     wait_cycles(20);
   endtask
@@ -2650,6 +2822,7 @@ module xchg_tb;
     acks_owed = 0;
     reset_check = 1'b0;
     reset_check_from = 0;
+    rate_active = 1'b0;
     quiet_cycles = 0;
     update_count = 0;
     update_time = 0.0;
@@ -2727,7 +2900,7 @@ module xchg_tb;
         run_latency();
       end
       "directed": begin
-        max_cycles = 30000;
+        max_cycles = 90000;
         ready_mode = READY_LIGHT;
         power_up();
         run_directed();

@@ -1,6 +1,6 @@
 # Project checks outside the sign-off command
 
-.PHONY: fourstate fourstate-bad drain-credit-bad check-gate-enables check-gate-enables-bad \
+.PHONY: fourstate fourstate-bad drain-credit-bad merge-prediction-bad check-gate-enables check-gate-enables-bad \
 	reset-ports-gate reset-ports-gate-bad
 
 FOURSTATE_DIR := $(BUILD)/verif/fourstate
@@ -145,3 +145,20 @@ reset-ports-gate-bad:
 	done; \
 	if [ $$caught -gt 0 ]; then echo "PASS  reset-ports-gate-bad: the ungated ports are caught from $$caught starts"; \
 	else echo "FAIL  reset-ports-gate-bad: the ungated netlist passed from every start"; exit 1; fi
+
+# The bad input is the merge whose writer predicts the reader's bank also in a cycle after
+# which the reader cannot read (tests/faults/top_merge_prediction_early.sv). The target
+# passes only if the bench's one-slice rate check (run_slice_rates) rejects it.
+MERGE_BAD_DIR := $(BUILD)/verif/merge_prediction_bad
+MERGE_BAD_RTL := tests/faults/top_merge_prediction_early.sv $(filter-out rtl/top_merge.sv,$(RTL))
+merge-prediction-bad:
+	mkdir -p $(MERGE_BAD_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xchg_tb \
+	  -Mdir $(MERGE_BAD_DIR)/obj $(BENCH) $(MERGE_BAD_RTL) $(MODELS) > $(MERGE_BAD_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(MERGE_BAD_DIR)/build.log; exit 1; }
+	-timeout 600 $(MERGE_BAD_DIR)/obj/Vxchg_tb +test=directed +seed=10 +period_ns=0.943 > $(MERGE_BAD_DIR)/sim.log 2>&1
+	@grep -E "^slice rates:" $(MERGE_BAD_DIR)/sim.log | head -n 20
+	@if grep -qE "^error: .*slice rates: slice [0-3] phase [0-9]: [0-9]+ waits" $(MERGE_BAD_DIR)/sim.log && \
+	  ! grep -q "^BENCH PASS" $(MERGE_BAD_DIR)/sim.log; then \
+	  echo "PASS merge-prediction-bad: the early bank prediction is rejected on the one-slice rates"; \
+	else echo "FAIL merge-prediction-bad: the bench did not reject the early prediction (see $(MERGE_BAD_DIR)/sim.log)"; exit 1; fi
