@@ -26,6 +26,14 @@ What changed and why
   long as the request, through a core reset, so a stopped ``tck`` no longer repeats a run.
 - The merge writes freely while egress holds the reader, so drained beats fill a slice's
   region during an egress stall (204 rows before ingress stalls, where it was 76).
+- The merge's writer keeps off a bank for the reader only when the reader can read in the
+  next cycle. It had kept off a bank whenever the head region held an unread beat, also in
+  the cycle in which the reader took the last one, and a slice that received every row
+  then settled at about one row in two cycles once the reader caught up with the writer
+  (604 and 622 rows per 1,000 cycles in the bench's one-slice rates, run directed, seed
+  10). With the drain credits above, a slice that receives every row takes 1,000 rows
+  per 1,000 cycles back to back and the input's own rate with idle cycles, on every
+  slice.
 - A status read at ``rst_n`` never reports a failed BIST from healthy macros. Pass and the
   engine fields are written as a run ends and are held through ``rst_n``, which clears
   done alone.
@@ -33,7 +41,8 @@ What changed and why
   (*Hitchhiker-XCHG integration notes*, section Power and IR drop), where each had its
   own grid of 75.
 - The bench has a check for each of the five faults, each seen to fail on the RTL of
-  1.0.1 (runs/index.rst).
+  1.0.1 (runs/index.rst), and the one-slice rates of run directed, seen to fail with the
+  earlier bank prediction (make merge-prediction-bad).
 - The top's detailed routes hold the M7 tracks just outside each slice's east and west
   edges, from which no via can reach M6 beside the slice's obstruction
   (``flow/top/slice_edge_tracks.tcl``). The top's ECO route starts from the guides, and

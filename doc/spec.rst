@@ -425,6 +425,16 @@ extra cycle for the heap read-merge-write.
 Measured in run workload: 1,000 rows per 1,000 cycles (``FIGURE
 rows_per_kcycle``), against at least 990 required. The run fails below 990.
 
+Measured in run directed (RTL, seed 10), with every row sent to one slice, each
+slice in turn: 1,000 rows per 1,000 cycles back to back, and the input's own
+rate (905 to 911 rows per 1,000 cycles) with 1 to 3 idle cycles before one row
+in twenty. After egress has been held for 300 to 500 cycles, egress sends the
+backlog at one beat per cycle while the rows keep coming, so ingress waits for
+egress until the backlog has gone: the backlog shrinks by 2 beats in 32 cycles.
+The run fails where, in the first two phases, a row waits in more than 10
+cycles per 1,000 rows, or where, in any phase, a row waits in more than 10
+cycles per 1,000 rows in which egress moves no beat.
+
 From the seal to the header on ``m_axis`` takes at most 16 cycles without
 contention. The seal is the cycle in which the destination's chunk is sealed in
 its slice, that is, the cycle in which the fill stage takes the beat that
