@@ -18,14 +18,18 @@ row and the west arm.
 The RTL at this commit mends five faults of release 1.0.1 against the interface and the
 specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
 BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, and a
-status read at `rst_n`. The top's supply bumps now share one 50 um array in a checkerboard.
-The bench has a check for each fault, and CI passes (19 of 19 in 1,079 s at 981881c, at nice
-19 beside a layout run of the top; the commits after it change only documents and run
-records).
+status read at `rst_n`. It also mends the merge's bank prediction, which held a slice that
+received every row at about one row in two cycles once the merge's reader caught up with its
+writer. The top's supply bumps now share one 50 um array in a checkerboard. The bench has a
+check for each fault (the one-slice rates of run directed for the last), and CI passes (20 of
+20 in 1,564 s at 65758fe, at nice 19 beside a layout run of the top; the commits after it
+change only documents and run records).
 
-This RTL is signed off at the slice only. `signoff-run-6`, its `make signoff` from the
-layout inputs of 1622507, gives the slice SIGNOFF PASS (`slice-signoff-12`: setup +10.9 ps,
-hold +6.1 ps, IR 0.56%, 170.8 mW) and routes the top clean. The top's first ECO round met
+This RTL is not signed off. `signoff-run-6`, its `make signoff` from the layout inputs of
+1622507 with the merge before the mend of its bank prediction, gives the slice SIGNOFF PASS
+(`slice-signoff-12`: setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW) and routes the top
+clean. The slice's layout does not change with that mend, but its sign-off reads the top's
+RTL and the bench, so it runs again. The top's first ECO round met
 +26.4 ps and +5.0 ps by its own estimate, but its route did not converge: the incremental
 route stalled at 6,242 markers in the merge region (`top-eco-16`); routed from the guides it
 held one M6 marker at S1's edge (`top-eco-17`), and with the M7 tracks beside the slices'
