@@ -238,7 +238,10 @@ TOP_ECO = $(TOP_WORK)/results/asap7/xchg_top/eco
 # eco_route_plain.tcl falls back to the fresh route where the router stops
 # on a pin without access point (DRT-1231, top-eco-1 and top-eco-2).
 ECO_ROUTE_FRESH_TOP ?= 1
-ECO_ROUTE_END_ITER_TOP ?= 24
+# The router's own bound of 64 passes, as in the top's first detailed route.
+# With 24, the route of top-eco-18 stopped with one marker left after passes
+# of 3 to 15 seconds each on the nearly clean top.
+ECO_ROUTE_END_ITER_TOP ?= 64
 
 # The top's change reads the routed slice's views; its layout read the early ones.
 # It reads sign-off's own extraction of the base layout, made first by
