@@ -83,6 +83,16 @@ proc round_centre {iterm} {
   return [list $x $y]
 }
 
+# The placement estimate and the extracted parasitics are read again first.
+# On the layout of signoff-run-7, where the macro clock step added no pad
+# and so read nothing again after the port register step, the first
+# insert_buffer here stopped with EST-0104 (inconsistent parasitics state);
+# read again, every repeater went in.
+estimate_parasitics -placement
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner [dict get $spef_files $corner]
+}
+
 set round_block_repeaters 0
 set round_nets {}
 foreach net [$block getNets] {
