@@ -120,3 +120,6 @@ signoff-run-6,both,1622507,make signoff,,,,,,,"mended RTL and shared bump array:
 top-eco-18,xchg_top,17717a9,ECO,26.4,,5.0,,9,,"signoff-run-6 resumed twice (bc0b2d7 and 17717a9) with the M7 tracks beside the slices held: the change of top-eco-16 routed from the guides to 1 M4 short above S2's northeast corner; three rounds on its two nets gave it back; make eco-route-top-continue stopped twice with DRT-1231; two rounds round the marker left 9 markers; top_eco FAIL 4242 s and 5672 s"
 top-ir-routed-1,xchg_top,17717a9,IR,,,,,,,"signoff --only power,ir on the routed top of top-drt-8 before its ECO round with the shared bump array: 734.4 mW; VDD 2.78% (over 1.6%) on the east arm's top-row rail along the notch (no M2-M5 vias there); VSS 1.16%"
 top-ir-routed-2,xchg_top,17717a9,IR,,,,,,,"the same with the BIST run: 719.2 mW; VDD 0.81%; VSS 0.95%"
+top-drt-9,xchg_top,a1000b8,5_2_route,,,,0,0,,"signoff-run-7: make final-top on 12 threads from synthesis of the mended merge with the cut rows; 70508 cells with 15627 hold buffers (22.2%); grt 83 min no overflow after 20 extra iterations; detailed route clean after 11 passes in 36 min"
+slice-signoff-13,xchg_slice,8d87f0e,sign-off,10.9,,6.1,,0,27083,"signoff-run-7: slice layout of signoff-run-6 signed off again with the mended merge and the new bench (by hand with the script's command, -j 4, 2288 s): SIGNOFF PASS 28 checks; IR 0.56% VDD 0.52% VSS at 170.8 mW; BIST run power and IR pass"
+top-eco-19,xchg_top,8d87f0e,ECO,,,,,,,"signoff-run-7: the ECO edit stopped at the first round-block repeater with EST-0104 (inconsistent parasitics state); 732 s; fixed at 891e4c4"
