@@ -25,22 +25,17 @@ check for each fault (the one-slice rates of run directed for the last), and CI 
 20 in 1,564 s at 65758fe, at nice 19 beside a layout run of the top; the commits after it
 change only documents and run records).
 
-This RTL is not signed off. `signoff-run-6`, its `make signoff` from the layout inputs of
-1622507 with the merge before the mend of its bank prediction, gives the slice SIGNOFF PASS
-(`slice-signoff-12`: setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW) and routes the top
-clean. The slice's layout does not change with that mend, but its sign-off reads the top's
-RTL and the bench, so it runs again. The top's first ECO round met
-+26.4 ps and +5.0 ps by its own estimate, but its route did not converge: the incremental
-route stalled at 6,242 markers in the merge region (`top-eco-16`); routed from the guides it
-held one M6 marker at S1's edge (`top-eco-17`), and with the M7 tracks beside the slices'
-edges held (`flow/top/slice_edge_tracks.tcl`) one M4 short above S2's northeast corner,
-which rounds on the routed database did not clear (`top-eco-18`, nine markers at the end).
-Sign-off's IR check on the routed top before its ECO round gives 2.78% on VDD at the
-workload against the top's 1.6% (`top-ir-routed-1`; VSS 1.16%, the BIST run 0.81% and
-0.95%), all of it on one VDD rail along the DMA notch that has no via stack to the mesh
-under the egress pins. The floorplan now cuts the rows that such rails feed under the pins,
-which no recorded layout has run with yet, and the miss stands in `signoff/pending`. The top of this RTL is not signed off, and the own checks
-and the hand-off have not run on it. `runs/index.rst` holds the runs' records.
+This RTL is not signed off at the top yet. In `signoff-run-7` the slice's layout of
+`signoff-run-6` is signed off again with this RTL and bench (`slice-signoff-13`: SIGNOFF
+PASS, setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW), and the top is laid out afresh from
+synthesis with the floorplan's cut rows under the egress pins and routed clean
+(`top-drt-9`, `runs/pictures/xchg_top_drt9_routed.png`). Its first ECO stage stopped on a
+resizer error (`top-eco-19`, mended in `flow/top/eco_round_blocks.tcl`), and the stage was
+running again when this commit was made; the top's sign-off, the own checks and the hand-off
+of this RTL have not run. The earlier layout of `signoff-run-6` did not get past its ECO
+route (`top-eco-16` to `top-eco-18`), and sign-off's IR check on it missed the top's VDD
+share (2.78% against 1.6%, `top-ir-routed-1`) for want of vias under the egress pins, which
+the cut rows address. `runs/index.rst` holds the runs' records.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
@@ -102,14 +97,8 @@ with the five mends above and a bench check for each, and release 1.0.1, signed 
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's ECO route and sign-off of this RTL and of the shared bump array, the own checks
-  and the hand-off (`signoff-run-6` did not get past the top's ECO route; `top-eco-18` ended
-  with a short at the mouth of the S2 to S3 channel and shorts into S2 along its east edge,
-  drawn in `runs/pictures/xchg_top_eco18_markers.png`);
-- the top's static drop on VDD at the workload, 2.78% against 1.6% (`top-ir-routed-1`), on
-  the VDD rail of the east arm's top row along the DMA notch, which the grid leaves without a
-  via stack under the egress pins (`signoff/pending`); the floorplan now cuts the rows that
-  those rails feed under the pins, which no recorded layout has run with yet;
+- the top's ECO stage, sign-off, own checks and hand-off of this RTL (`signoff-run-7`,
+  running); the top's static drop on VDD with the cut rows is judged by that sign-off;
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
