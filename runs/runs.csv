@@ -123,3 +123,4 @@ top-ir-routed-2,xchg_top,17717a9,IR,,,,,,,"the same with the BIST run: 719.2 mW;
 top-drt-9,xchg_top,a1000b8,5_2_route,,,,0,0,,"signoff-run-7: make final-top on 12 threads from synthesis of the mended merge with the cut rows; 70508 cells with 15627 hold buffers (22.2%); grt 83 min no overflow after 20 extra iterations; detailed route clean after 11 passes in 36 min"
 slice-signoff-13,xchg_slice,8d87f0e,sign-off,10.9,,6.1,,0,27083,"signoff-run-7: slice layout of signoff-run-6 signed off again with the mended merge and the new bench (by hand with the script's command, -j 4, 2288 s): SIGNOFF PASS 28 checks; IR 0.56% VDD 0.52% VSS at 170.8 mW; BIST run power and IR pass"
 top-eco-19,xchg_top,8d87f0e,ECO,,,,,,,"signoff-run-7: the ECO edit stopped at the first round-block repeater with EST-0104 (inconsistent parasitics state); 732 s; fixed at 891e4c4"
+top-eco-20,xchg_top,891e4c4,ECO,35.0,,5.0,,0,,"signoff-run-7: before repair setup -37.7 hold -24.3 ps on sign-off's extraction; 124 port registers on 5 new leaves, 56 round-block repeaters, broadcast split, 367 resized, 2 buffers, 36 hold buffers; routed from the guides: 34563 markers after the first pass, 2 shorts into S2's east edge on M6 from pass 15 to 26, 0 at pass 27; 72016 nets, 3088 s on 14 threads"
