@@ -9,7 +9,7 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/pictures/xchg_top_routed.png" alt="Routed top level" width="360">
 
-The routed top of `top-eco-15` (`signoff-run-5`, `make picture-top-routed`): the L outline
+The routed top of `top-eco-20` (`signoff-run-7`, `make picture-top-routed`): the L outline
 with the DMA notch in the northeast, the four slices, and the top region between the south
 row and the west arm.
 
