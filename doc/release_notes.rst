@@ -6,10 +6,13 @@ Changes after release 1.0.1
 ===========================
 
 Status: not released. The slice of this RTL is signed off (``slice-signoff-12`` in
-``signoff-run-6``). The top is routed, but its ECO route did not converge (top-eco-16 to
-top-eco-18), and its sign-off, the own checks and the hand-off have not run on it, so the
-figures of release 1.0.1 below do not describe it. Sign-off's IR check on the routed top
-before its ECO round misses the top's share on VDD (top-ir-routed-1).
+``signoff-run-6``, and again with the mended merge and the new bench as
+``slice-signoff-13`` in ``signoff-run-7``). The top is laid out again with the mended merge
+and routed clean through its ECO stage (top-drt-9, top-eco-20), but its first sign-off
+fails on setup in capture mode and on the port skew of the chain-end lockup latches
+(top-signoff-17), and the own checks and the hand-off have not run on it, so the figures
+of release 1.0.1 below do not describe it. That sign-off's IR check passes (VDD 1.07%,
+VSS 1.25%).
 
 What changed and why
 --------------------
@@ -51,21 +54,22 @@ What changed and why
 What stays open
 ---------------
 
-- The top's sign-off on this RTL. In ``signoff-run-6`` the top's incremental ECO route
-  stalled at 6,242 markers in the merge region (top-eco-16). Routed from the guides, the
-  change held one M6 marker at S1's edge (top-eco-17) and, with the tracks there held,
-  one M4 short above S2's northeast corner, which no round on the routed database cleared
-  (top-eco-18).
-- The top's static drop on VDD: 2.78% at the workload against the top's 1.6%, with the
-  shared bump array, on the routed top before its ECO round (top-ir-routed-1; VSS 1.16%,
-  the BIST run 0.81% and 0.95%). Every VDD point over 1.6% lies on the VDD rail of the east
-  arm's top row along the DMA notch, which has no via stack to the mesh there: the grid's
-  M5 straps keep clear of the egress pins above it. The floorplan now cuts the two rows
-  that such rails feed under the pins, which takes effect in the next layout of the top. The row
-  stands in signoff/pending.
-- The top's hold buffers: 14,171 of 70,095 cells (20.2%) after the tree, against the aim
-  of about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the
-  top's chains, and the restitch leaves 4,926 clock-leaf changes along them.
+- The top's sign-off on this RTL. In top-signoff-17, setup in capture mode at SS misses by
+  19.8 ps on 4 endpoints (MBIST sequencer, the split broadcast net, ping-pong macro 1's test
+  bypass, an egress data register on an earlier clock leaf), and the 48 chain-end lockup
+  latches on scan_out lie 52 to 54 ps after the mean clock arrival against the 47.15 ps
+  allowed. The ECO's port register step moved them and reported them 57 ps after its own
+  mean without stopping. The guard round (make eco2-top) stopped on a NULL lookup in its
+  first minutes (top-eco-21).
+- The own checks on the final netlists (scan shift, BIST, targets, flat timing, hold
+  buffers, view checks) and the hand-off, which have not run on this RTL.
+- The top's hold buffers: 15,627 of 70,508 cells (22.2%) in top-drt-9, against the aim of
+  about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the top's
+  chains, and the restitch leaves 4,926 clock-leaf changes along them.
+- The bench's one-slice rates judge phases 3 and 4 only by the waits in cycles in which
+  egress moves no beat, since after an egress hold the backlog leaves at egress's rate; the
+  earlier bank prediction passes that check at 4 of 13 seeds tried (runs/index.rst,
+  one-slice-rates-1).
 
 
 Release 1.0.1

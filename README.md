@@ -22,20 +22,24 @@ status read at `rst_n`. It also mends the merge's bank prediction, which held a 
 received every row at about one row in two cycles once the merge's reader caught up with its
 writer. The top's supply bumps now share one 50 um array in a checkerboard. The bench has a
 check for each fault (the one-slice rates of run directed for the last), and CI passes (20 of
-20 in 1,564 s at 65758fe, at nice 19 beside a layout run of the top; the commits after it
-change only documents and run records).
+20 in 1,563 s at 0badd0c, at nice 19 beside the top's ECO route; the commits after it change
+only documents, run records and pictures).
 
-This RTL is not signed off at the top yet. In `signoff-run-7` the slice's layout of
+This RTL is not signed off at the top. In `signoff-run-7` the slice's layout of
 `signoff-run-6` is signed off again with this RTL and bench (`slice-signoff-13`: SIGNOFF
-PASS, setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW), and the top is laid out afresh from
-synthesis with the floorplan's cut rows under the egress pins and routed clean
-(`top-drt-9`, `runs/pictures/xchg_top_drt9_routed.png`). Its first ECO stage stopped on a
-resizer error (`top-eco-19`, mended in `flow/top/eco_round_blocks.tcl`), and the stage was
-running again when this commit was made; the top's sign-off, the own checks and the hand-off
-of this RTL have not run. The earlier layout of `signoff-run-6` did not get past its ECO
-route (`top-eco-16` to `top-eco-18`), and sign-off's IR check on it missed the top's VDD
-share (2.78% against 1.6%, `top-ir-routed-1`) for want of vias under the egress pins, which
-the cut rows address. `runs/index.rst` holds the runs' records.
+PASS, setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW). The top is laid out afresh from
+synthesis with the floorplan's cut rows under the egress pins and routed clean (`top-drt-9`),
+and its ECO stage, with the parasitics read again before the round-block repeaters and the
+router's own bound of 64 passes, routes clean at pass 27 (`top-eco-20`). The top's first
+sign-off of it fails two checks (`top-signoff-17`): setup in capture mode at SS, -19.8 ps on
+4 endpoints from the MBIST sequencer through a ping-pong macro's test bypass into egress, and
+port skew, 53.8 ps against 47.15 ps, on the 48 chain-end lockup latches, which the ECO's port
+register step moved but left 57 ps after its own mean. Its IR check passes with the cut rows
+(VDD 1.07%, VSS 1.25%, read from its voltage files), as do bench, gate-level simulation,
+mutants, coverage, LVS, equivalence and the other checks that had reported when this commit
+was made. The guard round stopped on a NULL lookup after reading the extraction
+(`top-eco-21`). The own checks and the hand-off have not run on this RTL. `runs/index.rst`
+holds the runs' records; the routed top above is that of `top-eco-20`.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
@@ -97,8 +101,10 @@ with the five mends above and a bench check for each, and release 1.0.1, signed 
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's ECO stage, sign-off, own checks and hand-off of this RTL (`signoff-run-7`,
-  running); the top's static drop on VDD with the cut rows is judged by that sign-off;
+- the top's sign-off of this RTL (`top-signoff-17`: capture-mode setup on 4 endpoints, and
+  port skew of the 48 chain-end lockup latches, which the ECO's port register step leaves
+  about 55 ps after the mean by its own figure and sign-off's), the guard round's stop on a
+  NULL lookup (`top-eco-21`), the own checks and the hand-off;
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
