@@ -230,7 +230,11 @@ if {$port_step} {
     dict set late [[$iterm getNet] getName] [$inst getName] $arrival
   }
 
+  # A later round (make eco2-top) reads a database whose first round has
+  # made eco_clock_leaf_1 and up: new leaves take the next free names, since
+  # dbInst_create gives NULL for a name that is taken (top-eco-21).
   set leaf_index 0
+  set new_leaves {}
   set ::moved_registers {}
   dict for {leaf_name members} $late {
     set leaf_net [$block findNet $leaf_name]
@@ -252,6 +256,10 @@ if {$port_step} {
       incr y $register_y
     }
     set name eco_clock_leaf_[incr leaf_index]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
+      set name eco_clock_leaf_[incr leaf_index]
+    }
+    lappend new_leaves $name
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     $buffer setLocation [expr {$x / [dict size $members]}] [expr {$y / [dict size $members]}]
     $buffer setPlacementStatus PLACED
@@ -294,7 +302,7 @@ if {$port_step} {
     }
   }
   puts [format "Port registers: mean arrival %.1f ps over %d registers, %d moved onto %d new leaves" \
-    $mean $count $moved $leaf_index]
+    $mean $count $moved [llength $new_leaves]]
   free_cases
 } else {
   puts "Port registers: left alone, since the constraints are read only once"
@@ -310,9 +318,9 @@ if {$moved > 0} {
   if {[llength $setup_modes] > 0} {
     read_mode func
   }
-  for {set index 1} {$index <= $leaf_index} {incr index} {
-    set pin [get_pins eco_clock_leaf_$index/Y]
-    puts [format "Port registers: eco_clock_leaf_%d at %.1f ps, mean %.1f ps" $index \
+  foreach leaf $new_leaves {
+    set pin [get_pins $leaf/Y]
+    puts [format "Port registers: %s at %.1f ps, mean %.1f ps" $leaf \
       [get_property $pin arrival_max_rise] $mean]
   }
   # Each moved register's time afterwards, at the edge that the move read
