@@ -37,8 +37,9 @@ port skew, 53.8 ps against 47.15 ps, on the 48 chain-end lockup latches, which t
 register step moved but left 57 ps after its own mean. Its IR check passes with the cut rows
 (VDD 1.07%, VSS 1.25%, read from its voltage files), as do bench, gate-level simulation,
 mutants, coverage, LVS, equivalence and the other checks that had reported when this commit
-was made. The guard round stopped on a NULL lookup after reading the extraction
-(`top-eco-21`). The own checks and the hand-off have not run on this RTL. `runs/index.rst`
+was made. The guard round stopped on a name that its first round had taken (`top-eco-21`,
+mended at a3c8f73), and was running again when this commit was made (`top-eco-22`). The own
+checks and the hand-off have not run on this RTL. `runs/index.rst`
 holds the runs' records; the routed top above is that of `top-eco-20`.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
@@ -103,8 +104,9 @@ levels in one `make signoff` at one commit (`signoff-run-5`).
 Open:
 - the top's sign-off of this RTL (`top-signoff-17`: capture-mode setup on 4 endpoints, and
   port skew of the 48 chain-end lockup latches, which the ECO's port register step leaves
-  about 55 ps after the mean by its own figure and sign-off's), the guard round's stop on a
-  NULL lookup (`top-eco-21`), the own checks and the hand-off;
+  about 55 ps after the mean by its own figure and sign-off's; the guard round
+  `top-eco-22`, started again after `top-eco-21` stopped on a taken name, moves them onto
+  an earlier leaf in its edit), the own checks and the hand-off;
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
