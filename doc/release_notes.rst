@@ -59,8 +59,10 @@ What stays open
   bypass, an egress data register on an earlier clock leaf), and the 48 chain-end lockup
   latches on scan_out lie 52 to 54 ps after the mean clock arrival against the 47.15 ps
   allowed. The ECO's port register step moved them and reported them 57 ps after its own
-  mean without stopping. The guard round (make eco2-top) stopped on a NULL lookup in its
-  first minutes (top-eco-21).
+  mean without stopping. The guard round (make eco2-top) stopped in its first minutes on
+  a clock leaf name that the first round had taken (top-eco-21); with new leaves on free
+  names its edit hangs the latches on an earlier leaf, and it was running again as
+  top-eco-22 when these notes were written.
 - The own checks on the final netlists (scan shift, BIST, targets, flat timing, hold
   buffers, view checks) and the hand-off, which have not run on this RTL.
 - The top's hold buffers: 15,627 of 70,508 cells (22.2%) in top-drt-9, against the aim of
