@@ -34,10 +34,9 @@ router's own bound of 64 passes, routes clean at pass 27 (`top-eco-20`). The top
 sign-off of it fails two checks (`top-signoff-17`): setup in capture mode at SS, -19.8 ps on
 4 endpoints from the MBIST sequencer through a ping-pong macro's test bypass into egress, and
 port skew, 53.8 ps against 47.15 ps, on the 48 chain-end lockup latches, which the ECO's port
-register step moved but left 57 ps after its own mean. Its IR check passes with the cut rows
-(VDD 1.07%, VSS 1.25%, read from its voltage files), as do bench, gate-level simulation,
-mutants, coverage, LVS, equivalence and the other checks that had reported when this commit
-was made. The guard round stopped on a name that its first round had taken (`top-eco-21`,
+register step moved but left 57 ps after its own mean. Its other 27 checks pass, DRC, LVS,
+gate-level simulation, mutants and coverage among them, and so does its IR check with the
+cut rows (VDD 1.07%, VSS 1.25%, read from its voltage files); hold is +3.7 ps. The guard round stopped on a name that its first round had taken (`top-eco-21`,
 mended at a3c8f73), and was running again when this commit was made (`top-eco-22`). The own
 checks and the hand-off have not run on this RTL. `runs/index.rst`
 holds the runs' records; the routed top above is that of `top-eco-20`.
