@@ -37,7 +37,8 @@ port skew, 53.8 ps against 47.15 ps, on the 48 chain-end lockup latches, which t
 register step moved but left 57 ps after its own mean. Its other 27 checks pass, DRC, LVS,
 gate-level simulation, mutants and coverage among them, and so does its IR check with the
 cut rows (VDD 1.07%, VSS 1.25%, read from its voltage files); hold is +3.7 ps. The guard round stopped on a name that its first round had taken (`top-eco-21`,
-mended at a3c8f73), and was running again when this commit was made (`top-eco-22`). The own
+mended at a3c8f73); started again by hand as `top-eco-22`, it had not finished when this
+commit was made. The own
 checks and the hand-off have not run on this RTL. `runs/index.rst`
 holds the runs' records; the routed top above is that of `top-eco-20`.
 
