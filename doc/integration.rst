@@ -190,9 +190,11 @@ generated from the top's floorplan into ``signoff/xchg_top_bumps.toml`` by
 
 Currents and drops come from sign-off's power and IR checks in
 ``signoff-run-6``: slice-signoff-12 (slice) with the workload run, and the power
-and IR run with the BIST run in which every macro runs. The top's rows come from
-the same checks on the routed top before its ECO round (top-ir-routed-1 and
-top-ir-routed-2), with the feed points above, since the top of the current RTL
+and IR run with the BIST run in which every macro runs. The top's workload row
+comes from top-signoff-17 in ``signoff-run-7``, on the routed top of top-eco-20
+with the cut rows below (its drops read from the check's voltage files), and its
+BIST row from top-ir-routed-2 on the earlier layout of top-drt-8, since the BIST
+run's power and IR have not run on the new layout and the top of the current RTL
 is not signed off. Power is at the typical corner and 0.70 V. Each rail carries the whole current,
 power over supply. The macros' power is the customer's estimate per macro, so
 every figure here is an estimate.
@@ -202,21 +204,19 @@ Run                     Power      Rail current   VDD drop  VSS drop
 ======================  =========  =============  ========  ========
 slice, workload         170.8 mW   244 mA         0.56%     0.52%
 slice, BIST             168.4 mW   241 mA         0.55%     0.50%
-top, workload           734.4 mW   1,049 mA       2.78%     1.16%
+top, workload           734.4 mW   1,049 mA       1.07%     1.25%
 top, BIST               719.2 mW   1,027 mA       0.81%     0.95%
 ======================  =========  =============  ========  ========
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at
 the workload's own power, since static drop is linear in current. The slice's
 drop adds to the top's, so the 2.4% is shared as 0.8% in the slice and 1.6% in
-the top. The slice meets its share on both rails with both workloads. The top
-meets it with the BIST run and on VSS, and misses it on VDD with the workload:
-every VDD point over 1.6% lies on one rail, the VDD rail of the east arm's top
-row (y = 249.21 um) along the DMA notch's south edge between x = 266 and 322 um,
-which has no M2-to-M5 via stack there, since the grid's M5 straps keep clear of
-the egress pins above it. The fault is in the block's floorplan: the next layout
-of the top cuts the rows that such rails feed under the pins, and the miss stays open
-until its sign-off.
+the top. The slice meets its share on both rails with both workloads, and the top
+meets it on both rails with the workload. The grid's M5 straps keep clear of the
+egress pins, so the two topmost rails of the east arm have no M2-to-M5 via stack
+under them; the floorplan cuts the rows that those rails feed there (rows 918 and
+919), which took the workload's VDD drop from 2.78% on the earlier layout
+(top-ir-routed-1) to 1.07%.
 ``make handoff`` writes the table afresh from the sign-off runs into
 ``power/power.rst``, and a run that is missing is shown as missing.
 
@@ -417,9 +417,10 @@ Sign-off status
 ===============
 
 The slice of the current RTL is signed off in ``signoff-run-6``
-(slice-signoff-12), every mode at the slow and fast corners. The top of the
-current RTL is routed but not signed off, since its ECO route in that run was
-stopped. The top column below is release 1.0.1's, laid out and signed off by
+(slice-signoff-12) and again in ``signoff-run-7`` (slice-signoff-13), every mode
+at the slow and fast corners. The top of the current RTL is routed through its
+ECO stage but not signed off: its first sign-off (top-signoff-17) fails on setup
+in capture mode and on the port skew of the chain-end lockup latches. The top column below is release 1.0.1's, laid out and signed off by
 one ``make signoff`` run from a clean clone of 0378b97 (``signoff-run-5``) with
 the RTL before the five mends and separate bump grids.
 

@@ -98,7 +98,7 @@ checks in four lanes. These are the script's defaults (`THREADS`, `TOP_THREADS`,
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review, the RTL of both levels
-with the five mends above and a bench check for each, and release 1.0.1, signed off at both
+with the six mends above and a bench check for each, and release 1.0.1, signed off at both
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
