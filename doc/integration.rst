@@ -422,7 +422,7 @@ at the slow and fast corners. The top of the current RTL is routed through its
 ECO stage but not signed off: its first sign-off (top-signoff-17) fails on setup
 in capture mode and on the port skew of the chain-end lockup latches. The top column below is release 1.0.1's, laid out and signed off by
 one ``make signoff`` run from a clean clone of 0378b97 (``signoff-run-5``) with
-the RTL before the five mends and separate bump grids.
+the RTL before these mends and separate bump grids.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top (1.0.1)
