@@ -126,4 +126,4 @@ top-eco-19,xchg_top,8d87f0e,ECO,,,,,,,"signoff-run-7: the ECO edit stopped at th
 top-eco-20,xchg_top,891e4c4,ECO,35.0,,5.0,,0,,"signoff-run-7: before repair setup -37.7 hold -24.3 ps on sign-off's extraction; 124 port registers on 5 new leaves, 56 round-block repeaters, broadcast split, 367 resized, 2 buffers, 36 hold buffers; routed from the guides: 34563 markers after the first pass, 2 shorts into S2's east edge on M6 from pass 15 to 26, 0 at pass 27; 72016 nets, 3088 s on 14 threads"
 top-signoff-17,xchg_top,891e4c4,sign-off,-19.8,-36.6,3.7,,0,,"signoff-run-7, first sign-off of top-eco-20 (the script was stopped during it and the sign-off ran on; 2485 s): SIGNOFF FAIL, 27 passed; failed slack (capture at SS, 4 endpoints from the MBIST sequencer through ping-pong macro 1's test bypass to m_axis_tdata) and clocks (port skew 53.8 ps against 47.15: the 48 chain-end lockup latches at 745 to 747 ps, mean 693.2 ps); IR 1.07% VDD 1.25% VSS passes with the cut rows; bench, gatesim, mutants, coverage, lvs, equiv, rtl, crossings pass"
 top-eco-21,xchg_top,891e4c4,ECO,,,,,,,"signoff-run-7: make eco2-top by hand with ECO_ROUTE_FRESH_TOP=0 on the sign-off extraction of top-eco-20: stopped after 94 s, once the parasitics were read, with 'invalid command name NULL' (eco.tcl, 29)"
-top-eco-22,xchg_top,a3c8f73,ECO,35.2,,5.2,,,,"signoff-run-7: the guard round by hand (make eco2-top ECO_ROUTE_FRESH_TOP=0) with free leaf names: lockups onto eco_clock_leaf_6, latest moved register 15.1 ps after the mean; before repair -23.6 / -21.6 ps; incremental route on 194 nets not ended at this record"
+top-eco-22,xchg_top,a3c8f73,ECO,35.2,,5.2,,,,"signoff-run-7: the guard round by hand (make eco2-top ECO_ROUTE_FRESH_TOP=0) with free leaf names: lockups onto eco_clock_leaf_6, latest moved register 15.1 ps after the mean; before repair -23.6 / -21.6 ps; incremental route on 194 nets stopped with DRT-1231 and fell back to the route from the guides, not ended at this record"
