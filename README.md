@@ -23,7 +23,8 @@ received every row at about one row in two cycles once the merge's reader caught
 writer. The top's supply bumps now share one 50 um array in a checkerboard. The bench has a
 check for each fault (the one-slice rates of run directed for the last), and CI passes (20 of
 20 in 1,563 s at 0badd0c, at nice 19 beside the top's ECO route; the commits after it change
-only documents, run records and pictures).
+documents, run records and pictures, and the ECO's naming of new clock leaves in
+`flow/slice/eco.tcl`, which CI does not run).
 
 This RTL is not signed off at the top. In `signoff-run-7` the slice's layout of
 `signoff-run-6` is signed off again with this RTL and bench (`slice-signoff-13`: SIGNOFF
