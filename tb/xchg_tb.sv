@@ -5,7 +5,7 @@ module xchg_tb;
 
   localparam int STIMULUS_DEPTH = 65536;
   localparam int EXPECTED_DEPTH = 65536;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 9;
   localparam int LISTS = 33;
   localparam int ACK_LIST = 32;
 
@@ -278,6 +278,49 @@ module xchg_tb;
     end
   endfunction
 
+  // The schema rate case counts waits the same way in each of its two row runs, from the
+  // run's first accepted row on. A configuration packet is not a row, so the barrier between
+  // the runs adds no wait.
+  localparam int SCHEMA_RUNS = 2;
+  localparam int SCHEMA_RUN_END [SCHEMA_RUNS] = '{4000, 9000};
+  localparam int SCHEMA_RUN_COLUMNS [SCHEMA_RUNS] = '{1, 7};
+  bit schema_rate_active;
+  longint schema_waits [SCHEMA_RUNS];
+  longint schema_idle_waits [SCHEMA_RUNS];
+  longint schema_first_cycle [SCHEMA_RUNS];
+  longint schema_last_cycle [SCHEMA_RUNS];
+
+  function automatic int schema_run(longint row);
+    return row <= SCHEMA_RUN_END[0] ? 0 : 1;
+  endfunction
+
+  function automatic void count_schema_row();
+    int run;
+    if (!schema_rate_active) begin
+      return;
+    end
+    run = schema_run(segment_rows);
+    if (schema_first_cycle[run] < 0) begin
+      schema_first_cycle[run] = cycle;
+    end
+    schema_last_cycle[run] = cycle;
+  endfunction
+
+  function automatic void count_schema_wait();
+    int run;
+    if (!schema_rate_active || probe_mode || !stimulus[stimulus_index][258]) begin
+      return;
+    end
+    run = schema_run(segment_rows + 1);
+    if (schema_first_cycle[run] < 0) begin
+      return;
+    end
+    schema_waits[run]++;
+    if (!rate_egress_moved) begin
+      schema_idle_waits[run]++;
+    end
+  endfunction
+
   function automatic void accept_beat();
     logic [287:0] entry;
     last_accept_cycle = cycle;
@@ -295,6 +338,7 @@ module xchg_tb;
       rows_accepted++;
       segment_rows++;
       count_rate_row();
+      count_schema_row();
       if (rows_accepted == window_first_row) begin
         window_start_cycle = cycle;
       end
@@ -367,6 +411,7 @@ module xchg_tb;
     end
     if (ingress_offered && !ingress_ready) begin
       count_rate_wait();
+      count_schema_wait();
       stall_run++;
       if (stall_run > longest_stall) begin
         longest_stall = stall_run;
@@ -1760,27 +1805,34 @@ module xchg_tb;
     add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b1, 1'b1, 1'b0, beat});
   endfunction
 
-  // chunk of 32 default-schema rows sealed at the row limit
-  function automatic void add_full_chunk(int slot, logic [4:0] dest, int chunk_sequence);
+  // chunk of the first columns (4-byte, no nulls) from chunk_values[slot]
+  function automatic void add_chunk(int slot, logic [4:0] dest, int chunk_sequence, int rows,
+                                    int cause, int columns);
     logic [255:0] beat;
     beat = '0;
     beat[7:0] = 8'(dest);
     beat[31:16] = 16'(chunk_sequence);
-    beat[39:32] = 8'd32;
-    for (int c = 0; c < 7; c++) begin
+    beat[39:32] = 8'(rows);
+    beat[47:40] = 8'(cause);
+    for (int c = 0; c < columns; c++) begin
       beat[64 + 8 * c +: 8] = 8'd4;
     end
     add_expected(beat, 1'b0, 1'b0, dest, 0);
     add_expected('0, 1'b0, 1'b0, dest, 0);
-    for (int c = 0; c < 7; c++) begin
+    for (int c = 0; c < columns; c++) begin
       for (int b = 0; b < 4; b++) begin
         beat = '0;
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < 8 && 8 * b + r < rows; r++) begin
           beat[32 * r +: 32] = chunk_values[slot][c][8 * b + r];
         end
-        add_expected(beat, 1'b0, c == 6 && b == 3, dest, 0);
+        add_expected(beat, 1'b0, c == columns - 1 && b == 3, dest, 0);
       end
     end
+  endfunction
+
+  // chunk of 32 default-schema rows sealed at the row limit
+  function automatic void add_full_chunk(int slot, logic [4:0] dest, int chunk_sequence);
+    add_chunk(slot, dest, chunk_sequence, 32, 0, 7);
   endfunction
 
   // Every row goes to slice 2, taking its eight destinations in turn, so all eight seal
@@ -1860,6 +1912,96 @@ module xchg_tb;
         add_full_chunk(int'(rate_order[row]), 5'(8 * slice + int'(rate_order[row])), dest_rows / 32);
       end
     end
+  endfunction
+
+  // After a core reset, a schema of one 4-byte key column (column 0 at offset 0) and 4,000
+  // rows back to back, then the default schema again and 5,000 rows back to back, every row
+  // to a random one of slice 3's eight destinations. A one-column chunk is only 6 beats, so
+  // the first run loads the seal, drain and merge with many short packets instead of egress.
+  // Each schema packet flushes the open chunks of the run before it, and a FLUSH ends the
+  // case. Bytes 4 to 27 of a one-column row are random, and neither the hash nor the chunk
+  // may show them.
+  localparam int SCHEMA_SLICE = 3;
+  localparam logic [7:0] SCHEMA_TAG = 8'h30;
+  int schema_segment;
+  int schema_rows_of [8];
+  int schema_sequences [8];
+
+  function automatic int add_open_chunks(int columns);
+    int chunks;
+    chunks = 0;
+    for (int d = 0; d < 8; d++) begin
+      if (schema_rows_of[d] % 32 != 0) begin
+        add_chunk(d, 5'(8 * SCHEMA_SLICE + d), schema_sequences[d], schema_rows_of[d] % 32, 2,
+                  columns);
+        schema_sequences[d]++;
+        chunks++;
+      end
+      schema_rows_of[d] = 0;
+    end
+    return chunks;
+  endfunction
+
+  function automatic void build_schema_rate_case();
+    int unsigned run_state;
+    logic [255:0] schema;
+    logic [255:0] beat;
+    logic [31:0] key;
+    logic [4:0] dest;
+    int chunks;
+    int run;
+    int d;
+
+    // Draw from the generator and put it back afterwards, so that the runs after this one
+    // keep the egress holds and ready patterns of their seed.
+    run_state = random_state;
+    schema_segment = add_segment();
+    for (int i = 0; i < 8; i++) begin
+      schema_rows_of[i] = 0;
+      schema_sequences[i] = 0;
+    end
+    chunks = 0;
+    schema = '0;
+    schema[47:40] = 8'h13;
+    add_config(OPCODE_SCHEMA, SCHEMA_TAG, schema, 0);
+
+    for (int row = 0; row < SCHEMA_RUN_END[SCHEMA_RUNS - 1]; row++) begin
+      run = row < SCHEMA_RUN_END[0] ? 0 : 1;
+      if (row == SCHEMA_RUN_END[0]) begin
+        chunks += add_open_chunks(SCHEMA_RUN_COLUMNS[0]);
+        schema = '0;
+        for (int c = 0; c < 7; c++) begin
+          schema[8 * (4 + 2 * c) +: 8] = 8'(4 * c);
+          schema[8 * (5 + 2 * c) +: 8] = c == 0 ? 8'h13 : 8'h03;
+        end
+        add_config(OPCODE_SCHEMA, SCHEMA_TAG + 1, schema, chunks);
+      end
+
+      d = int'(next_random() % 8);
+      dest = 5'(8 * SCHEMA_SLICE + d);
+      if (run == 0) begin
+        key = next_random();
+        while (default_dest(key) != dest) begin
+          key++;
+        end
+        chunk_values[d][0][schema_rows_of[d] % 32] = key;
+        beat = random_bytes(28);
+        beat[31:0] = key;
+        add_stimulus({8'(KIND_BEAT), 16'd0, 5'd0, 1'b1, 1'b1, 1'b0, beat});
+      end else begin
+        add_default_row(d, dest, schema_rows_of[d] % 32);
+      end
+      schema_rows_of[d]++;
+      if (schema_rows_of[d] % 32 == 0) begin
+        add_chunk(d, dest, schema_sequences[d], 32, 0, SCHEMA_RUN_COLUMNS[run]);
+        schema_sequences[d]++;
+        chunks++;
+      end
+    end
+
+    chunks += add_open_chunks(SCHEMA_RUN_COLUMNS[1]);
+    add_config(OPCODE_FLUSH, SCHEMA_TAG + 2, '0, chunks);
+    random_state = run_state;
   endfunction
 
   // Scan bypass of a memory wrapper in test mode: the read data is the write data at the pins
@@ -1973,6 +2115,7 @@ module xchg_tb;
     build_one_slice_case();
     build_stalled_case();
     build_slice_rate_case();
+    build_schema_rate_case();
     stimulus_segment[0] = 0;
     index_expected();
   endfunction
@@ -2196,6 +2339,50 @@ module xchg_tb;
     ready_mode = previous_mode;
   endtask
 
+  // The same bound on slice 3 with one 4-byte column and then with the default schema,
+  // m_axis_tready held at 1
+  task automatic run_schema_rates();
+    int previous_mode;
+    longint rows;
+    longint span;
+    string label;
+    previous_mode = ready_mode;
+    ready_mode = READY_ALWAYS;
+    schema_rate_active = 1'b0;
+    for (int run = 0; run < SCHEMA_RUNS; run++) begin
+      schema_waits[run] = 0;
+      schema_idle_waits[run] = 0;
+      schema_first_cycle[run] = -1;
+      schema_last_cycle[run] = -1;
+    end
+    core_reset(schema_segment);
+    schema_rate_active = 1'b1;
+    wait_stimulus(30000);
+    wait_egress(20000, $sformatf("slice %0d schema rates", SCHEMA_SLICE));
+    schema_rate_active = 1'b0;
+    $display("slice rates: slice %0d with two schemas: %0d chunks and %0d acknowledgments received",
+             SCHEMA_SLICE, chunks_received, acks_received);
+
+    for (int run = 0; run < SCHEMA_RUNS; run++) begin
+      rows = SCHEMA_RUN_END[run] - (run == 0 ? 0 : SCHEMA_RUN_END[run - 1]);
+      span = schema_last_cycle[run] - schema_first_cycle[run] + 1;
+      label = $sformatf("slice %0d with %0d columns", SCHEMA_SLICE, SCHEMA_RUN_COLUMNS[run]);
+      if (SCHEMA_RUN_COLUMNS[run] == 1) begin
+        label = $sformatf("slice %0d with 1 column", SCHEMA_SLICE);
+      end
+      $display("slice rates: %s: %0d rows in %0d cycles (%0d per 1000), %0d waits (%0d with egress idle)",
+               label, rows, span, span > 0 ? rows * 1000 / span : 0, schema_waits[run],
+               schema_idle_waits[run]);
+      if (schema_first_cycle[run] < 0) begin
+        fail($sformatf("slice rates: %s took no row", label));
+      end else if (schema_waits[run] * 1000 > RATE_MAX_WAITS_PER_KROW * rows) begin
+        fail($sformatf("slice rates: %s: %0d waits for %0d rows, at most %0d per 1000 rows",
+                       label, schema_waits[run], rows, RATE_MAX_WAITS_PER_KROW));
+      end
+    end
+    ready_mode = previous_mode;
+  endtask
+
   // rows to one destination with egress held
   task automatic run_stalled_egress();
     longint start;
@@ -2237,6 +2424,7 @@ module xchg_tb;
     run_test_mode_traffic();
     run_one_slice();
     run_slice_rates();
+    run_schema_rates();
     run_stalled_egress();
     wait_cycles(20);
   endtask
@@ -2823,6 +3011,7 @@ module xchg_tb;
     reset_check = 1'b0;
     reset_check_from = 0;
     rate_active = 1'b0;
+    schema_rate_active = 1'b0;
     quiet_cycles = 0;
     update_count = 0;
     update_time = 0.0;
