@@ -435,6 +435,15 @@ The run fails where, in the first two phases, a row waits in more than 10
 cycles per 1,000 rows, or where, in any phase, a row waits in more than 10
 cycles per 1,000 rows in which egress moves no beat.
 
+The same run then resets the core and gives slice 3 two runs of rows back to
+back with ``m_axis_tready`` at 1, each row to a random one of its eight
+destinations. The first has 4,000 rows under a schema of one 4-byte key column,
+whose chunks are only 6 beats, so the slice seals a short chunk about every 32
+cycles. The second has 5,000 rows under the default schema. Each run is held to
+the first bound above, with waits counted from its own first row, so the
+barrier between the runs is not counted. Measured at seed 10: 1,000 rows per
+1,000 cycles and no wait in either run.
+
 From the seal to the header on ``m_axis`` takes at most 16 cycles without
 contention. The seal is the cycle in which the destination's chunk is sealed in
 its slice, that is, the cycle in which the fill stage takes the beat that
