@@ -260,7 +260,13 @@ eco-top: ECO_PARASITICS = $(TOP_ECO_IN_SIGNOFF)/parasitics
 # of 25 ps). The estimate's wire capacitance is now scaled to the extraction
 # (flow/top/eco_wire_estimate.tcl), and the aim covers what remains.
 ECO_SETUP_MARGIN_TOP ?= 35
-eco-top eco2-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
+eco-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
+# The second round aims at 65 ps. At 35 its edit read +35.2 ps, while its
+# global route's guides with sign-off's extraction read +3.8 ps on the MBIST
+# recorder path through the split broadcast (top-eco-22); at 65 the edit read
+# +44.2 ps and the guides +33.2 ps (top-eco-23).
+ECO2_SETUP_MARGIN_TOP ?= 65
+eco2-top: ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN_TOP)
 eco-top: final-top
 	ln -sfn base $(TOP_WORK)/results/asap7/xchg_top/final
 	signoff run signoff/xchg_top.toml --only parasitics -j $(ECO_IN_THREADS) --out $(TOP_ECO_IN_SIGNOFF)
