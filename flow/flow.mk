@@ -68,7 +68,10 @@ final-slice: route-slice
 # variant where its final database is newer than the base variant's, and
 # the base variant otherwise.
 define select_final
-	@if [ -f $(1)/eco2/6_final.odb ] && [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco2/6_final.odb -nt $(1)/eco/6_final.odb ] \
+	@if [ -f $(1)/eco3/6_final.odb ] && [ -f $(1)/eco2/6_final.odb ] && [ $(1)/eco3/6_final.odb -nt $(1)/eco2/6_final.odb ] \
+	    && [ $(1)/eco2/6_final.odb -nt $(1)/eco/6_final.odb ] && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then \
+	  ln -sfn eco3 $(1)/final; \
+	elif [ -f $(1)/eco2/6_final.odb ] && [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco2/6_final.odb -nt $(1)/eco/6_final.odb ] \
 	    && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then ln -sfn eco2 $(1)/final; \
 	elif [ -f $(1)/eco/6_final.odb ] && [ $(1)/eco/6_final.odb -nt $(1)/base/6_final.odb ]; then \
 	  ln -sfn eco $(1)/final; else ln -sfn base $(1)/final; fi
@@ -299,6 +302,36 @@ eco2-top:
 	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO2)/6_0_eco_in.sdc $(TOP_ECO2)/6_final.sdc
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
+
+# Third round on the eco2 variant, read with the sign-off extraction of eco2,
+# in the variant eco3. The second round's route from the guides moved the
+# egress clock wires, and its sign-off (top-signoff-18 of top-eco-23) put 172
+# egress port registers up to 56.2 ps after the mean, found hold at FF -6.0
+# ps on 4 endpoints and 35 to 52 pins up to 340 ps against the slew limit of
+# 320 ps, while setup passed at +35.9 ps. This round takes the same steps
+# with the first round's setup aim, and routes the change from the
+# database's own wires, so that the rest keeps the wires that sign-off read
+# (eco_route_plain.tcl falls back to the guides on DRT-1231).
+TOP_ECO3 = $(TOP_WORK)/results/asap7/xchg_top/eco3
+ECO3_ROUTE_FRESH_TOP ?= 0
+.PHONY: eco3-top
+eco3-top:
+	test -f $(ECO2_PARASITICS)/SS.spef -a -f $(ECO2_PARASITICS)/FF.spef
+	rm -rf $(TOP_ECO3)
+	mkdir -p $(TOP_ECO3)
+	cp $(TOP_ECO2)/6_final.odb $(TOP_ECO3)/6_0_eco_in.odb
+	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_0_eco_in.sdc
+	cp $(TOP_ECO2)/6_final.spef $(TOP_ECO3)/6_0_eco_in.spef
+	cp $(TOP_ECO2)/scan_chains.tsv $(TOP_ECO3)/scan_chains.tsv
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_TOP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco3 run \
+	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(ECO3_ROUTE_FRESH_TOP) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER_TOP) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  FLOW_VARIANT=eco3 run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route
+	cp $(TOP_ECO3)/6_0_eco_in.sdc $(TOP_ECO3)/6_1_fill.sdc
+	cp $(TOP_ECO3)/6_0_eco_in.sdc $(TOP_ECO3)/6_final.sdc
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco3 do-6_report do-gds
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # A top ECO route that ended with markers goes on from its kept database,

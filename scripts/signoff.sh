@@ -127,6 +127,12 @@ if ! skipped top_eco2 && ! skipped top_signoff && ! grep -q "^SIGNOFF PASS" "$ou
   fi
   step top_eco2 "$top_threads" make eco2-top FLOW_CORES=$top_threads
   step top_signoff_eco2 "$top_signoff_threads" signoff run signoff/xchg_top.toml --record -j $top_signoff_threads
+  # A third round (make eco3-top) on the second's sign-off extraction, for
+  # hold and slew that the second round's route left
+  if ! grep -q "^SIGNOFF PASS" "$out/top_signoff_eco2.log"; then
+    step top_eco3 "$top_threads" make eco3-top FLOW_CORES=$top_threads
+    step top_signoff_eco3 "$top_signoff_threads" signoff run signoff/xchg_top.toml --record -j $top_signoff_threads
+  fi
 fi
 
 # Own checks on the final netlists and databases, and the views for
