@@ -127,3 +127,7 @@ top-eco-20,xchg_top,891e4c4,ECO,35.0,,5.0,,0,,"signoff-run-7: before repair setu
 top-signoff-17,xchg_top,891e4c4,sign-off,-19.8,-36.6,3.7,,0,,"signoff-run-7, first sign-off of top-eco-20 (the script was stopped during it and the sign-off ran on; 2485 s): SIGNOFF FAIL, 27 passed; failed slack (capture at SS, 4 endpoints from the MBIST sequencer through ping-pong macro 1's test bypass to m_axis_tdata) and clocks (port skew 53.8 ps against 47.15: the 48 chain-end lockup latches at 745 to 747 ps, mean 693.2 ps); IR 1.07% VDD 1.25% VSS passes with the cut rows; bench, gatesim, mutants, coverage, lvs, equiv, rtl, crossings pass"
 top-eco-21,xchg_top,891e4c4,ECO,,,,,,,"signoff-run-7: make eco2-top by hand with ECO_ROUTE_FRESH_TOP=0 on the sign-off extraction of top-eco-20: stopped after 94 s, once the parasitics were read, with 'invalid command name NULL' (eco.tcl, 29)"
 top-eco-22,xchg_top,a3c8f73,ECO,35.2,,5.2,,,,"signoff-run-7: the guard round by hand (make eco2-top ECO_ROUTE_FRESH_TOP=0) with free leaf names: lockups onto eco_clock_leaf_6, latest moved register 15.1 ps after the mean; before repair -23.6 / -21.6 ps; incremental route on 194 nets stopped with DRT-1231 and fell back to the route from the guides, not ended at this record"
+top-eco-23,xchg_top,d269d11,ECO,44.2,,5.2,,0,,"signoff-run-7: the second round's edit on sign-off's extraction of top-eco-20 with a 65 ps setup aim (by hand, variant eco2b then eco2): 95 port registers onto 5 leaves, 745 resized, 12 buffers, 6 hold buffers; probe of its global route +33.2 ps (capture +39.2, hold +4.8) against +3.8 for top-eco-22's edit; routed from the guides, 72068 nets, clean after 21 passes, 2426 s on 11 threads"
+slice-signoff-14,xchg_slice,d269d11,sign-off,10.9,,6.1,,0,,"signoff-run-7: the slice signed off again with one-slice-rates-2 in the bench: SIGNOFF PASS, 28 checks, -j 4; figures as slice-signoff-13"
+top-signoff-18,xchg_top,d269d11,sign-off,35.9,,-6.0,,0,,"signoff-run-7, sign-off of top-eco-23 (-j 12): SIGNOFF FAIL, 25 passed; hold at FF -6.0 ps on 4 endpoints into egress scan inputs; port skew 56.2 ps (172 egress registers over); slew 35 pins at SS, 52 at FF, up to 340 ps; levels and the 51.4 mW power figure wrong because slice-signoff-14 ran beside it"
+top-eco-24,xchg_top,45c408c,ECO,36.1,,5.0,,0,,"signoff-run-7: make eco3-top on top-signoff-18's extraction: 172 egress registers onto 12 leaves (latest 4.5 ps after the mean), 5 slew buffers, before repair -2.5/-4.1 ps, 7 resized, 21 hold buffers; incremental route of 116 nets, no marker, 1465 s"
