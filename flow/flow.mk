@@ -256,18 +256,18 @@ ECO_ROUTE_END_ITER_TOP ?= 64
 TOP_ECO_IN_SIGNOFF = $(BUILD_DIR)/signoff/xchg_top_eco_in
 ECO_IN_THREADS ?= 6
 eco-top: ECO_PARASITICS = $(TOP_ECO_IN_SIGNOFF)/parasitics
-# The top's repair aims at 35 ps of setup slack: a net with a resized or
-# swapped load loses its extracted parasitics to the resizer's placement
-# estimate, and each of four rounds read its result 14 to 30 ps better than
-# the sign-off that followed (+25.3 against -5.4 ps in top-eco-8 at a margin
-# of 25 ps). The estimate's wire capacitance is now scaled to the extraction
-# (flow/top/eco_wire_estimate.tcl), and the aim covers what remains.
-ECO_SETUP_MARGIN_TOP ?= 35
+# The first two rounds aim at 65 ps of setup slack, since both route the
+# change from the global route's guides: a net with a resized or swapped
+# load loses its extracted parasitics to the resizer's placement estimate,
+# and the route from the guides moves the wires that sign-off read. At an
+# aim of 35 ps the first round read +35.0 ps and its sign-off -19.8 ps in
+# capture mode (top-eco-20, top-signoff-17), and the second round's guides
+# read +3.8 ps (top-eco-22); at 65 the second round's edit read +44.2 ps,
+# its guides +33.2 ps and its sign-off +35.9 ps (top-eco-23, top-signoff-18).
+# The estimate's wire capacitance is scaled to the extraction
+# (flow/top/eco_wire_estimate.tcl).
+ECO_SETUP_MARGIN_TOP ?= 65
 eco-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
-# The second round aims at 65 ps. At 35 its edit read +35.2 ps, while its
-# global route's guides with sign-off's extraction read +3.8 ps on the MBIST
-# recorder path through the split broadcast (top-eco-22); at 65 the edit read
-# +44.2 ps and the guides +33.2 ps (top-eco-23).
 ECO2_SETUP_MARGIN_TOP ?= 65
 eco2-top: ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN_TOP)
 eco-top: final-top
@@ -310,11 +310,14 @@ eco2-top:
 # egress port registers up to 56.2 ps after the mean, found hold at FF -6.0
 # ps on 4 endpoints and 35 to 52 pins up to 340 ps against the slew limit of
 # 320 ps, while setup passed at +35.9 ps. This round takes the same steps
-# with the first round's setup aim, and routes the change from the
+# with a setup aim of 35 ps, and routes the change from the
 # database's own wires, so that the rest keeps the wires that sign-off read
 # (eco_route_plain.tcl falls back to the guides on DRT-1231).
 TOP_ECO3 = $(TOP_WORK)/results/asap7/xchg_top/eco3
 ECO3_ROUTE_FRESH_TOP ?= 0
+# Its incremental route keeps the other wires: its edit read +36.1 ps and
+# setup passed at its sign-off (top-eco-24, top-signoff-19).
+ECO3_SETUP_MARGIN_TOP ?= 35
 .PHONY: eco3-top
 eco3-top:
 	test -f $(ECO2_PARASITICS)/SS.spef -a -f $(ECO2_PARASITICS)/FF.spef
@@ -324,7 +327,7 @@ eco3-top:
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_0_eco_in.sdc
 	cp $(TOP_ECO2)/6_final.spef $(TOP_ECO3)/6_0_eco_in.spef
 	cp $(TOP_ECO2)/scan_chains.tsv $(TOP_ECO3)/scan_chains.tsv
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_TOP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN_TOP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco3 run \
 	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_FRESH=$(ECO3_ROUTE_FRESH_TOP) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER_TOP) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
