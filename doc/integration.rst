@@ -9,8 +9,8 @@ needs the top's views only. The slice's views are handed over as well, because
 the top's own timing views are built on them and a chip team may want to time
 the block flat.
 
-Both levels are signed off. The last section lists where each level stands,
-and every figure in this document names the run that gave it.
+The last section lists where each level stands, and every figure in this
+document names the run that gave it.
 
 
 Outline and the DMA notch
@@ -416,26 +416,31 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-The slice of the current RTL is signed off in ``signoff-run-6``
-(slice-signoff-12) and again in ``signoff-run-7`` (slice-signoff-13), every mode
-at the slow and fast corners. The top of the current RTL is routed through its
-ECO stage but not signed off: its first sign-off (top-signoff-17) fails on setup
-in capture mode and on the port skew of the chain-end lockup latches. The top column below is release 1.0.1's, laid out and signed off by
-one ``make signoff`` run from a clean clone of 0378b97 (``signoff-run-5``) with
-the RTL before these mends and separate bump grids.
+The slice's layout passes sign-off with the current RTL and bench
+(slice-signoff-14, SIGNOFF PASS), every mode at the slow and fast corners. The
+top of the current RTL is not signed off: its latest ECO round is top-eco-24,
+and that round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2
+endpoints), the port skew at SS (48.1 ps against 47.15 ps on 25 of 883 port
+registers) and slew at SS (11 pins up to 331.3 ps against 320 ps), while
+setup, DRC, LVS, IR and the other checks pass. The top column below is release
+1.0.1's, laid out and signed off by one ``make signoff`` run from a clean clone
+of 0378b97 (``signoff-run-5``) with the RTL before these mends and separate
+bump grids.
 
 ==========================================  ===================  =================
 Item                                        Slice                Top (1.0.1)
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-12     top-signoff-16
+last sign-off run                           slice-signoff-14     top-signoff-16
 verdict                                     SIGNOFF PASS         SIGNOFF PASS
 die                                         231.66 × 116.91 um   Q 249.66 um
 worst setup slack, every mode               +10.9 ps             +15.3 ps
 worst hold slack, every mode                +6.1 ps              +5.3 ps
 static IR drop, workload, VDD               0.56% (0.8%)         0.97% (1.6%)
-static IR drop, BIST run, VDD               0.55%                0.45%
+static IR drop, BIST run, VDD               0.55% [#bist]_       0.45%
 power, workload                             170.8 mW             735.3 mW
 ==========================================  ===================  =================
+
+.. [#bist] The BIST run's figure of slice-signoff-12, on the same slice layout.
 
 The top of top-signoff-16 is the run's first ECO round top-eco-15. Its
 thinnest setup path is the MBIST pattern's broadcast through ping-pong macro

@@ -5,14 +5,14 @@ Hitchhiker-XCHG release notes
 Changes after release 1.0.1
 ===========================
 
-Status: not released. The slice of this RTL is signed off (``slice-signoff-12`` in
-``signoff-run-6``, and again with the mended merge and the new bench as
-``slice-signoff-13`` in ``signoff-run-7``). The top is laid out again with the mended merge
-and routed clean through its ECO stage (top-drt-9, top-eco-20), but its first sign-off
-fails on setup in capture mode and on the port skew of the chain-end lockup latches
-(top-signoff-17), and the own checks and the hand-off have not run on it, so the figures
-of release 1.0.1 below do not describe it. That sign-off's IR check passes (VDD 1.07%,
-VSS 1.25%).
+Status: not released, and not signed off. The slice's layout passes sign-off with this
+RTL and bench (``slice-signoff-14``, SIGNOFF PASS). The top of this RTL is not signed off:
+its latest ECO round is top-eco-24, and that round's sign-off (top-signoff-19) fails hold
+at FF (-3.2 ps on 2 endpoints), the port skew at SS (48.1 ps against 47.15 ps on 25 of 883
+port registers) and slew at SS (11 pins up to 331.3 ps against 320 ps); setup, DRC, LVS,
+IR and its other checks pass. ``signoff/pending`` lists the three misses. The own checks on
+the final netlists and the hand-off have not passed on it, so the figures of release 1.0.1
+below do not describe it.
 
 What changed and why
 --------------------
@@ -45,26 +45,37 @@ What changed and why
   own grid of 75.
 - The bench has a check for each of the five faults, each seen to fail on the RTL of
   1.0.1 (runs/index.rst), and the one-slice rates of run directed, seen to fail with the
-  earlier bank prediction (make merge-prediction-bad).
+  earlier bank prediction (make merge-prediction-bad). Run directed also sends 4,000 rows
+  with a one-column schema and then 5,000 with the default schema to slice 3, and holds
+  each to at most 10 waits per 1,000 rows.
 - The top's detailed routes hold the M7 tracks just outside each slice's east and west
   edges, from which no via can reach M6 beside the slice's obstruction
   (``flow/top/slice_edge_tracks.tcl``). The top's ECO route starts from the guides, and
-  its last rounds take off the nets round each marker.
+  its last rounds take off the nets round each marker. The top's first two ECO rounds aim
+  at 65 ps of setup slack, and a third round (make eco3-top), routed from the database's
+  own wires, runs where the second round's sign-off fails.
 
 What stays open
 ---------------
 
-- The top's sign-off on this RTL. In top-signoff-17, setup in capture mode at SS misses by
-  19.8 ps on 4 endpoints (MBIST sequencer, the split broadcast net, ping-pong macro 1's test
-  bypass, an egress data register on an earlier clock leaf), and the 48 chain-end lockup
-  latches on scan_out lie 52 to 54 ps after the mean clock arrival against the 47.15 ps
-  allowed. The ECO's port register step moved them and reported them 57 ps after its own
-  mean without stopping. The guard round (make eco2-top) stopped in its first minutes on
-  a clock leaf name that the first round had taken (top-eco-21); with new leaves on free
-  names its edit hangs the latches on an earlier leaf, and it was running again as
-  top-eco-22 when these notes were written.
+- The top's sign-off on this RTL. In top-signoff-19, hold at FF misses by 3.2 ps on 2 shift
+  paths into egress data registers that the third ECO round moved onto new clock leaves;
+  25 egress port registers lie up to 48.1 ps after the mean clock arrival against the
+  47.15 ps allowed; and 11 pins at SS, loads of one merge buffer with 33 loads, reach
+  331.3 ps against the slew limit of 320 ps.
+- The ECO's port register step does not read the clock as sign-off does. It takes the late
+  arrival with both corners loaded, where sign-off's ``mean_clock_arrival`` takes the
+  midpoint of early and late at each corner, and its mean (743.0 ps in top-eco-24) lies about 48 ps above sign-off's
+  (694.7 ps in top-signoff-19). After its moves it reads the clock nets that it changed
+  with their extraction from before the change. Its reading put the latest moved register
+  4.5 ps after its mean, and sign-off found 48.1 ps; how much each of these accounts for
+  was not measured.
+- One ``make signoff`` run that signs off both levels. With all three of the top's ECO
+  rounds, a run from a clean checkout would take about 9 h (an estimate from the stage
+  times of ``signoff-run-5`` and ``signoff-run-7``).
 - The own checks on the final netlists (scan shift, BIST, targets, flat timing, hold
-  buffers, view checks) and the hand-off, which have not run on this RTL.
+  buffers, view checks) and the hand-off. After top-signoff-19 the mutant proofs passed and
+  the top's view check failed; the others were not read on this RTL.
 - The top's hold buffers: 15,627 of 70,508 cells (22.2%) in top-drt-9, against the aim of
   about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the top's
   chains, and the restitch leaves 4,926 clock-leaf changes along them.

@@ -131,3 +131,4 @@ top-eco-23,xchg_top,d269d11,ECO,44.2,,5.2,,0,,"signoff-run-7: the second round's
 slice-signoff-14,xchg_slice,d269d11,sign-off,10.9,,6.1,,0,,"signoff-run-7: the slice signed off again with one-slice-rates-2 in the bench: SIGNOFF PASS, 28 checks, -j 4; figures as slice-signoff-13"
 top-signoff-18,xchg_top,d269d11,sign-off,35.9,,-6.0,,0,,"signoff-run-7, sign-off of top-eco-23 (-j 12): SIGNOFF FAIL, 25 passed; hold at FF -6.0 ps on 4 endpoints into egress scan inputs; port skew 56.2 ps (172 egress registers over); slew 35 pins at SS, 52 at FF, up to 340 ps; levels and the 51.4 mW power figure wrong because slice-signoff-14 ran beside it"
 top-eco-24,xchg_top,45c408c,ECO,36.1,,5.0,,0,,"signoff-run-7: make eco3-top on top-signoff-18's extraction: 172 egress registers onto 12 leaves (latest 4.5 ps after the mean), 5 slew buffers, before repair -2.5/-4.1 ps, 7 resized, 21 hold buffers; incremental route of 116 nets, no marker, 1465 s"
+top-signoff-19,xchg_top,45c408c,sign-off,,,-3.2,,0,,"signoff-run-7, sign-off of top-eco-24 (-j 12, after slice-signoff-14 had ended): SIGNOFF FAIL, 26 passed; hold at FF -3.2 ps on 2 endpoints into egress scan inputs; port skew at SS 48.1 ps against 47.15 ps (25 of 883 port registers); slew 11 pins at SS up to 331.3 ps; setup passed (figure not kept); lanes: mutant proofs passed, view check of the top failed, the rest not read"

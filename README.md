@@ -9,39 +9,34 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/pictures/xchg_top_routed.png" alt="Routed top level" width="360">
 
-The routed top of `top-eco-20` (`signoff-run-7`, `make picture-top-routed`): the L outline
-with the DMA notch in the northeast, the four slices, and the top region between the south
-row and the west arm.
+The routed top of `top-eco-24` (`signoff-run-7`, `make picture-top-routed` on its eco3
+variant): the L outline with the DMA notch in the northeast, the four slices, and the top
+region between the south row and the west arm.
 
 ## Status
 
-The RTL at this commit mends five faults of release 1.0.1 against the interface and the
+The RTL at this commit mends six faults of release 1.0.1 against the interface and the
 specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
-BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, and a
-status read at `rst_n`. It also mends the merge's bank prediction, which held a slice that
-received every row at about one row in two cycles once the merge's reader caught up with its
-writer. The top's supply bumps now share one 50 um array in a checkerboard. The bench has a
-check for each fault (the one-slice rates of run directed for the last), and CI passes (20 of
-20 in 1,563 s at 0badd0c, at nice 19 beside the top's ECO route; the commits after it change
-documents, run records and pictures, and the ECO's naming of new clock leaves in
-`flow/slice/eco.tcl`, which CI does not run).
+BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, a
+status read at `rst_n`, and the merge's bank prediction, which held a slice that received
+every row at about one row in two cycles once the merge's reader caught up with its writer.
+The top's supply bumps share one 50 um array in a checkerboard. The bench has a check for
+each fault. CI (`make ci`, the test command that `.ci/run` calls) passed in 1,003 s on the
+landing of 1eb6378.
 
-This RTL is not signed off at the top. In `signoff-run-7` the slice's layout of
-`signoff-run-6` is signed off again with this RTL and bench (`slice-signoff-13`: SIGNOFF
-PASS, setup +10.9 ps, hold +6.1 ps, IR 0.56%, 170.8 mW). The top is laid out afresh from
-synthesis with the floorplan's cut rows under the egress pins and routed clean (`top-drt-9`),
-and its ECO stage, with the parasitics read again before the round-block repeaters and the
-router's own bound of 64 passes, routes clean at pass 27 (`top-eco-20`). The top's first
-sign-off of it fails two checks (`top-signoff-17`): setup in capture mode at SS, -19.8 ps on
-4 endpoints from the MBIST sequencer through a ping-pong macro's test bypass into egress, and
-port skew, 53.8 ps against 47.15 ps, on the 48 chain-end lockup latches, which the ECO's port
-register step moved but left 57 ps after its own mean. Its other 27 checks pass, DRC, LVS,
-gate-level simulation, mutants and coverage among them, and so does its IR check with the
-cut rows (VDD 1.07%, VSS 1.25%, read from its voltage files); hold is +3.7 ps. The guard round stopped on a name that its first round had taken (`top-eco-21`,
-mended at a3c8f73); started again by hand as `top-eco-22`, it had not finished when this
-commit was made. The own
-checks and the hand-off have not run on this RTL. `runs/index.rst`
-holds the runs' records; the routed top above is that of `top-eco-20`.
+The design at this commit is not signed off. The slice's layout passes sign-off with this
+RTL and bench (`slice-signoff-14`: SIGNOFF PASS, 28 checks, setup +10.9 ps, hold +6.1 ps,
+IR 0.56%, 170.8 mW). The top of this RTL is not signed off. Its latest ECO round is
+`top-eco-24` (at 45c408c), and that round's sign-off `top-signoff-19` gives SIGNOFF FAIL
+with 26 checks passed and three failed: hold at FF, -3.2 ps on 2 endpoints; port skew at
+SS, 48.1 ps against 47.15 ps on 25 of 883 port registers; and slew at SS, 11 pins up to
+331.3 ps against 320 ps. Setup, DRC, LVS, IR, levels, routing, the bench, gate-level
+simulation, mutants and coverage pass in it. Of the own checks that ran after it, the
+mutant proofs passed and the top's view check failed; the others, and the hand-off, were
+not read on this RTL. `signoff/pending` lists the four misses with their figures. A `make
+signoff` from a clean clone of 6cd1f9a (`signoff-run-8`) lays both levels out again;
+`runs/index.rst` says how far it has come. The last layout that was signed off at both
+levels is that of release 1.0.1, at 0378b97 (`signoff-run-5`).
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
@@ -85,6 +80,7 @@ from the committed files.
 | `make signoff` | both levels to GDS with their ECO stages, the sign-off of each, the own checks and the hand-off views (5 h 26 min in `signoff-run-5`); stage table in `build/signoff_run/stages.tsv` |
 | `make final-slice`, `make eco-slice`, `make views-slice-final` | the slice to GDS, its ECO stage, and its views on the sign-off's extraction |
 | `make route-top`, `make final-top`, `make eco-top` | the top laid out from the slice's early views, its GDS, and its ECO stage |
+| `make eco2-top`, `make eco3-top` | the top's second and third ECO rounds, each on the sign-off extraction of the round before, which `make signoff` runs where that round's sign-off does not pass |
 | `make scan-shift-top`, `make bist-netlist-top`, `make bist-faults-top`, `make fourstate` | production test and the four-state check on the final netlists |
 | `make flat-timing`, `make check-targets-top`, `make hold-buffers-top`, `make view-check-top` | the project's own checks that sign-off does not make, each with a `-bad` twin that must fail |
 | `make mutant-proofs` | the proofs behind the mutant survivors that no port shows |
@@ -103,11 +99,12 @@ with the six mends above and a bench check for each, and release 1.0.1, signed o
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's sign-off of this RTL (`top-signoff-17`: capture-mode setup on 4 endpoints, and
-  port skew of the 48 chain-end lockup latches, which the ECO's port register step leaves
-  about 55 ps after the mean by its own figure and sign-off's; the guard round
-  `top-eco-22`, started again after `top-eco-21` stopped on a taken name, moves them onto
-  an earlier leaf in its edit), the own checks and the hand-off;
+- the top's sign-off of this RTL: `top-signoff-19` of `top-eco-24` fails hold at FF, port
+  skew at SS and slew at SS (`signoff/pending` gives each figure); the own checks on its
+  final netlists and databases, and the hand-off, have not passed on this RTL;
+- one `make signoff` run that signs off both levels of this RTL; with all three of the
+  top's ECO rounds, such a run from a clean checkout would take about 9 h (an estimate from
+  the stage times of `signoff-run-5` and `signoff-run-7`, not a measured run);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
