@@ -63,13 +63,14 @@ What stays open
   25 egress port registers lie up to 48.1 ps after the mean clock arrival against the
   47.15 ps allowed; and 11 pins at SS, loads of one merge buffer with 33 loads, reach
   331.3 ps against the slew limit of 320 ps.
-- The ECO's port register step does not read the clock as sign-off does. It takes the late
-  arrival with both corners loaded, where sign-off's ``mean_clock_arrival`` takes the
-  midpoint of early and late at each corner, and its mean (743.0 ps in top-eco-24) lies about 48 ps above sign-off's
-  (694.7 ps in top-signoff-19). After its moves it reads the clock nets that it changed
-  with their extraction from before the change. Its reading put the latest moved register
-  4.5 ps after its mean, and sign-off found 48.1 ps; how much each of these accounts for
-  was not measured.
+- The ECO's port register step reads each register's late arrival with both corners
+  loaded, where sign-off's ``mean_clock_arrival`` takes the midpoint of early and late at
+  each corner, so its mean (743.0 ps in top-eco-24) lies about 48 ps above sign-off's
+  (694.7 ps in top-signoff-19), and its registers with it. After its moves it reads the
+  clock nets that it changed with their extraction from before the change, and it reads
+  again only the registers that it moved. Its reading put the latest moved register 4.5 ps
+  after its mean, and sign-off found 25 port registers over, up to 48.1 ps after its own;
+  which registers those were, and why, was not traced.
 - One ``make signoff`` run that signs off both levels. With all three of the top's ECO
   rounds, a run from a clean checkout would take about 9 h (an estimate from the stage
   times of ``signoff-run-5`` and ``signoff-run-7``).

@@ -21,8 +21,9 @@ BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress 
 status read at `rst_n`, and the merge's bank prediction, which held a slice that received
 every row at about one row in two cycles once the merge's reader caught up with its writer.
 The top's supply bumps share one 50 um array in a checkerboard. The bench has a check for
-each fault. CI (`make ci`, the test command that `.ci/run` calls) passed in 1,003 s on the
-landing of 1eb6378.
+each fault. CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 18 min 2 s at 10dbcf1, from a
+clean clone with an empty HOME at nice 19 beside `signoff-run-8`; the commits after it
+change documents and run records only.
 
 The design at this commit is not signed off. The slice's layout passes sign-off with this
 RTL and bench (`slice-signoff-14`: SIGNOFF PASS, 28 checks, setup +10.9 ps, hold +6.1 ps,
