@@ -277,6 +277,22 @@ if {$port_step} {
     # of their leaf buffer on the same net would have taken nothing off.
     set source_net [[$leaf_buffer findITerm A] getNet]
     set leaf_up [expr {[info exists ::env(ECO_LEAF_UP)] ? $::env(ECO_LEAF_UP) : 0}]
+    # A leaf of latches alone (the chain-end lockup latches) hangs
+    # ECO_LATCH_LEAF_UP levels up where that is set (the top): one level up,
+    # on clock_pad_15_clk, the first round read them 57.3 ps after the mean
+    # and sign-off 53.8 ps (top-eco-20, top-signoff-17), and on the feed
+    # above that pad the second round's edit read 15.1 ps (top-eco-22).
+    if {[info exists ::env(ECO_LATCH_LEAF_UP)]} {
+      set latches_only 1
+      dict for {register arrival} $members {
+        if {![string match DLL* [[[$block findInst $register] getMaster] getName]]} {
+          set latches_only 0
+        }
+      }
+      if {$latches_only} {
+        set leaf_up $::env(ECO_LATCH_LEAF_UP)
+      }
+    }
     for {set level 0} {$level < $leaf_up} {incr level} {
       set parent ""
       foreach iterm [$source_net getITerms] {

@@ -10,6 +10,7 @@ set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
 set ::env(ECO_LATCH_EDGE) active
 set ::env(ECO_LEAF_UP) 1
+set ::env(ECO_LATCH_LEAF_UP) 2
 # The slice master's supply pins from the slice's final views first
 # (eco_slice_pins.tcl).
 set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl
