@@ -416,13 +416,14 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-The slice's layout passes sign-off with the current RTL and bench
-(slice-signoff-14, SIGNOFF PASS), every mode at the slow and fast corners. The
-top of the current RTL is not signed off: its latest ECO round is top-eco-24,
-and that round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2
+The slice of the current RTL passes sign-off (slice-signoff-15 in
+``signoff-run-8``, SIGNOFF PASS), every mode at the slow and fast corners. The
+top of the current RTL is not signed off: its latest ECO round that reached
+sign-off is top-eco-24, and that round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2
 endpoints), the port skew at SS (48.1 ps against 47.15 ps on 25 of 883 port
 registers) and slew at SS (11 pins up to 331.3 ps against 320 ps), while
-setup, DRC, LVS, IR and the other checks pass. The top column below is release
+setup, DRC, LVS, IR and the other checks pass. The next round (top-eco-25 in
+``signoff-run-8``) has not reached sign-off. The top column below is release
 1.0.1's, laid out and signed off by one ``make signoff`` run from a clean clone
 of 0378b97 (``signoff-run-5``) with the RTL before these mends and separate
 bump grids.
@@ -430,17 +431,15 @@ bump grids.
 ==========================================  ===================  =================
 Item                                        Slice                Top (1.0.1)
 ==========================================  ===================  =================
-last sign-off run                           slice-signoff-14     top-signoff-16
+last sign-off run                           slice-signoff-15     top-signoff-16
 verdict                                     SIGNOFF PASS         SIGNOFF PASS
 die                                         231.66 × 116.91 um   Q 249.66 um
 worst setup slack, every mode               +10.9 ps             +15.3 ps
 worst hold slack, every mode                +6.1 ps              +5.3 ps
 static IR drop, workload, VDD               0.56% (0.8%)         0.97% (1.6%)
-static IR drop, BIST run, VDD               0.55% [#bist]_       0.45%
+static IR drop, BIST run, VDD               0.55%                0.45%
 power, workload                             170.8 mW             735.3 mW
 ==========================================  ===================  =================
-
-.. [#bist] The BIST run's figure of slice-signoff-12, on the same slice layout.
 
 The top of top-signoff-16 is the run's first ECO round top-eco-15. Its
 thinnest setup path is the MBIST pattern's broadcast through ping-pong macro

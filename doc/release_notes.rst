@@ -5,14 +5,16 @@ Hitchhiker-XCHG release notes
 Changes after release 1.0.1
 ===========================
 
-Status: not released, and not signed off. The slice's layout passes sign-off with this
-RTL and bench (``slice-signoff-14``, SIGNOFF PASS). The top of this RTL is not signed off:
-its latest ECO round is top-eco-24, and that round's sign-off (top-signoff-19) fails hold
-at FF (-3.2 ps on 2 endpoints), the port skew at SS (48.1 ps against 47.15 ps on 25 of 883
-port registers) and slew at SS (11 pins up to 331.3 ps against 320 ps); setup, DRC, LVS,
-IR and its other checks pass. ``signoff/pending`` lists the three misses. The own checks on
-the final netlists and the hand-off have not passed on it, so the figures of release 1.0.1
-below do not describe it.
+Status: not released, and not signed off. The slice's layout passes sign-off with this RTL
+and bench (``slice-signoff-15`` in ``signoff-run-8``, SIGNOFF PASS). The top of this RTL
+is not signed off: its latest ECO round that reached sign-off is top-eco-24, and that
+round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2 endpoints), the port skew
+at SS (48.1 ps against 47.15 ps on 25 of 883 port registers) and slew at SS (11 pins up to
+331.3 ps against 320 ps); setup, DRC, LVS, IR and its other checks pass.
+``signoff/pending`` lists these three misses and the top's view check, which failed after
+it. The next round (top-eco-25 in ``signoff-run-8``) has not reached sign-off. The own
+checks on the final netlists and the hand-off have not passed on it, so the figures of
+release 1.0.1 below do not describe it.
 
 What changed and why
 --------------------
@@ -53,7 +55,9 @@ What changed and why
   (``flow/top/slice_edge_tracks.tcl``). The top's ECO route starts from the guides, and
   its last rounds take off the nets round each marker. The top's first two ECO rounds aim
   at 65 ps of setup slack, and a third round (make eco3-top), routed from the database's
-  own wires, runs where the second round's sign-off fails.
+  own wires, runs where the second round's sign-off fails. The first round hangs the
+  chain-end lockup latches on the scan feed, two levels above their leaf; this has not
+  been routed or signed off.
 
 What stays open
 ---------------

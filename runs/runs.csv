@@ -132,3 +132,9 @@ slice-signoff-14,xchg_slice,d269d11,sign-off,10.9,,6.1,,0,,"signoff-run-7: the s
 top-signoff-18,xchg_top,d269d11,sign-off,35.9,,-6.0,,0,,"signoff-run-7, sign-off of top-eco-23 (-j 12): SIGNOFF FAIL, 25 passed; hold at FF -6.0 ps on 4 endpoints into egress scan inputs; port skew 56.2 ps (172 egress registers over); slew 35 pins at SS, 52 at FF, up to 340 ps; levels and the 51.4 mW power figure wrong because slice-signoff-14 ran beside it"
 top-eco-24,xchg_top,45c408c,ECO,36.1,,5.0,,0,,"signoff-run-7: make eco3-top on top-signoff-18's extraction: 172 egress registers onto 12 leaves (latest 4.5 ps after the mean), 5 slew buffers, before repair -2.5/-4.1 ps, 7 resized, 21 hold buffers; incremental route of 116 nets, no marker, 1465 s"
 top-signoff-19,xchg_top,45c408c,sign-off,,,-3.2,,0,,"signoff-run-7, sign-off of top-eco-24 (-j 12, after slice-signoff-14 had ended): SIGNOFF FAIL, 26 passed; hold at FF -3.2 ps on 2 endpoints into egress scan inputs; port skew at SS 48.1 ps against 47.15 ps (25 of 883 port registers); slew 11 pins at SS up to 331.3 ps; setup passed (figure not kept); lanes: mutant proofs passed, view check of the top failed, the rest not read"
+slice-drt-9,xchg_slice,6cd1f9a,6_final,,,,0,0,,"signoff-run-8: make signoff from a clean clone; slice_grt 1208 s and slice_layout 2390 s on 8 threads beside the top's route"
+slice-eco-8,xchg_slice,6cd1f9a,ECO,12.3,,6.2,,0,,"signoff-run-8: 1785 s; the same readings as slice-eco-7"
+slice-signoff-15,xchg_slice,6cd1f9a,sign-off,10.9,,6.1,,0,27083,"signoff-run-8: SIGNOFF PASS, 27 passed (lock not applicable outside the checkout); IR 0.56% at 170.8 mW; BIST run 168.4 mW 0.55%; 1317 s on 6 threads"
+top-drt-10,xchg_top,6cd1f9a,5_2_route,,,,0,0,,"signoff-run-8: route-top on 6 threads, 8081 s; 13898 + 1729 hold buffers and no overflow as in top-drt-9; detailed route clean in 55 min"
+top-eco-25,xchg_top,6cd1f9a,ECO,43.5,,5.0,,2,,"signoff-run-8 first round at a 65 ps aim (RSZ-0062, +43.5 ps reached); lockup latches 57.3 ps after the mean as in top-eco-20; route from the guides held 2 shorts beside S2's east edge from about pass 10 to pass 50 and was still running when recorded"
+lockup-leaf-probe-1,xchg_top,a22a2df,ECO edit,9.3,,5.0,,,,"the first round's edit with the lockup latches two levels up (clock_feed_scan_1_clk): latest moved register 17.6 ps after the mean against 57.3 ps; setup +9.3 ps after repair with scan_lockup_47/D among the worst; not routed"

@@ -19,25 +19,31 @@ The RTL at this commit mends six faults of release 1.0.1 against the interface a
 specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
 BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, a
 status read at `rst_n`, and the merge's bank prediction, which held a slice that received
-every row at about one row in two cycles once the merge's reader caught up with its writer.
-The top's supply bumps share one 50 um array in a checkerboard. The bench has a check for
-each fault. CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 18 min 2 s at 10dbcf1, from a
-clean clone with an empty HOME at nice 19 beside `signoff-run-8`; the commits after it
-change documents and run records only.
+every row at about one row in two cycles once the merge's reader caught up with its
+writer. The top's supply bumps share one 50 um array in a checkerboard. The bench has a
+check for each fault. CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 18 min 36 s
+at a22a2df, from a clean clone with an empty HOME at nice 19 beside `signoff-run-8`; the
+commits after it change documents and run records only.
 
-The design at this commit is not signed off. The slice's layout passes sign-off with this
-RTL and bench (`slice-signoff-14`: SIGNOFF PASS, 28 checks, setup +10.9 ps, hold +6.1 ps,
-IR 0.56%, 170.8 mW). The top of this RTL is not signed off. Its latest ECO round is
-`top-eco-24` (at 45c408c), and that round's sign-off `top-signoff-19` gives SIGNOFF FAIL
-with 26 checks passed and three failed: hold at FF, -3.2 ps on 2 endpoints; port skew at
-SS, 48.1 ps against 47.15 ps on 25 of 883 port registers; and slew at SS, 11 pins up to
-331.3 ps against 320 ps. Setup, DRC, LVS, IR, levels, routing, the bench, gate-level
-simulation, mutants and coverage pass in it. Of the own checks that ran after it, the
-mutant proofs passed and the top's view check failed; the others, and the hand-off, were
-not read on this RTL. `signoff/pending` lists the four misses with their figures. A `make
-signoff` from a clean clone of 6cd1f9a (`signoff-run-8`) lays both levels out again;
-`runs/index.rst` says how far it has come. The last layout that was signed off at both
-levels is that of release 1.0.1, at 0378b97 (`signoff-run-5`).
+The design at this commit is not signed off. The slice of this RTL passes sign-off: in
+`signoff-run-8`, a `make signoff` from a clean clone of 6cd1f9a, it was laid out again and
+signed off with SIGNOFF PASS (`slice-signoff-15`: setup +10.9 ps, hold +6.1 ps, IR 0.56%,
+170.8 mW; lock not applicable outside the checkout), as its earlier layout was
+(`slice-signoff-14`). The top of this RTL is not signed off. Its latest ECO round that
+reached sign-off is `top-eco-24` (at 45c408c), and that sign-off, `top-signoff-19`, gives
+SIGNOFF FAIL with 26 checks passed and three failed: hold at FF, -3.2 ps on 2 endpoints;
+port skew at SS, 48.1 ps against 47.15 ps on 25 of 883 port registers; and slew at SS, 11
+pins up to 331.3 ps against 320 ps. Setup, DRC, LVS, IR, levels, routing, the bench,
+gate-level simulation, mutants and coverage pass in it. Of the own checks that ran after
+it, the mutant proofs passed and the top's view check failed; the others, and the
+hand-off, were not read on this RTL. `signoff/pending` lists the four misses with their
+figures. In `signoff-run-8` the top was routed clean again (`top-drt-10`), and its first
+ECO round (`top-eco-25`) was still routing, with 2 markers beside S2's east edge, when
+this commit was made; nothing of that run's top is signed off. The flow at this commit
+also hangs the top's chain-end lockup latches on the scan feed in the first ECO round,
+which put them 17.6 ps after the mean in that round's edit (`lockup-leaf-probe-1`); this
+has not been routed or signed off. The last layout that was signed off at both levels is
+that of release 1.0.1, at 0378b97 (`signoff-run-5`).
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
