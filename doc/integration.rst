@@ -418,12 +418,12 @@ Sign-off status
 
 The slice of the current RTL passes sign-off (slice-signoff-15 in
 ``signoff-run-8``, SIGNOFF PASS), every mode at the slow and fast corners. The
-top of the current RTL is not signed off: its latest ECO round that reached
-sign-off is top-eco-24, and that round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2
-endpoints), the port skew at SS (48.1 ps against 47.15 ps on 25 of 883 port
-registers) and slew at SS (11 pins up to 331.3 ps against 320 ps), while
-setup, DRC, LVS, IR and the other checks pass. The next round (top-eco-25 in
-``signoff-run-8``) has not reached sign-off. The top column below is release
+top of the current RTL is not signed off: its latest ECO round is top-eco-25,
+and that round's sign-off (top-signoff-20), stopped before its verdict, fails
+hold at FF (-10.1 ps on 5 endpoints from m_axis_tready) and the port skew at SS
+(54.1 ps against 47.15 ps on the 48 chain-end lockup latches), while setup,
+slew, LVS, IR and the other checks that it reached pass.
+The top column below is release
 1.0.1's, laid out and signed off by one ``make signoff`` run from a clean clone
 of 0378b97 (``signoff-run-5``) with the RTL before these mends and separate
 bump grids.

@@ -5,16 +5,15 @@ Hitchhiker-XCHG release notes
 Changes after release 1.0.1
 ===========================
 
-Status: not released, and not signed off. The slice's layout passes sign-off with this RTL
-and bench (``slice-signoff-15`` in ``signoff-run-8``, SIGNOFF PASS). The top of this RTL
-is not signed off: its latest ECO round that reached sign-off is top-eco-24, and that
-round's sign-off (top-signoff-19) fails hold at FF (-3.2 ps on 2 endpoints), the port skew
-at SS (48.1 ps against 47.15 ps on 25 of 883 port registers) and slew at SS (11 pins up to
-331.3 ps against 320 ps); setup, DRC, LVS, IR and its other checks pass.
-``signoff/pending`` lists these three misses and the top's view check, which failed after
-it. The next round (top-eco-25 in ``signoff-run-8``) has not reached sign-off. The own
-checks on the final netlists and the hand-off have not passed on it, so the figures of
-release 1.0.1 below do not describe it.
+Status: not released, and not signed off. The slice of this RTL passes sign-off
+(``slice-signoff-15`` in ``signoff-run-8``, a ``make signoff`` from a clean clone, SIGNOFF
+PASS). The top of this RTL is not signed off: its latest ECO round is top-eco-25 in
+``signoff-run-8``, and that round's sign-off (top-signoff-20), stopped before its verdict,
+fails hold at FF (-10.1 ps on 5 endpoints from ``m_axis_tready``) and the port skew at SS
+(54.1 ps against 47.15 ps on the 48 chain-end lockup latches), while setup, slew, LVS, IR
+and the other checks that it reached pass; drc, levels and goals were not reported.
+``signoff/pending`` lists the misses. The own checks on the top's final netlists and the
+hand-off have not run on it, so the figures of release 1.0.1 below do not describe it.
 
 What changed and why
 --------------------
@@ -62,11 +61,12 @@ What changed and why
 What stays open
 ---------------
 
-- The top's sign-off on this RTL. In top-signoff-19, hold at FF misses by 3.2 ps on 2 shift
-  paths into egress data registers that the third ECO round moved onto new clock leaves;
-  25 egress port registers lie up to 48.1 ps after the mean clock arrival against the
-  47.15 ps allowed; and 11 pins at SS, loads of one merge buffer with 33 loads, reach
-  331.3 ps against the slew limit of 320 ps.
+- The top's sign-off on this RTL. In top-signoff-20, hold at FF misses by 10.1 ps on 5 paths
+  from ``m_axis_tready`` into egress data registers, and the 48 chain-end lockup latches lie
+  54.1 ps after the mean clock arrival against the 47.15 ps allowed; the flow now hangs
+  them on the scan feed, which has not been routed or signed off. The round before
+  (top-signoff-19 of top-eco-24) missed hold by 3.2 ps, port skew by 1 ps on 25 egress
+  registers and slew by 11.3 ps on 11 pins.
 - The ECO's port register step reads each register's late arrival with both corners
   loaded, where sign-off's ``mean_clock_arrival`` takes the midpoint of early and late at
   each corner, so its mean (743.0 ps in top-eco-24) lies about 48 ps above sign-off's

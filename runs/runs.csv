@@ -136,5 +136,7 @@ slice-drt-9,xchg_slice,6cd1f9a,6_final,,,,0,0,,"signoff-run-8: make signoff from
 slice-eco-8,xchg_slice,6cd1f9a,ECO,12.3,,6.2,,0,,"signoff-run-8: 1785 s; the same readings as slice-eco-7"
 slice-signoff-15,xchg_slice,6cd1f9a,sign-off,10.9,,6.1,,0,27083,"signoff-run-8: SIGNOFF PASS, 27 passed (lock not applicable outside the checkout); IR 0.56% at 170.8 mW; BIST run 168.4 mW 0.55%; 1317 s on 6 threads"
 top-drt-10,xchg_top,6cd1f9a,5_2_route,,,,0,0,,"signoff-run-8: route-top on 6 threads, 8081 s; 13898 + 1729 hold buffers and no overflow as in top-drt-9; detailed route clean in 55 min"
-top-eco-25,xchg_top,6cd1f9a,ECO,43.5,,5.0,,2,,"signoff-run-8 first round at a 65 ps aim (RSZ-0062, +43.5 ps reached); lockup latches 57.3 ps after the mean as in top-eco-20; route from the guides held 2 shorts beside S2's east edge from about pass 10 to pass 50 and was still running when recorded"
+top-eco-25,xchg_top,6cd1f9a,ECO,43.5,,5.0,,0,,"signoff-run-8 first round at a 65 ps aim (RSZ-0062, +43.5 ps reached); lockup latches 57.3 ps after the mean as in top-eco-20; route from the guides held 2 shorts beside S2's east edge from about pass 10 to pass 50 and was clean at pass 51; 6838 s"
 lockup-leaf-probe-1,xchg_top,a22a2df,ECO edit,9.3,,5.0,,,,"the first round's edit with the lockup latches two levels up (clock_feed_scan_1_clk): latest moved register 17.6 ps after the mean against 57.3 ps; setup +9.3 ps after repair with scan_lockup_47/D among the worst; not routed"
+top-signoff-20,xchg_top,6cd1f9a,sign-off,,,-10.1,,,,"signoff-run-8, sign-off of top-eco-25, stopped before its verdict (drc, levels, goals not reported): slack FAIL (hold at FF -10.1 ps on 5 endpoints from m_axis_tready; setup passed), clocks FAIL (port skew 54.1 ps, the 48 lockup latches); electrical, lvs, ir, routing and 17 others passed"
+slice-own-checks-1,xchg_slice,6cd1f9a,own checks,,,,,,,"signoff-run-8 slice by hand: scan shift, hold buffers 3.86%, targets pass; view check failed before the hand-off views existed, passed after them (+1.10 ps worst)"

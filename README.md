@@ -28,21 +28,21 @@ commits after it change documents and run records only.
 The design at this commit is not signed off. The slice of this RTL passes sign-off: in
 `signoff-run-8`, a `make signoff` from a clean clone of 6cd1f9a, it was laid out again and
 signed off with SIGNOFF PASS (`slice-signoff-15`: setup +10.9 ps, hold +6.1 ps, IR 0.56%,
-170.8 mW; lock not applicable outside the checkout), as its earlier layout was
-(`slice-signoff-14`). The top of this RTL is not signed off. Its latest ECO round that
-reached sign-off is `top-eco-24` (at 45c408c), and that sign-off, `top-signoff-19`, gives
-SIGNOFF FAIL with 26 checks passed and three failed: hold at FF, -3.2 ps on 2 endpoints;
-port skew at SS, 48.1 ps against 47.15 ps on 25 of 883 port registers; and slew at SS, 11
-pins up to 331.3 ps against 320 ps. Setup, DRC, LVS, IR, levels, routing, the bench,
-gate-level simulation, mutants and coverage pass in it. Of the own checks that ran after
-it, the mutant proofs passed and the top's view check failed; the others, and the
-hand-off, were not read on this RTL. `signoff/pending` lists the four misses with their
-figures. In `signoff-run-8` the top was routed clean again (`top-drt-10`), and its first
-ECO round (`top-eco-25`) was still routing, with 2 markers beside S2's east edge, when
-this commit was made; nothing of that run's top is signed off. The flow at this commit
-also hangs the top's chain-end lockup latches on the scan feed in the first ECO round,
-which put them 17.6 ps after the mean in that round's edit (`lockup-leaf-probe-1`); this
-has not been routed or signed off. The last layout that was signed off at both levels is
+170.8 mW; lock not applicable outside the checkout), and its own checks pass (scan shift,
+hold buffers 3.86%, targets, and the view check once the hand-off's slice views were
+written). The top of this RTL is not signed off. Its latest ECO round is `top-eco-25` of
+`signoff-run-8`, the first round at a 65 ps setup aim, routed clean. Its sign-off
+`top-signoff-20` was stopped before its verdict, with drc, levels and goals not yet
+reported. It failed two checks, listed in `signoff/pending`: hold at FF, -10.1 ps on 5
+endpoints from `m_axis_tready` into egress data registers; and port skew at SS, 54.1 ps
+against 47.15 ps on the 48 chain-end lockup latches, which that round still hangs on a
+late clock pad. Setup, slew, LVS, IR, routing, the bench, gate-level simulation, mutants,
+coverage and 15 other checks passed in it. The flow at this commit hangs those latches on
+the scan feed in the first ECO round, which put them 17.6 ps after the mean in that
+round's edit (`lockup-leaf-probe-1`); this has not been routed or signed off. The top's
+own checks and the hand-off have not run on this RTL's final layout. The previous round
+that reached a verdict, `top-eco-24` of `signoff-run-7`, failed hold, port skew and slew
+by small margins (`top-signoff-19`). The last layout that was signed off at both levels is
 that of release 1.0.1, at 0378b97 (`signoff-run-5`).
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
@@ -106,9 +106,10 @@ with the six mends above and a bench check for each, and release 1.0.1, signed o
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's sign-off of this RTL: `top-signoff-19` of `top-eco-24` fails hold at FF, port
-  skew at SS and slew at SS (`signoff/pending` gives each figure); the own checks on its
-  final netlists and databases, and the hand-off, have not passed on this RTL;
+- the top's sign-off of this RTL: `top-signoff-20` of `top-eco-25` fails hold at FF and the
+  lockup latches' port skew at SS, and was stopped before drc, levels and goals
+  (`signoff/pending` gives each figure); the top's own checks on its final netlists and
+  databases, the BIST run's IR on the final top, and the hand-off;
 - one `make signoff` run that signs off both levels of this RTL; with all three of the
   top's ECO rounds, such a run from a clean checkout would take about 9 h (an estimate from
   the stage times of `signoff-run-5` and `signoff-run-7`, not a measured run);
