@@ -145,6 +145,40 @@ foreach {corner name} {slow SS fast FF} {
   dict set spef_files $corner $spef
 }
 
+# The extraction read again after a change
+# read_spef gives every net in the file its extracted parasitics, so a net
+# whose pins the change has altered would be timed by an extraction of the
+# pins that it had: a buffer hung on a clock net far from its wire was timed
+# as if at the driver. Each step that reads the extraction again after a
+# change therefore reads a copy without the nets whose pins differ from the
+# start (flow/scripts/spef_drop_nets.py), and those nets keep the placement
+# estimate that the step makes first, as new nets do.
+proc read_extraction {} {
+  global block connections spef_files
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      lappend changed_nets $name
+    }
+  }
+  set listing $::env(RESULTS_DIR)/6_0_eco_changed_nets.txt
+  set handle [open $listing w]
+  puts $handle [join $changed_nets "\n"]
+  close $handle
+  foreach {corner name} {slow SS fast FF} {
+    set copy $::env(RESULTS_DIR)/6_0_eco_$name.spef
+    set message [exec python3 $::env(XCHG_ROOT)/flow/scripts/spef_drop_nets.py \
+      [dict get $spef_files $corner] $copy $listing]
+    puts "Parasitics: $corner corner again, $message"
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+}
+
 # Port registers near the mean clock arrival
 # Sign-off holds every register on a port path to 5% of the period around
 # the mean clock arrival of all registers. Registers that lie later than
@@ -166,68 +200,43 @@ if {$port_step} {
   }
   set core_clock [get_clocks clk]
   set period [get_property $core_clock period]
-  set total 0.0
-  set count 0
-  set registers {}
-  foreach pin [get_pins [all_registers -clock $core_clock -edge_triggered -clock_pins]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "INF" || $arrival eq ""} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-    dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
-  }
-  set mean [expr {$total / $count}]
-
-  # Latches on port paths (the chains' lockup latches on scan_out) are held to
-  # the same window, though the mean counts flip-flops alone. The top's
-  # latches were 51 ps late at SS in run top-signoff-2, and lay within 15 ps
-  # of the mean in the flow's own estimate.
-  #
-  # A latch's time is that of the edge that opens it, as sign-off counts it:
-  # the falling edge for the low-enable DLL latches. Where ECO_LATCH_EDGE is
-  # "active" (the top), that edge is read. The rising edge, read before,
-  # put the top's lockup latches within the window in the change of
-  # top-eco-3, while sign-off found scan_lockup_36 60.7 ps after the mean.
-  set latch_edge_active [expr {[info exists ::env(ECO_LATCH_EDGE)] && $::env(ECO_LATCH_EDGE) eq "active"}]
-  foreach pin [get_pins [all_registers -clock $core_clock -level_sensitive -clock_pins]] {
-    set latch_master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {$latch_edge_active && [string match DLL* [$latch_master getName]]} {
-      # less the falling edge's own time: clk has the default waveform, which
-      # falls at half the period
-      set arrival [get_property $pin arrival_max_fall]
-      if {$arrival ne "INF" && $arrival ne ""} {
-        set arrival [expr {$arrival - $period / 2.0}]
-      }
-    } else {
-      set arrival [get_property $pin arrival_max_rise]
-    }
-    if {$arrival ne "INF" && $arrival ne ""} {
-      dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
-    }
-  }
-
-  set late {}
   set data_inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_property $port name] ni {test_mode scan_en}} {
       lappend data_inputs $port
     }
   }
-  set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
-    [get_fanout -from $data_inputs -endpoints_only -only_cells]]
-  foreach cell $port_registers {
+  set ::port_register_names {}
+  foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+      [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || ![dict exists $registers [$inst getName]]} {
+    if {$inst ne "NULL"} {
+      lappend ::port_register_names [$inst getName]
+    }
+  }
+  set ::port_register_names [lsort -unique $::port_register_names]
+
+  # Each register's distance from the mean is read as sign-off reads it
+  # (flow/scripts/port_window.tcl): the latency of its active edge, midway
+  # between early and late, against the mean of every register, at each
+  # loaded corner, and the larger of the two counts. The step read the late
+  # arrival at SS against the flip-flops' mean before, which put the mean
+  # about 48 ps later than sign-off's (top-eco-24 against top-signoff-19).
+  # A register at more than ECO_PORT_LATE of the window (5% of the period)
+  # after the mean is moved.
+  source $::env(XCHG_ROOT)/flow/scripts/port_window.tcl
+  set ::port_window [expr {0.05 * $period}]
+  port_window_report "before the change" clk $::port_register_names $::port_window
+  lassign [port_window_latencies clk] latencies means
+  set offsets [port_window_offsets $latencies $means $::port_register_names]
+  set late_fraction [expr {[info exists ::env(ECO_PORT_LATE)] ? $::env(ECO_PORT_LATE) : 0.9}]
+  set late {}
+  dict for {register offset} $offsets {
+    set iterm [[$block findInst $register] findITerm CLK]
+    if {$iterm eq "NULL" || $offset < $late_fraction * $::port_window} {
       continue
     }
-    set arrival [dict get $registers [$inst getName]]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || $arrival - $mean < 0.95 * 0.05 * $period} {
-      continue
-    }
-    dict set late [[$iterm getNet] getName] [$inst getName] $arrival
+    dict set late [[$iterm getNet] getName] $register $offset
   }
 
   # A later round (make eco2-top) reads a database whose first round has
@@ -250,8 +259,8 @@ if {$port_step} {
     }
     set x 0
     set y 0
-    dict for {name arrival} $members {
-      lassign [[$block findInst $name] getLocation] register_x register_y
+    dict for {register offset} $members {
+      lassign [[$block findInst $register] getLocation] register_x register_y
       incr x $register_x
       incr y $register_y
     }
@@ -270,30 +279,50 @@ if {$port_step} {
     if {[$leaf_net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule [$leaf_net getNonDefaultRule]
     }
-    # Where ECO_LEAF_UP is set (the top), the new buffer hangs that many
-    # levels further up the tree, over buffers only, which skips their
-    # delay: the top's lockup latches open on the falling edge, which came
-    # 65 ps after the registers' mean in the change of top-eco-3, and a copy
-    # of their leaf buffer on the same net would have taken nothing off.
+    [$buffer findITerm Y] connect $net
+    dict for {register offset} $members {
+      set iterm [[$block findInst $register] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+      lappend ::moved_registers $register
+      puts [format "Port registers: %s %+.1f ps from the mean, from %s onto %s" $register $offset $leaf_name $name]
+    }
+
+    # The nets up the tree, over buffers only: where ECO_LEAF_UP is set (the
+    # top), the new buffer hangs that many levels above the leaf's own
+    # input, which skips their delay.
+    set levels {}
     set source_net [[$leaf_buffer findITerm A] getNet]
     set leaf_up [expr {[info exists ::env(ECO_LEAF_UP)] ? $::env(ECO_LEAF_UP) : 0}]
-    # A leaf of latches alone (the chain-end lockup latches) hangs
-    # ECO_LATCH_LEAF_UP levels up where that is set (the top): one level up,
-    # on clock_pad_15_clk, the first round read them 57.3 ps after the mean
-    # and sign-off 53.8 ps (top-eco-20, top-signoff-17), and on the feed
-    # above that pad the second round's edit read 15.1 ps (top-eco-22).
+    # A leaf of latches alone (the chain-end lockup latches) may hang up to
+    # ECO_LATCH_LEAF_UP levels up where that is set (the top). One level up,
+    # on clock_pad_15_clk, the first round read them 57.3 ps after its mean
+    # and sign-off 53.8 ps (top-eco-20, top-signoff-17); two levels up, on
+    # the feed above that pad, the first round's repair stopped 56 ps short
+    # of its aim (lockup-leaf-probe-1). So each level from ECO_LEAF_UP to
+    # ECO_LATCH_LEAF_UP is tried with the latches on it and the extraction
+    # read again without the changed nets, and the level whose latches all
+    # lie inside ECO_PORT_LATE of the window, with the latest nearest
+    # ECO_LATCH_AIM of the window after the mean, is kept: late enough to
+    # leave the shift paths into the latches their time, and early enough
+    # for the window.
+    set latch_up $leaf_up
     if {[info exists ::env(ECO_LATCH_LEAF_UP)]} {
       set latches_only 1
-      dict for {register arrival} $members {
+      dict for {register offset} $members {
         if {![string match DLL* [[[$block findInst $register] getMaster] getName]]} {
           set latches_only 0
         }
       }
       if {$latches_only} {
-        set leaf_up $::env(ECO_LATCH_LEAF_UP)
+        set latch_up $::env(ECO_LATCH_LEAF_UP)
       }
     }
-    for {set level 0} {$level < $leaf_up} {incr level} {
+    for {set level 0} {$level <= $latch_up} {incr level} {
+      if {$level >= $leaf_up} {
+        lappend levels $level $source_net
+      }
       set parent ""
       foreach iterm [$source_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -305,56 +334,72 @@ if {$port_step} {
       }
       set source_net [[$parent findITerm A] getNet]
     }
+    if {![llength $levels]} {
+      lappend levels $level $source_net
+    }
+    if {[llength $levels] > 2} {
+      set aim [expr {[info exists ::env(ECO_LATCH_AIM)] ? $::env(ECO_LATCH_AIM) : 0.5}]
+      set best ""
+      foreach {level candidate} $levels {
+        [$buffer findITerm A] connect $candidate
+        estimate_parasitics -placement
+        read_extraction
+        lassign [port_window_latencies clk] latencies means
+        set latest ""
+        set earliest ""
+        dict for {register offset} [port_window_offsets $latencies $means [dict keys $members]] {
+          if {$latest eq "" || $offset > $latest} {
+            set latest $offset
+          }
+          if {$earliest eq "" || $offset < $earliest} {
+            set earliest $offset
+          }
+        }
+        # A level that leaves a latch beyond ECO_PORT_LATE of the window on
+        # either side is taken only where no level keeps them all inside.
+        set bound [expr {$late_fraction * $::port_window}]
+        set miss [expr {abs($latest - $aim * $::port_window)}]
+        if {$latest > $bound || $earliest < -$bound} {
+          set miss [expr {$miss + 1000.0}]
+        }
+        puts [format "Port registers: %s on %s (%d up), the latches %+.1f to %+.1f ps from the mean" \
+          $name [$candidate getName] $level $earliest $latest]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $candidate]
+        }
+        [$buffer findITerm A] disconnect
+      }
+      set source_net [lindex $best 1]
+    } else {
+      set source_net [lindex $levels 1]
+    }
     puts "Port registers: $name hangs on [$source_net getName]"
     [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $net
-    dict for {register arrival} $members {
-      set iterm [[$block findInst $register] findITerm CLK]
-      $iterm disconnect
-      $iterm connect $net
-      incr moved
-      lappend ::moved_registers $register
-      puts [format "Port registers: %s at %.1f ps from %s onto %s" $register $arrival $leaf_name $name]
-    }
   }
-  puts [format "Port registers: mean arrival %.1f ps over %d registers, %d moved onto %d new leaves" \
-    $mean $count $moved [llength $new_leaves]]
+  puts [format "Port registers: %d moved onto %d new leaves" $moved [llength $new_leaves]]
   free_cases
 } else {
   puts "Port registers: left alone, since the constraints are read only once"
 }
 
 # The moves are made outside the resizer, so the placement estimate and the
-# extracted parasitics are read again for its bookkeeping.
+# extraction of the unchanged nets are read again for its bookkeeping.
 if {$moved > 0} {
   estimate_parasitics -placement
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner [dict get $spef_files $corner]
-  }
+  read_extraction
   if {[llength $setup_modes] > 0} {
     read_mode func
   }
-  foreach leaf $new_leaves {
-    set pin [get_pins $leaf/Y]
-    puts [format "Port registers: %s at %.1f ps, mean %.1f ps" $leaf \
-      [get_property $pin arrival_max_rise] $mean]
-  }
-  # Each moved register's time afterwards, at the edge that the move read
+  # Each moved register's distance from the mean afterwards, as sign-off reads it
+  lassign [port_window_latencies clk] latencies means
   set latest ""
-  foreach register $::moved_registers {
-    set inst [$block findInst $register]
-    set pin [get_pins [$inst getName]/CLK]
-    if {$latch_edge_active && [string match DLL* [[$inst getMaster] getName]]} {
-      set arrival [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
-    } else {
-      set arrival [get_property $pin arrival_max_rise]
-    }
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
+  dict for {register offset} [port_window_offsets $latencies $means $::moved_registers] {
+    if {$latest eq "" || $offset > [lindex $latest 1]} {
+      set latest [list $register $offset]
     }
   }
-  puts [format "Port registers: the latest moved register at %.1f ps afterwards, %.1f ps after the mean" \
-    $latest [expr {$latest - $mean}]]
+  puts [format "Port registers: the latest moved register %s %+.1f ps from the mean afterwards" {*}$latest]
+  port_window_report "after the moves" clk $::port_register_names $::port_window
   free_cases
 }
 
@@ -404,6 +449,10 @@ foreach mode $hold_modes {
 free_cases
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_modes "After the change"
+if {[info exists ::port_register_names]} {
+  port_window_report "after the change" clk $::port_register_names $::port_window
+  free_cases
+}
 
 # Masters with the same layout
 # Threshold flavours of one cell differ only in their implant layers, so a

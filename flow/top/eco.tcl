@@ -8,9 +8,12 @@
 # Port registers are found with those constraints too (ECO_PORTS_FREE).
 set ::env(ECO_MODES) {}
 set ::env(ECO_PORTS_FREE) 1
-set ::env(ECO_LATCH_EDGE) active
+# New clock leaves for late port registers hang one level above their
+# leaf's input; the chain-end lockup latches' leaf is tried one to three
+# levels up, and the level that puts them nearest half the window after the
+# mean is kept (flow/slice/eco.tcl).
 set ::env(ECO_LEAF_UP) 1
-set ::env(ECO_LATCH_LEAF_UP) 2
+set ::env(ECO_LATCH_LEAF_UP) 3
 # The slice master's supply pins from the slice's final views first
 # (eco_slice_pins.tcl).
 set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl

@@ -140,9 +140,7 @@ global_connect
 # Arrivals afterwards: the new nets from placement, the rest extracted
 if {$macro_clock_pads > 0} {
   estimate_parasitics -placement
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner [dict get $spef_files $corner]
-  }
+  read_extraction
   if {[llength $setup_modes] > 0} {
     read_mode func
   }

@@ -89,9 +89,7 @@ proc round_centre {iterm} {
 # insert_buffer here stopped with EST-0104 (inconsistent parasitics state);
 # read again, every repeater went in.
 estimate_parasitics -placement
-foreach {corner name} {slow SS fast FF} {
-  read_spef -corner $corner [dict get $spef_files $corner]
-}
+read_extraction
 
 set round_block_repeaters 0
 set round_nets {}

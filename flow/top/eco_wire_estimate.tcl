@@ -70,9 +70,7 @@ if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platfor
   utl::error FLW 988 "no signal wire values in the platform's setRC.tcl"
 }
 set_wire_rc -signal -resistance $signal_resistance -capacitance [expr {$signal_capacitance * $wire_ratio}]
-foreach {corner name} {slow SS fast FF} {
-  read_spef -corner $corner [dict get $spef_files $corner]
-}
+read_extraction
 puts [format "Wire estimate: extraction over estimate %.3f over %d sampled nets (%.0f against %.0f fF),\
   signal capacitance %.4f fF/um" $wire_ratio [llength $wire_sample] $extracted_sum $estimated_sum \
   [expr {$signal_capacitance * $wire_ratio}]]
