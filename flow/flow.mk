@@ -268,6 +268,14 @@ eco-top: ECO_PARASITICS = $(TOP_ECO_IN_SIGNOFF)/parasitics
 # (flow/top/eco_wire_estimate.tcl).
 ECO_SETUP_MARGIN_TOP ?= 65
 eco-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
+# The top's rounds repair slew to 20% under the limit (the slice's to 10%):
+# a route from the guides moves the wires that the round read. After the
+# second round of signoff-run-7, whose last slew repair at 10% under the
+# limit had left no pin that it read over 288 ps, sign-off found 35 to 52
+# pins up to 340 ps (top-signoff-18); a make signoff of aedbadb from a clean
+# checkout on another machine found 22 to 36 pins up to 342.1 ps.
+ECO_SLEW_MARGIN_TOP ?= 20
+eco-top eco2-top eco3-top: ECO_SLEW_MARGIN = $(ECO_SLEW_MARGIN_TOP)
 ECO2_SETUP_MARGIN_TOP ?= 65
 eco2-top: ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN_TOP)
 eco-top: final-top
