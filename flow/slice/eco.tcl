@@ -446,16 +446,7 @@ foreach mode $hold_modes {
 }
 
 # Slew once more, for the nets that the timing repair changed
-# The resizer times every net of a cell that it resizes or swaps by the
-# placement estimate from then on. Where ECO_SLEW_EXTRACTION is set (the
-# top), the extraction is read again first, so that a net whose pins stayed
-# as they were, such as a 110-load net with swapped loads, is judged by its
-# extraction as sign-off judges it.
 free_cases
-if {[info exists ::env(ECO_SLEW_EXTRACTION)] && $::env(ECO_SLEW_EXTRACTION)} {
-  estimate_parasitics -placement
-  read_extraction
-}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_modes "After the change"
 if {[info exists ::port_register_names]} {

@@ -14,8 +14,6 @@ set ::env(ECO_PORTS_FREE) 1
 # mean is kept (flow/slice/eco.tcl).
 set ::env(ECO_LEAF_UP) 1
 set ::env(ECO_LATCH_LEAF_UP) 3
-# The last slew repair reads the extraction again first (flow/slice/eco.tcl).
-set ::env(ECO_SLEW_EXTRACTION) 1
 # The slice master's supply pins from the slice's final views first
 # (eco_slice_pins.tcl).
 set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl
