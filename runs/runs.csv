@@ -140,3 +140,10 @@ top-eco-25,xchg_top,6cd1f9a,ECO,43.5,,5.0,,0,,"signoff-run-8 first round at a 65
 lockup-leaf-probe-1,xchg_top,a22a2df,ECO edit,9.3,,5.0,,,,"the first round's edit with the lockup latches two levels up (clock_feed_scan_1_clk): latest moved register 17.6 ps after the mean against 57.3 ps; setup +9.3 ps after repair with scan_lockup_47/D among the worst; not routed"
 top-signoff-20,xchg_top,6cd1f9a,sign-off,,,-10.1,,,,"signoff-run-8, sign-off of top-eco-25, stopped before its verdict (drc, levels, goals not reported): slack FAIL (hold at FF -10.1 ps on 5 endpoints from m_axis_tready; setup passed), clocks FAIL (port skew 54.1 ps, the 48 lockup latches); electrical, lvs, ir, routing and 17 others passed"
 slice-own-checks-1,xchg_slice,6cd1f9a,own checks,,,,,,,"signoff-run-8 slice by hand: scan shift, hold buffers 3.86%, targets pass; view check failed before the hand-off views existed, passed after them (+1.10 ps worst)"
+signoff-run-9,both,aedbadb,make signoff,,,,,,,"clean clone; slice_grt 2077 s, slice_layout 5572 s, slice_eco 4049 s, top_route 15200 s; ended during top_eco (edit +9.3/+5.0 as lockup-leaf-probe-1); not signed off"
+cts-trial-1,xchg_top,1ebe338,ECO edit,,,,,,,"edit on 4_cts.odb with the placement estimate as extraction: latches +100.8/+47.8/-23.2 ps one to three levels up; ended after the port step"
+slice-eco-probe-1,xchg_slice,1ebe338,ECO edit,12.3,,6.2,,,,"latest port register +28.3 ps against 29.4 ps in slice-signoff-15; nothing moved"
+slice-slew-read-1,xchg_slice,aedbadb,electrical,,,,,,,"base layout: sign-off slew 93 pins SS (346.1 ps), 127 FF (351.5 ps); ECO-like session on the same extraction 351.49 ps"
+grt-probe-a,xchg_top,aedbadb,ECO edit,-40.0,,5.0,,,,"5_1_grt.odb with an estimate as extraction; latches two up"
+grt-probe-b,xchg_top,636db21,ECO edit,-7.5,,-31.3,,,,"same input; latches one up (+28.8 ps); extraction read again before the last slew repair"
+grt-probe-c,xchg_top,a4f337f,ECO edit,-40.0,,5.0,,,,"same input; latches one up; as grt-probe-a"

@@ -25,7 +25,9 @@ check for each fault. CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 1
 at a22a2df, from a clean clone with an empty HOME at nice 19 beside `signoff-run-8`; the
 commits after it change documents and run records only.
 
-The design at this commit is not signed off. The slice of this RTL passes sign-off: in
+The design at this commit is not signed off. At 636db21 and a4f337f the ECO times every net whose pins it changed by the placement estimate instead of that net's old extraction, reads the port registers as sign-off does, tries the top's lockup latches one to three levels above their leaf, and repairs the top's slew to 20% under the limit. None of this has been routed or signed off. `signoff/pending` also lists the setup, slew and TT port skew misses of a `make signoff` of aedbadb run from a clean checkout on other machines (`signoff-run-9` in `runs/index.rst`). CI passed 21 of 21 in 1,800 s at 603b359, from a clean clone with an empty HOME at nice 19.
+
+The rest of this section describes the runs before that. The slice of this RTL passes sign-off: in
 `signoff-run-8`, a `make signoff` from a clean clone of 6cd1f9a, it was laid out again and
 signed off with SIGNOFF PASS (`slice-signoff-15`: setup +10.9 ps, hold +6.1 ps, IR 0.56%,
 170.8 mW; lock not applicable outside the checkout), and its own checks pass (scan shift,
