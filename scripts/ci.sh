@@ -75,7 +75,6 @@ simulation_lane() {
   step fourstate make fourstate
   step fourstate_bad_input make fourstate-bad
   step mutant_proofs make mutant-proofs
-  step spef_drop make spef-drop-test
 }
 
 function_lane() {

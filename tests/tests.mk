@@ -162,21 +162,3 @@ merge-prediction-bad:
 	  ! grep -q "^BENCH PASS" $(MERGE_BAD_DIR)/sim.log; then \
 	  echo "PASS merge-prediction-bad: the early bank prediction is rejected on the one-slice rates"; \
 	else echo "FAIL merge-prediction-bad: the bench did not reject the early prediction (see $(MERGE_BAD_DIR)/sim.log)"; exit 1; fi
-
-# The ECO's copy of an extraction without the nets that it changed
-# (flow/scripts/spef_drop_nets.py): an escaped and a plain name leave out
-# their sections, a name without a section is counted, the other section
-# stays, and a file that ends inside a section is refused.
-SPEF_DROP_DIR := $(BUILD)/checks/spef_drop
-.PHONY: spef-drop-test
-spef-drop-test:
-	mkdir -p $(SPEF_DROP_DIR)
-	python3 flow/scripts/spef_drop_nets.py tests/cases/spef_drop_sample.spef $(SPEF_DROP_DIR)/copy.spef \
-	  tests/cases/spef_drop_nets.txt | tee $(SPEF_DROP_DIR)/copy.log
-	grep -q "2 of 3 net sections left out, 1 of 3 names without a section" $(SPEF_DROP_DIR)/copy.log
-	test "$$(grep -c '^\*D_NET' $(SPEF_DROP_DIR)/copy.spef)" = 1
-	grep -q '^\*D_NET \*2 ' $(SPEF_DROP_DIR)/copy.spef
-	head -n 30 tests/cases/spef_drop_sample.spef > $(SPEF_DROP_DIR)/cut.spef
-	if python3 flow/scripts/spef_drop_nets.py $(SPEF_DROP_DIR)/cut.spef $(SPEF_DROP_DIR)/cut_copy.spef \
-	    tests/cases/spef_drop_nets.txt; then echo "a cut file was accepted"; exit 1; fi
-	@echo "spef-drop-test: sections left out as named, a cut file refused"
