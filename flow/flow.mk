@@ -256,24 +256,14 @@ ECO_ROUTE_END_ITER_TOP ?= 64
 TOP_ECO_IN_SIGNOFF = $(BUILD_DIR)/signoff/xchg_top_eco_in
 ECO_IN_THREADS ?= 6
 eco-top: ECO_PARASITICS = $(TOP_ECO_IN_SIGNOFF)/parasitics
-# The first two rounds aim at 65 ps of setup slack, since both route the
-# change from the global route's guides: a net with a resized or swapped
-# load loses its extracted parasitics to the resizer's placement estimate,
-# and the route from the guides moves the wires that sign-off read. At an
-# aim of 35 ps the first round read +35.0 ps and its sign-off -19.8 ps in
-# capture mode (top-eco-20, top-signoff-17), and the second round's guides
-# read +3.8 ps (top-eco-22); at 65 the second round's edit read +44.2 ps,
-# its guides +33.2 ps and its sign-off +35.9 ps (top-eco-23, top-signoff-18).
-# The estimate's wire capacitance is scaled to the extraction
-# (flow/top/eco_wire_estimate.tcl).
+# The first two rounds aim at 65 ps of setup slack, because both route the
+# change from the global route's guides, which moves the wires that the
+# round read, and a net with a resized or swapped load is timed by the
+# placement estimate, scaled to the extraction (flow/top/eco_wire_estimate.tcl).
 ECO_SETUP_MARGIN_TOP ?= 65
 eco-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
-# The top's rounds repair slew to 20% under the limit (the slice's to 10%):
-# a route from the guides moves the wires that the round read. After the
-# second round of signoff-run-7, whose last slew repair at 10% under the
-# limit had left no pin that it read over 288 ps, sign-off found 35 to 52
-# pins up to 340 ps (top-signoff-18); a make signoff of aedbadb from a clean
-# checkout on another machine found 22 to 36 pins up to 342.1 ps.
+# The top's rounds repair slew to 20% under the limit, the slice's to 10%,
+# because the top's route from the guides moves the wires that the round read.
 ECO_SLEW_MARGIN_TOP ?= 20
 eco-top eco2-top eco3-top: ECO_SLEW_MARGIN = $(ECO_SLEW_MARGIN_TOP)
 ECO2_SETUP_MARGIN_TOP ?= 65
@@ -313,18 +303,11 @@ eco2-top:
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
 # Third round on the eco2 variant, read with the sign-off extraction of eco2,
-# in the variant eco3. The second round's route from the guides moved the
-# egress clock wires, and its sign-off (top-signoff-18 of top-eco-23) put 172
-# egress port registers up to 56.2 ps after the mean, found hold at FF -6.0
-# ps on 4 endpoints and 35 to 52 pins up to 340 ps against the slew limit of
-# 320 ps, while setup passed at +35.9 ps. This round takes the same steps
-# with a setup aim of 35 ps, and routes the change from the
+# in the variant eco3. It aims at 35 ps and routes the change from the
 # database's own wires, so that the rest keeps the wires that sign-off read
 # (eco_route_plain.tcl falls back to the guides on DRT-1231).
 TOP_ECO3 = $(TOP_WORK)/results/asap7/xchg_top/eco3
 ECO3_ROUTE_FRESH_TOP ?= 0
-# Its incremental route keeps the other wires: its edit read +36.1 ps and
-# setup passed at its sign-off (top-eco-24, top-signoff-19).
 ECO3_SETUP_MARGIN_TOP ?= 35
 .PHONY: eco3-top
 eco3-top:
