@@ -53,10 +53,15 @@ What changed and why
   edges, from which no via can reach M6 beside the slice's obstruction
   (``flow/top/slice_edge_tracks.tcl``). The top's ECO route starts from the guides, and
   its last rounds take off the nets round each marker. The top's first two ECO rounds aim
-  at 65 ps of setup slack, and a third round (make eco3-top), routed from the database's
-  own wires, runs where the second round's sign-off fails. The first round hangs the
-  chain-end lockup latches on the scan feed, two levels above their leaf; this has not
-  been routed or signed off.
+  at 65 ps of setup slack and repair slew to 20% under the limit, and a third round (make
+  eco3-top), routed from the database's own wires, runs where the second round's sign-off
+  fails.
+- The ECO reads each port register's clock arrival as sign-off does, at the midpoint of
+  its active edge at each corner against the mean of all registers. The first round tries
+  the 48 chain-end lockup latches one, two and three levels above their leaf and keeps the
+  level whose arrival lies nearest half the port-skew window, inside 90% of it. After each
+  change the ECO times the nets whose pins it changed by the placement estimate, since
+  their old extraction no longer fits them.
 
 What stays open
 ---------------
