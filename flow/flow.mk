@@ -169,16 +169,30 @@ ECO_ROUTE_SCRIPT ?= $(XCHG_ROOT)/flow/scripts/eco_route_plain.tcl
 ECO_PARASITICS ?=
 
 # Arguments: the level's flow command, base results, ECO results, edit
-# script and sign-off folder
+# script, sign-off folder and a step after the copies
 define eco_edit
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(3)/6_0_eco_in.odb
 	cp $(2)/6_final.sdc $(3)/6_0_eco_in.sdc
 	cp $(2)/6_final.spef $(3)/6_0_eco_in.spef
 	cp $(2)/scan_chains.tsv $(3)/scan_chains.tsv
+	$(6)
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_PARASITICS=$(ECO_PARASITICS) \
 	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_0_eco
+endef
+
+# The top's port budgets in the change's constraints count from the
+# register that sign-off picked at FF on the layout that the change reads
+# (flow/scripts/port_reference_sdc.py). The flow's own pick, made with both
+# corners loaded and its own parasitics, lay 8.5 ps after sign-off's at FF
+# on top-eco-26, so every hold check from an input read that much better in
+# the change than at sign-off. OpenSTA keeps one reference pin for a port
+# and clock, so the setup budgets count from the same register. Arguments:
+# variant and sign-off folder.
+define top_port_reference
+	python3 $(XCHG_ROOT)/flow/scripts/port_reference_sdc.py $(TOP_WORK)/results/asap7/xchg_top/$(1)/6_0_eco_in.sdc \
+	  $(2)/timing/func/FF/effective.sdc
 endef
 
 # Arguments: the level's flow command, ECO results and ECO_ROUTE_FRESH
@@ -247,8 +261,10 @@ ECO_ROUTE_FRESH_TOP ?= 1
 ECO_ROUTE_END_ITER_TOP ?= 64
 
 # The top's change reads the routed slice's views; its layout read the early ones.
-# It reads sign-off's own extraction of the base layout, made first by
-# 'signoff run --only parasitics' into a folder of its own with the final
+# It reads sign-off's own extraction of the base layout and the reference
+# registers of its timing sessions, made first by 'signoff run --only
+# parasitics,slack' (whose verdict on the base layout is not used) into a
+# folder of its own with the final
 # link on the base variant: the flow's extraction had put the MBIST
 # pattern's path to ping-pong macro 1 50 ps better than sign-off did
 # (top-eco-4 against top-signoff-5), and the macro clock step
@@ -266,13 +282,19 @@ eco-top: ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
 # because the top's route from the guides moves the wires that the round read.
 ECO_SLEW_MARGIN_TOP ?= 20
 eco-top eco2-top eco3-top: ECO_SLEW_MARGIN = $(ECO_SLEW_MARGIN_TOP)
+# Hold, likewise, to 12 ps in the first two rounds: the route from the
+# guides took 6.8 ps off an input's hold path that the round had repaired
+# (top-eco-26 against top-signoff-21).
+ECO_HOLD_MARGIN_TOP ?= 12
+eco-top eco2-top: ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN_TOP)
 ECO2_SETUP_MARGIN_TOP ?= 65
 eco2-top: ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN_TOP)
 eco-top: final-top
 	ln -sfn base $(TOP_WORK)/results/asap7/xchg_top/final
-	signoff run signoff/xchg_top.toml --only parasitics -j $(ECO_IN_THREADS) --out $(TOP_ECO_IN_SIGNOFF)
+	-signoff run signoff/xchg_top.toml --only parasitics,slack -j $(ECO_IN_THREADS) --out $(TOP_ECO_IN_SIGNOFF)
 	test -f $(TOP_ECO_IN_SIGNOFF)/parasitics/SS.spef -a -f $(TOP_ECO_IN_SIGNOFF)/parasitics/FF.spef
-	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top)
+	test -f $(TOP_ECO_IN_SIGNOFF)/timing/func/FF/effective.sdc
+	$(call eco_edit,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_ECO),$(XCHG_ROOT)/flow/top/eco.tcl,$(BUILD_DIR)/signoff/xchg_top,$(call top_port_reference,eco,$(TOP_ECO_IN_SIGNOFF)))
 	$(call eco_route,$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS),$(TOP_ECO),$(ECO_ROUTE_FRESH_TOP),$(ECO_ROUTE_END_ITER_TOP))
 	$(call select_final,$(TOP_WORK)/results/asap7/xchg_top)
 
@@ -283,7 +305,8 @@ eco-top: final-top
 # -40.1 ps (top-signoff-5), and the round read -40.1 ps and met +10.5 ps
 # (top-eco-5). Run it after a top sign-off of the eco variant that fails.
 TOP_ECO2 = $(TOP_WORK)/results/asap7/xchg_top/eco2
-ECO2_PARASITICS ?= $(BUILD_DIR)/signoff/xchg_top/parasitics
+ECO2_SIGNOFF ?= $(BUILD_DIR)/signoff/xchg_top
+ECO2_PARASITICS ?= $(ECO2_SIGNOFF)/parasitics
 eco2-top:
 	test -f $(ECO2_PARASITICS)/SS.spef -a -f $(ECO2_PARASITICS)/FF.spef
 	rm -rf $(TOP_ECO2)
@@ -292,6 +315,7 @@ eco2-top:
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_0_eco_in.sdc
 	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_0_eco_in.spef
 	cp $(TOP_ECO)/scan_chains.tsv $(TOP_ECO2)/scan_chains.tsv
+	$(call top_port_reference,eco2,$(ECO2_SIGNOFF))
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
@@ -318,6 +342,7 @@ eco3-top:
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_0_eco_in.sdc
 	cp $(TOP_ECO2)/6_final.spef $(TOP_ECO3)/6_0_eco_in.spef
 	cp $(TOP_ECO2)/scan_chains.tsv $(TOP_ECO3)/scan_chains.tsv
+	$(call top_port_reference,eco3,$(ECO2_SIGNOFF))
 	ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN_TOP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_PARASITICS=$(ECO2_PARASITICS) $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_VARIANT=eco3 run \
 	  RUN_SCRIPT=$(XCHG_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

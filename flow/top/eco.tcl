@@ -14,6 +14,11 @@ set ::env(ECO_PORTS_FREE) 1
 # mean is kept (flow/slice/eco.tcl).
 set ::env(ECO_LEAF_UP) 1
 set ::env(ECO_LATCH_LEAF_UP) 3
+# A port register more than 75% of the window after the mean is moved (the
+# slice's step moves from 90%): after the route from the guides, an egress
+# register that the round had read 38.4 ps or less after the mean lay
+# 47.16 ps after it, against the window of 47.15 ps (top-signoff-21).
+set ::env(ECO_PORT_LATE) 0.75
 # The slice master's supply pins from the slice's final views first
 # (eco_slice_pins.tcl).
 set ::env(ECO_POST_LOAD_TCL) $::env(XCHG_ROOT)/flow/top/eco_slice_pins.tcl
