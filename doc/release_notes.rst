@@ -5,15 +5,18 @@ Hitchhiker-XCHG release notes
 Changes after release 1.0.1
 ===========================
 
-Status: not released, and not signed off. The slice of this RTL passes sign-off
-(``slice-signoff-15`` in ``signoff-run-8``, a ``make signoff`` from a clean clone, SIGNOFF
-PASS). The top of this RTL is not signed off: its latest ECO round is top-eco-25 in
-``signoff-run-8``, and that round's sign-off (top-signoff-20), stopped before its verdict,
-fails hold at FF (-10.1 ps on 5 endpoints from ``m_axis_tready``) and the port skew at SS
-(54.1 ps against 47.15 ps on the 48 chain-end lockup latches), while setup, slew, LVS, IR
-and the other checks that it reached pass; drc, levels and goals were not reported.
-``signoff/pending`` lists the misses. The own checks on the top's final netlists and the
-hand-off have not run on it, so the figures of release 1.0.1 below do not describe it.
+Status: not released, and the top is not signed off. The last layout signed off at both
+levels is that of release 1.0.1, at 0378b97 (``signoff-run-5``). The slice of this RTL
+passes sign-off (``slice-signoff-16`` in ``signoff-run-9``, a ``make signoff`` from a clean
+clone of aedbadb, SIGNOFF PASS). The top's latest ECO round is top-eco-26, the first round
+of ``signoff-run-10``, which resumed that run's build folder at decf782. Its sign-off
+(top-signoff-21) ended SIGNOFF FAIL on hold at FF (-10.3 ps on 5 endpoints from
+``m_axis_tready``), hold at TT (-2.4 ps) and the port skew at SS of one egress register
+(47.164 ps against 47.15 ps), while setup (+36.0 ps), slew, DRC, LVS and IR (1.24%)
+passed. ``signoff/pending`` lists the misses. The flow at 631fca6 mends their causes and
+has not run a round. The project's own checks on top-eco-26 are listed in
+``runs/index.rst`` under signoff-run-10. The figures of release 1.0.1 below do not
+describe this RTL.
 
 What changed and why
 --------------------
@@ -66,27 +69,24 @@ What changed and why
 What stays open
 ---------------
 
-- The top's sign-off on this RTL. In top-signoff-20, hold at FF misses by 10.1 ps on 5 paths
-  from ``m_axis_tready`` into egress data registers, and the 48 chain-end lockup latches lie
-  54.1 ps after the mean clock arrival against the 47.15 ps allowed; the flow now hangs
-  them on the scan feed, which has not been routed or signed off. The round before
-  (top-signoff-19 of top-eco-24) missed hold by 3.2 ps, port skew by 1 ps on 25 egress
-  registers and slew by 11.3 ps on 11 pins.
-- The ECO's port register step reads each register's late arrival with both corners
-  loaded, where sign-off's ``mean_clock_arrival`` takes the midpoint of early and late at
-  each corner, so its mean (743.0 ps in top-eco-24) lies about 48 ps above sign-off's
-  (694.7 ps in top-signoff-19), and its registers with it. After its moves it reads the
-  clock nets that it changed with their extraction from before the change, and it reads
-  again only the registers that it moved. Its reading put the latest moved register 4.5 ps
-  after its mean, and sign-off found 25 port registers over, up to 48.1 ps after its own;
-  which registers those were, and why, was not traced.
-- One ``make signoff`` run that signs off both levels. With all three of the top's ECO
-  rounds, a run from a clean checkout would take about 9 h (an estimate from the stage
-  times of ``signoff-run-5`` and ``signoff-run-7``).
-- The own checks on the final netlists (scan shift, BIST, targets, flat timing, hold
-  buffers, view checks) and the hand-off. After top-signoff-19 the mutant proofs passed and
-  the top's view check failed; the others were not read on this RTL.
-- The top's hold buffers: 15,627 of 70,508 cells (22.2%) in top-drt-9, against the aim of
+- The top's sign-off on this RTL. In top-signoff-21, hold misses by 10.3 ps at FF and
+  2.4 ps at TT on paths from ``m_axis_tready`` into egress data registers, and one egress
+  register lies 47.164 ps after the mean clock arrival against the 47.15 ps allowed. The
+  round read that hold path at +5.0 ps: its port budgets counted from the flow's reference
+  register, whose clock arrives 8.5 ps after sign-off's at FF, and the route from the
+  guides took 6.8 ps more. The flow at 631fca6 gives the round sign-off's FF reference
+  register for both budget sides (OpenSTA keeps one reference pin for a port and clock,
+  so the setup budgets move too, by 4.9 ps on the ingress path read), repairs the top's
+  hold to 12 ps in the rounds routed from the guides, and moves port registers from 75% of
+  the window. None of this has run in a round.
+- The first round's setup repair stops at +7.6 ps on the lockup latches' D inputs
+  (RSZ-0062), short of its 65 ps aim, because the level that puts the latches inside the
+  port-skew window clocks them about 70 ps earlier. Sign-off read +36.0 ps of setup on that
+  layout.
+- One ``make signoff`` run that signs off both levels. On a host like that of
+  ``signoff-run-9``, a run from a clean checkout takes about 8 h up to the first round's
+  sign-off (an estimate from the stage times of ``signoff-run-9`` and ``signoff-run-10``).
+- The top's hold buffers: 16,017 of 71,190 cells (22.50%) in top-eco-26, against the aim of
   about 10% and 14.83% in 1.0.1. The staging buffers add 4,208 flip-flops to the top's
   chains, and the restitch leaves 4,926 clock-leaf changes along them.
 - The bench's one-slice rates judge phases 3 and 4 only by the waits in cycles in which

@@ -147,3 +147,8 @@ slice-slew-read-1,xchg_slice,aedbadb,electrical,,,,,,,"base layout: sign-off sle
 grt-probe-a,xchg_top,aedbadb,ECO edit,-40.0,,5.0,,,,"5_1_grt.odb with an estimate as extraction; latches two up"
 grt-probe-b,xchg_top,636db21,ECO edit,-7.5,,-31.3,,,,"same input; latches one up (+28.8 ps); extraction read again before the last slew repair"
 grt-probe-c,xchg_top,a4f337f,ECO edit,-40.0,,5.0,,,,"same input; latches one up; as grt-probe-a"
+slice-signoff-16,xchg_slice,aedbadb,sign-off,10.9,,6.1,,0,,"signoff-run-9 slice sign-off, reports read in signoff-run-10: SIGNOFF PASS (lock n/a outside the checkout), IR 0.56%, 170.8 mW; BIST run 168.4 mW, 0.55%"
+top-eco-26,xchg_top,decf782,ECO,7.6,,5.0,,0,,"signoff-run-10 first round: lockup latches two levels up (+13.4 ps), 123 registers onto 5 leaves, setup repair stopped at the latches' D (RSZ-0062); route from the guides clean at pass 15, 4054 s on 14 threads; top_eco 7286 s"
+top-signoff-21,xchg_top,decf782,sign-off,36.0,,-10.3,,0,,"signoff-run-10: SIGNOFF FAIL, 25 passed; hold FF -10.3 ps (5) and TT -2.4 ps (3) from m_axis_tready; port skew SS 47.164 ps (u_egress/m_axis_tdata[190]); setup, slew, drc, lvs, IR 1.24% passed; 5598 s on 14 threads"
+hold-read-1,xchg_top,631fca6,STA probe,,,-10.3,,,,"routed top-eco-26 on sign-off's extraction, both corners: flow reference register -1.8 ps, sign-off's FF register -10.3 ps on the 5 endpoints; different -min/-max registers read -1.6 ps (OpenSTA keeps one)"
+signoff-run-10,xchg_top,decf782,make signoff resumed,36.0,,-10.3,,0,,"signoff-run-9's folder resumed from top_eco; top_eco2 stopped by hand; own checks by hand on top-eco-26 (flat timing FAIL hold -5.9 ps, the rest listed in runs/index.rst)"

@@ -9,47 +9,55 @@ four times, with 80 SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/pictures/xchg_top_routed.png" alt="Routed top level" width="360">
 
-The routed top of `top-eco-24` (`signoff-run-7`, `make picture-top-routed` on its eco3
-variant): the L outline with the DMA notch in the northeast, the four slices, and the top
-region between the south row and the west arm.
+The routed top of `top-eco-26` (`signoff-run-10`, `make picture-top-routed`): the L outline
+with the DMA notch in the northeast, the four slices, and the top region between the south
+row and the west arm.
 
 ## Status
 
-The RTL at this commit mends six faults of release 1.0.1 against the interface and the
-specification: the slice's drain credits, `s_axis_tready` through a BIST barrier, a served
-BIST request after `rst_n` with `tck` stopped, the merge buffer under an egress stall, a
-status read at `rst_n`, and the merge's bank prediction, which held a slice that received
-every row at about one row in two cycles once the merge's reader caught up with its
-writer. The top's supply bumps share one 50 um array in a checkerboard. The bench has a
-check for each fault. CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 18 min 36 s
-at a22a2df, from a clean clone with an empty HOME at nice 19 beside `signoff-run-8`; the
-commits after it change documents and run records only.
+The top of this RTL is not signed off. The last layout signed off at both levels is that of
+release 1.0.1, at 0378b97 (`signoff-run-5`).
 
-The design at this commit is not signed off. At 636db21 and a4f337f the ECO times every net whose pins it changed by the placement estimate instead of that net's old extraction, reads the port registers as sign-off does, tries the top's lockup latches one to three levels above their leaf, and repairs the top's slew to 20% under the limit. None of this has been routed or signed off. `signoff/pending` also lists the setup, slew and TT port skew misses of a `make signoff` of aedbadb run from a clean checkout on other machines (`signoff-run-9` in `runs/index.rst`). CI passed 21 of 21 in 1,800 s at 603b359, from a clean clone with an empty HOME at nice 19.
+The RTL mends six faults of release 1.0.1 against the interface and the specification: the
+slice's drain credits, `s_axis_tready` through a BIST barrier, a served BIST request after
+`rst_n` with `tck` stopped, the merge buffer under an egress stall, a status read at
+`rst_n`, and the merge's bank prediction. The top's supply bumps share one 50 um array in a
+checkerboard. The bench has a check for each fault.
 
-The rest of this section describes the runs before that. The slice of this RTL passes sign-off: in
-`signoff-run-8`, a `make signoff` from a clean clone of 6cd1f9a, it was laid out again and
-signed off with SIGNOFF PASS (`slice-signoff-15`: setup +10.9 ps, hold +6.1 ps, IR 0.56%,
-170.8 mW; lock not applicable outside the checkout), and its own checks pass (scan shift,
-hold buffers 3.86%, targets, and the view check once the hand-off's slice views were
-written). The top of this RTL is not signed off. Its latest ECO round is `top-eco-25` of
-`signoff-run-8`, the first round at a 65 ps setup aim, routed clean. Its sign-off
-`top-signoff-20` was stopped before its verdict, with drc, levels and goals not yet
-reported. It failed two checks, listed in `signoff/pending`: hold at FF, -10.1 ps on 5
-endpoints from `m_axis_tready` into egress data registers; and port skew at SS, 54.1 ps
-against 47.15 ps on the 48 chain-end lockup latches, which that round still hangs on a
-late clock pad. Setup, slew, LVS, IR, routing, the bench, gate-level simulation, mutants,
-coverage and 15 other checks passed in it. The flow at this commit hangs those latches on
-the scan feed in the first ECO round, which put them 17.6 ps after the mean in that
-round's edit (`lockup-leaf-probe-1`); this has not been routed or signed off. The top's
-own checks and the hand-off have not run on this RTL's final layout. The previous round
-that reached a verdict, `top-eco-24` of `signoff-run-7`, failed hold, port skew and slew
-by small margins (`top-signoff-19`). The last layout that was signed off at both levels is
-that of release 1.0.1, at 0378b97 (`signoff-run-5`).
+The slice of this RTL passes sign-off: `slice-signoff-16` in `signoff-run-9`, a `make
+signoff` from a clean clone of aedbadb, gave SIGNOFF PASS (setup +10.9 ps, hold +6.1 ps, IR
+0.56%, 170.8 mW; lock not applicable outside the checkout). That slice was laid out with
+the flow of aedbadb. The slice's ECO scripts changed at 1ebe338, and their edit at that
+commit read the same figures and moved nothing (`slice-eco-probe-1`), but the slice has not
+been laid out again since.
+
+The top's latest round is `top-eco-26`, the first ECO round of `signoff-run-10`, which
+resumed the build folder of `signoff-run-9` at decf782 after the slice's sign-offs and
+the top's base layout had passed there at aedbadb. Its sign-off `top-signoff-21` ended
+SIGNOFF FAIL. Setup (+36.0 ps), slew and the lockup latches' port skew passed, and so did
+25 checks, DRC, LVS and IR (1.24%) among them. It fails hold at FF (-10.3 ps on 5 endpoints from
+`m_axis_tready` into egress data registers) and at TT (-2.4 ps), and the port skew at SS
+of one egress register (47.164 ps against 47.15 ps); `signoff/pending` lists each. The
+round read the hold path 8.5 ps better than sign-off because its port budgets counted from
+another reference register, and the route from the guides took 6.8 ps more. The flow at
+631fca6 gives the round sign-off's reference register, repairs the top's hold to 12 ps
+and moves port registers from 75% of the window. No round of that flow has run.
+
+On top-eco-26 the project's own checks passed: BIST on all 80 macros with its fault cases,
+scan shift at both levels, the four-state check, the mutant proofs, the targets and the
+hold buffers (22.50% at the top, above the aim of 10%). Flat timing across both levels
+fails hold at the fast corner by 5.9 ps on 4 endpoints of the same path, and `make handoff`
+built the views from these databases. The view checks and the BIST run's IR on this top
+were still running at this commit.
+
+CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 1,784 s at 97d9887, from a clean
+clone with an empty HOME at nice 19 beside `signoff-run-10`; the commits after it change the
+top's ECO scripts, which CI does not run, documents and run records.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
-for that release only.
+for that release only. `top-signoff-21` gives this RTL's top: setup +36.0 ps, hold -10.3 ps,
+IR 1.24% at 734.6 mW, utilization 50.5%.
 
 ## Targets and measured results
 
@@ -101,6 +109,12 @@ ECO beside the slice's sign-off on 6 each, the top's sign-off alone on 10, and t
 checks in four lanes. These are the script's defaults (`THREADS`, `TOP_THREADS`,
 `SIGNOFF_THREADS`, `TOP_SIGNOFF_THREADS`), and `signoff-run-5` ran with them.
 
+The held ECO route (`flow/scripts/eco_route_held.tcl` with `eco_route_scratch.tcl`) is no
+longer part of the flow, which routes the change on the whole database
+(`eco_route_plain.tcl`) since b208177. Both scripts stay in the tree, outside `make
+signoff` and CI. They ran as the ECO route at a2f0d89, and `ECO_ROUTE_SCRIPT` still names
+them.
+
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review, the RTL of both levels
@@ -108,13 +122,13 @@ with the six mends above and a bench check for each, and release 1.0.1, signed o
 levels in one `make signoff` at one commit (`signoff-run-5`).
 
 Open:
-- the top's sign-off of this RTL: `top-signoff-20` of `top-eco-25` fails hold at FF and the
-  lockup latches' port skew at SS, and was stopped before drc, levels and goals
-  (`signoff/pending` gives each figure); the top's own checks on its final netlists and
-  databases, the BIST run's IR on the final top, and the hand-off;
-- one `make signoff` run that signs off both levels of this RTL; with all three of the
-  top's ECO rounds, such a run from a clean checkout would take about 9 h (an estimate from
-  the stage times of `signoff-run-5` and `signoff-run-7`, not a measured run);
+- the top's sign-off of this RTL: `top-signoff-21` of `top-eco-26` fails hold at FF and TT
+  and the port skew of one egress register (`signoff/pending` gives each figure); the flow
+  at 631fca6, which mends their causes, has not run a round;
+- one `make signoff` run that signs off both levels of this RTL; on a host like that of
+  `signoff-run-9` such a run from a clean checkout takes about 8 h up to the first round's
+  sign-off (top route 15,200 s on 6 threads, the first ECO round 7,286 s and the top's
+  sign-off 5,598 s on 14; an estimate from those stage times, not a measured run);
 - the aims of about 650 ps of top insertion and about 10% hold buffers at the top (1.0.1:
   664.8 ps and 14.83%); the 8-entry staging buffers put 4,208 more flip-flops on the
   top's scan chains (48 chains of 758 to 761), and the layout of this RTL has the top's
