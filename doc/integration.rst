@@ -416,30 +416,28 @@ abstract that lacks ``tck``. Each is rejected for its fault.
 Sign-off status
 ===============
 
-The slice of the current RTL passes sign-off (slice-signoff-15 in
-``signoff-run-8``, SIGNOFF PASS), every mode at the slow and fast corners. The
-top of the current RTL is not signed off: its latest ECO round is top-eco-25,
-and that round's sign-off (top-signoff-20), stopped before its verdict, fails
-hold at FF (-10.1 ps on 5 endpoints from m_axis_tready) and the port skew at SS
-(54.1 ps against 47.15 ps on the 48 chain-end lockup latches), while setup,
-slew, LVS, IR and the other checks that it reached pass.
-The top column below is release
-1.0.1's, laid out and signed off by one ``make signoff`` run from a clean clone
-of 0378b97 (``signoff-run-5``) with the RTL before these mends and separate
-bump grids.
+The top of the current RTL is not signed off. The last layout signed off at
+both levels is that of release 1.0.1, at 0378b97 (``signoff-run-5``), with the
+RTL before these mends and separate bump grids. The slice of the current RTL
+passes sign-off (slice-signoff-16 in ``signoff-run-9``, SIGNOFF PASS), every
+mode at the slow and fast corners. The top's latest ECO round is top-eco-26,
+and its sign-off (top-signoff-21 in ``signoff-run-10``) ends SIGNOFF FAIL on
+hold at FF (-10.3 ps on 5 endpoints from m_axis_tready), hold at TT (-2.4 ps)
+and the port skew at SS of one egress register (47.164 ps against 47.15 ps).
+Setup, slew, DRC, LVS, IR and the other checks pass.
 
-==========================================  ===================  =================
-Item                                        Slice                Top (1.0.1)
-==========================================  ===================  =================
-last sign-off run                           slice-signoff-15     top-signoff-16
-verdict                                     SIGNOFF PASS         SIGNOFF PASS
-die                                         231.66 × 116.91 um   Q 249.66 um
-worst setup slack, every mode               +10.9 ps             +15.3 ps
-worst hold slack, every mode                +6.1 ps              +5.3 ps
-static IR drop, workload, VDD               0.56% (0.8%)         0.97% (1.6%)
-static IR drop, BIST run, VDD               0.55%                0.45%
-power, workload                             170.8 mW             735.3 mW
-==========================================  ===================  =================
+==========================================  ===================  ===================  =================
+Item                                        Slice                Top (this RTL)       Top (1.0.1)
+==========================================  ===================  ===================  =================
+last sign-off run                           slice-signoff-16     top-signoff-21       top-signoff-16
+verdict                                     SIGNOFF PASS         SIGNOFF FAIL         SIGNOFF PASS
+die                                         231.66 × 116.91 um   Q 249.66 um          Q 249.66 um
+worst setup slack, every mode               +10.9 ps             +36.0 ps             +15.3 ps
+worst hold slack, every mode                +6.1 ps              -10.3 ps             +5.3 ps
+static IR drop, workload, VDD               0.56% (0.8%)         1.24% (1.6%)         0.97% (1.6%)
+static IR drop, BIST run, VDD               0.55%                0.95%                0.45%
+power, workload                             170.8 mW             734.6 mW             735.3 mW
+==========================================  ===================  ===================  =================
 
 The top of top-signoff-16 is the run's first ECO round top-eco-15. Its
 thinnest setup path is the MBIST pattern's broadcast through ping-pong macro

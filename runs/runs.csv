@@ -152,3 +152,4 @@ top-eco-26,xchg_top,decf782,ECO,7.6,,5.0,,0,,"signoff-run-10 first round: lockup
 top-signoff-21,xchg_top,decf782,sign-off,36.0,,-10.3,,0,,"signoff-run-10: SIGNOFF FAIL, 25 passed; hold FF -10.3 ps (5) and TT -2.4 ps (3) from m_axis_tready; port skew SS 47.164 ps (u_egress/m_axis_tdata[190]); setup, slew, drc, lvs, IR 1.24% passed; 5598 s on 14 threads"
 hold-read-1,xchg_top,631fca6,STA probe,,,-10.3,,,,"routed top-eco-26 on sign-off's extraction, both corners: flow reference register -1.8 ps, sign-off's FF register -10.3 ps on the 5 endpoints; different -min/-max registers read -1.6 ps (OpenSTA keeps one)"
 signoff-run-10,xchg_top,decf782,make signoff resumed,36.0,,-10.3,,0,,"signoff-run-9's folder resumed from top_eco; top_eco2 stopped by hand; own checks by hand on top-eco-26 (flat timing FAIL hold -5.9 ps, the rest listed in runs/index.rst)"
+eco2-edit-1,xchg_top,631fca6,ECO edit,12.1,,12.0,,,,"guard round edit on top-eco-26 with sign-off's FF reference register: m_axis_tdata[190] read +47.2 ps as in sign-off, 220 registers onto 14 leaves; not routed"

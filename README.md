@@ -46,9 +46,9 @@ and moves port registers from 75% of the window. No round of that flow has run.
 On top-eco-26 the project's own checks passed: BIST on all 80 macros with its fault cases,
 scan shift at both levels, the four-state check, the mutant proofs, the targets and the
 hold buffers (22.50% at the top, above the aim of 10%). Flat timing across both levels
-fails hold at the fast corner by 5.9 ps on 4 endpoints of the same path, and `make handoff`
-built the views from these databases. The view checks and the BIST run's IR on this top
-were still running at this commit.
+fails hold at the fast corner by 5.9 ps on 4 endpoints of the same path. `make handoff`
+built the views from these databases, the slice's view check passed on them, and the
+BIST run's power and IR passed on this top (719.1 mW, 0.95% against the top's 1.6%).
 
 CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 1,784 s at 97d9887, from a clean
 clone with an empty HOME at nice 19 beside `signoff-run-10`; the commits after it change the
