@@ -41,18 +41,22 @@ of one egress register (47.164 ps against 47.15 ps); `signoff/pending` lists eac
 round read the hold path 8.5 ps better than sign-off because its port budgets counted from
 another reference register, and the route from the guides took 6.8 ps more. The flow at
 631fca6 gives the round sign-off's reference register, repairs the top's hold to 12 ps
-and moves port registers from 75% of the window. No round of that flow has run.
+and moves port registers from 75% of the window. Its edit on top-eco-26 read the late
+egress register as sign-off did (`eco2-edit-1`); no round of that flow has been routed or
+signed off.
 
-On top-eco-26 the project's own checks passed: BIST on all 80 macros with its fault cases,
+On top-eco-26 the project's own checks, run by hand at decf782 in the run's build folder,
+passed: BIST on all 80 macros with its fault cases,
 scan shift at both levels, the four-state check, the mutant proofs, the targets and the
 hold buffers (22.50% at the top, above the aim of 10%). Flat timing across both levels
 fails hold at the fast corner by 5.9 ps on 4 endpoints of the same path. `make handoff`
-built the views from these databases, the slice's view check passed on them, and the
+built the views from these databases, the slice's view check passed on them, the top's
+failed in shift mode at SS (scan_in[7] 4.42 ps optimistic against 2 ps), and the
 BIST run's power and IR passed on this top (719.1 mW, 0.95% against the top's 1.6%).
 
-CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 1,784 s at 97d9887, from a clean
-clone with an empty HOME at nice 19 beside `signoff-run-10`; the commits after it change the
-top's ECO scripts, which CI does not run, documents and run records.
+CI (`.ci/run`, which calls `make ci`) passed 20 of 20 in 2,451 s at 6120221, from a clean
+clone with an empty HOME at nice 5 beside the own checks of `signoff-run-10`; the commits
+after it change documents, run records and `signoff/pending`.
 
 The table below gives release 1.0.1's figures, signed off at both levels by `signoff-run-5`
 at 0378b97 with the RTL before these mends and separate VDD and VSS bump grids. They hold
